@@ -12,6 +12,6 @@
 # their root gate at the fast corner too, which already overstates hold.
 CTS_SETTINGS = PRE_CTS_TCL=$(TIEQ_ROOT)/flow/cts.tcl \
                HOLD_SLACK_MARGIN=5 \
-               TIEQ_HOLD_BUFFER_CAP='-max_buffer_percent 1' \
+               TIEQ_HOLD_BUFFER_CAP='-max_buffer_percent 6' \
                CTS_ARGS='-sink_clustering_enable -repair_clock_nets -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}'
 

@@ -5,7 +5,7 @@
 # These settings reach ORFS on the command line of this stage only, so that
 # a change here reruns this stage and the ones after it.
 
-# The same hold margin and buffer cap as after the tree
+# The hold margin of the tree stage, and a cap of half its buffers
 ECO_SETTINGS = TIEQ_SDC=$(TIEQ_ROOT)/constraints/tieq.sdc \
                HOLD_SLACK_MARGIN=5 \
-               TIEQ_HOLD_BUFFER_CAP='-max_buffer_percent 1'
+               TIEQ_HOLD_BUFFER_CAP='-max_buffer_percent 3'

@@ -13,6 +13,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 include $(TIEQ_ROOT)/flow/dont_use.mk
 include $(TIEQ_ROOT)/flow/cts.mk
+include $(TIEQ_ROOT)/flow/hold.mk
 include $(TIEQ_ROOT)/flow/route.mk
 include $(TIEQ_ROOT)/flow/eco.mk
 
@@ -56,7 +57,11 @@ CTS_INPUTS = $(FLOW_STAMPS)/detail.hash \
              $(TIEQ_ROOT)/flow/cts.tcl \
              $(TIEQ_ROOT)/flow/post_cts.tcl
 
-ROUTE_INPUTS = $(FLOW_STAMPS)/cts.hash \
+HOLD_INPUTS = $(FLOW_STAMPS)/cts.hash \
+              $(TIEQ_ROOT)/flow/hold.mk \
+              $(TIEQ_ROOT)/flow/hold_fix.tcl
+
+ROUTE_INPUTS = $(FLOW_STAMPS)/hold.hash \
                $(TIEQ_ROOT)/flow/route.mk
 
 ECO_INPUTS = $(FLOW_STAMPS)/route.hash \
@@ -81,7 +86,10 @@ $(FLOW_STAMPS)/detail.hash: $(FLOW_STAMPS)/place.hash FORCE
 $(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/detail.hash FORCE
 	@$(CONTENT_HASH) $@ $(CTS_INPUTS)
 
-$(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/cts.hash FORCE
+$(FLOW_STAMPS)/hold.hash: $(FLOW_STAMPS)/cts.hash FORCE
+	@$(CONTENT_HASH) $@ $(HOLD_INPUTS)
+
+$(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/hold.hash FORCE
 	@$(CONTENT_HASH) $@ $(ROUTE_INPUTS)
 
 $(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash FORCE
@@ -136,13 +144,24 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts.hash $(FLOW_BUILD)/place.odb
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
 #------------------------------------------------------------------------------
+# Hold buffers after the tree
+#------------------------------------------------------------------------------
+
+$(FLOW_BUILD)/hold.odb: $(FLOW_STAMPS)/hold.hash $(FLOW_BUILD)/cts.odb
+	cp $(FLOW_BUILD)/cts.odb $(FLOW_RESULTS)/4_cts.odb
+	rm -f $(FLOW_RESULTS)/4_2_hold.odb
+	$(ORFS) $(HOLD_SETTINGS) run RUN_SCRIPT=$(TIEQ_ROOT)/flow/hold_fix.tcl RUN_LOG_NAME_STEM=4_2_hold > /dev/null
+	test -s $(FLOW_RESULTS)/4_2_hold.odb || (tail -30 $(FLOW_LOGS)/4_2_hold.log; exit 1)
+	cp $(FLOW_RESULTS)/4_2_hold.odb $@
+
+#------------------------------------------------------------------------------
 # Global and detailed routing
 #------------------------------------------------------------------------------
 
 # Global routing stops here, so that overflow and timing are read before the
 # detailed router starts.
-$(FLOW_BUILD)/grt.odb: $(FLOW_STAMPS)/route.hash $(FLOW_BUILD)/cts.odb
-	cp $(FLOW_BUILD)/cts.odb $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_BUILD)/grt.odb: $(FLOW_STAMPS)/route.hash $(FLOW_BUILD)/hold.odb
+	cp $(FLOW_BUILD)/hold.odb $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) $(ROUTE_SETTINGS) do-5_1_grt
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
@@ -220,13 +239,14 @@ $(FLOW_BUILD)/reports/place_global.png: $(FLOW_CHECKS)/place_global.json $(TIEQ_
 # Targets
 #------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place place-detail cts grt route eco gds place-timing route-trial ir-trial place-picture ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place place-detail cts hold grt route eco gds place-timing route-trial ir-trial place-picture ci-flow check-floorplan check-floorplan-bad
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/place_global.odb
 place-detail: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
+hold: $(FLOW_BUILD)/hold.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb

@@ -33,58 +33,17 @@ proc tieq_insts {pattern} {
 }
 
 #------------------------------------------------------------------------------
-# SRAM clock pins on the clk_div4 register tree
+# SRAM clock feed
 #------------------------------------------------------------------------------
 
-# Leaf buffers of the ungated clk_div4 register tree: they drive flops and
-# reach the clk_div4 root gate through buffers only.
+# The SRAMs get a small tree of their own from the clk_div4 root gate: a
+# buffer beside the gate, a trunk buffer under the macro row and one buffer
+# for each channel, whose two facing SRAMs it clocks across a few um. Hung
+# on the register tree's leaves, they had put 50 to 76 um of wire on nets
+# that also clock flops. Their arrival is set after the root balance.
 set div4_gate [dict get [tieq_insts u_clocks.u_div4_gate.u_cell] u_clocks.u_div4_gate.u_cell]
-set div4_leaves {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set out [[$inst findITerm Y] getNet]
-    if {$out eq "NULL"} {
-        continue
-    }
-    set drives_flops 0
-    foreach iterm [$out getITerms] {
-        if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-            set drives_flops 1
-            break
-        }
-    }
-    if {!$drives_flops} {
-        continue
-    }
-    set up [[$inst findITerm A] getNet]
-    for {set level 0} {$level < 30} {incr level} {
-        set driver [tieq_driver $up]
-        if {$driver eq ""} {
-            break
-        }
-        set upper [$driver getInst]
-        if {$upper eq $div4_gate} {
-            lappend div4_leaves $inst
-            break
-        }
-        if {![string match BUF* [[$upper getMaster] getName]]} {
-            break
-        }
-        set up [[$upper findITerm A] getNet]
-    }
-}
-if {![llength $div4_leaves]} {
-    error "post_cts.tcl: no leaf buffer of the clk_div4 register tree found"
-}
+set div4_root_net [[$div4_gate findITerm GCLK] getNet]
 
-# Each SRAM gets a buffer of its own at its clock pin, fed from the net that
-# feeds the nearest leaf buffer's parent. The SRAMs are then clocked about a
-# buffer stage ahead of their flops, which their 50 ps input hold time needs
-# and which the 4 ns clk_div4 setup paths allow.
-set sram_buffer BUFx8_ASAP7_75t_L
-set sram_master [$db findMaster $sram_buffer]
 # A session that starts from the saved tree finds the pins unconnected
 if {![info exists ::tieq_sram_clocks]} {
     set ::tieq_sram_clocks {}
@@ -95,49 +54,103 @@ if {![info exists ::tieq_sram_clocks]} {
     }
 }
 set srams {}
-foreach name $::tieq_sram_clocks {
-    dict set srams $name ""
-}
 foreach inst [$block getInsts] {
-    if {[dict exists $srams [$inst getName]]} {
-        dict set srams [$inst getName] $inst
+    if {[lsearch -exact $::tieq_sram_clocks [$inst getName]] >= 0} {
+        set box [[$inst findITerm clk] getBBox]
+        dict set srams [$inst getName] [list $inst [$box xMin] [$box yMin]]
+    }
+}
+if {[dict size $srams] != [llength $::tieq_sram_clocks]} {
+    error "post_cts.tcl: [dict size $srams] of [llength $::tieq_sram_clocks] SRAMs found"
+}
+
+# Facing pins of one channel, or the two stacked SRAMs: the nearest SRAM of
+# the same size within 40 um
+set groups {}
+set grouped {}
+dict for {name sram} $srams {
+    if {[dict exists $grouped $name]} {
+        continue
+    }
+    lassign $sram inst x y
+    dict set grouped $name 1
+    set mate ""
+    set distance 40000
+    dict for {other sram2} $srams {
+        lassign $sram2 inst2 x2 y2
+        set d [expr {abs($x2 - $x) + abs($y2 - $y)}]
+        if {![dict exists $grouped $other] && $d < $distance
+            && [[$inst2 getMaster] getName] eq [[$inst getMaster] getName]} {
+            set mate $other
+            set distance $d
+        }
+    }
+    if {$mate ne ""} {
+        dict set grouped $mate 1
+        lappend groups [list $name $mate]
+    } else {
+        lappend groups [list $name]
     }
 }
 
-set index 0
-dict for {name sram} $srams {
-    set pin_box [[$sram findITerm clk] getBBox]
-    set pin_x [$pin_box xMin]
-    set pin_y [$pin_box yMin]
-    set nearest ""
-    set distance 1e18
-    foreach leaf $div4_leaves {
-        lassign [$leaf getLocation] x y
-        set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$d < $distance} {
-            set distance $d
-            set nearest $leaf
-        }
-    }
-    set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_$index]
-    set net [odb::dbNet_create $block clknet_sram_$index]
+proc tieq_add_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    set parent [[tieq_driver [[$nearest findITerm A] getNet]] getInst]
-    if {[string match BUF* [[$parent getMaster] getName]]} {
-        set feed [[$parent findITerm A] getNet]
-    } else {
-        set feed [[$nearest findITerm A] getNet]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+lassign [$div4_gate getLocation] gate_x gate_y
+set root_net [tieq_add_buffer clkbuf_sram_root BUFx12f_ASAP7_75t_L \
+    [expr {$gate_x + 2000}] $gate_y $div4_root_net]
+
+set sum_x 0
+set low_y 1e18
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] eq "fakeram7_256x32"} {
+        set low_y [expr {min($low_y, [[$macro getBBox] yMin])}]
     }
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    [$sram findITerm clk] connect $net
-    $buffer setLocation [expr {$pin_x - 3000}] $pin_y
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 912 "post_cts.tcl: $name on clkbuf_sram_$index beside [$nearest getName]\
-        [format %.1f [expr {$distance / 1000.0}]] um away"
+}
+dict for {name sram} $srams {
+    set sum_x [expr {$sum_x + [lindex $sram 1]}]
+}
+set trunk_x [expr {int($sum_x / [dict size $srams])}]
+set trunk_net [tieq_add_buffer clkbuf_sram_trunk BUFx12f_ASAP7_75t_L \
+    $trunk_x [expr {int($low_y) - 3000}] $root_net]
+
+set index 0
+foreach group $groups {
+    set gx 0
+    set gy 0
+    foreach name $group {
+        lassign [dict get $srams $name] inst x y
+        incr gx $x
+        incr gy $y
+    }
+    set gx [expr {$gx / [llength $group]}]
+    set gy [expr {$gy / [llength $group]}]
+
+    # Pin channels have no rows: a row pair's buffer stands just under the
+    # row, the stack's beside its pins.
+    if {$gy >= $low_y} {
+        set gy [expr {int($low_y) - 3000}]
+    } else {
+        incr gx 3000
+    }
+    set net [tieq_add_buffer clkbuf_sram_$index BUFx8_ASAP7_75t_L $gx $gy $trunk_net]
+    foreach name $group {
+        [[lindex [dict get $srams $name] 0] findITerm clk] connect $net
+    }
+    utl::info FLW 912 "post_cts.tcl: clkbuf_sram_$index clocks [join $group {, }]"
     incr index
 }
 global_connect
+detailed_placement
 
 #------------------------------------------------------------------------------
 # Root balance
@@ -237,6 +250,49 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
     if {!$added} {
         break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+#------------------------------------------------------------------------------
+# SRAM clock arrival
+#------------------------------------------------------------------------------
+
+# The SRAMs need 50 ps of input hold at every corner, so their clock is set
+# 40 ps ahead of the mean clk_div4 register arrival with delay buffers ahead
+# of the feed. The 4 ns clk_div4 setup paths into them can spare it.
+proc tieq_sram_arrival {} {
+    sta::worst_slack_cmd max
+    set edge [[sta::find_clock clk_div4] time rise]
+    set latest 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match fakeram7_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [sta::find_pin "[$inst getName]/clk"]
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} {
+            error "post_cts.tcl: no clock arrival at [$inst getName]/clk"
+        }
+        set latest [expr {max($latest, [sta::time_sta_ui [expr {[$path arrival] - $edge}]])}]
+    }
+    return $latest
+}
+
+set sram_lead 40.0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set target [expr {[tieq_mean_arrival clk_div4] - $sram_lead}]
+    set arrival [tieq_sram_arrival]
+    utl::info FLW 916 "post_cts.tcl: SRAM clock arrival [format %.1f $arrival] ps, target [format %.1f $target] ps"
+    set count [expr {int(($target - $arrival) / $delay_step)}]
+    if {$count <= 0} {
+        break
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        set load [sta::find_pin clkbuf_sram_root/A]
+        insert_buffer -buffer_cell $delay_cell -net [get_name [get_nets -of_objects $load]] \
+            -load_pins [list $load] -buffer_name sramdelay -net_name sramdelaynet
     }
     detailed_placement
     estimate_parasitics -placement
