@@ -19,16 +19,16 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload",
                  "+test=default",
-                 "+test=extremes",
+                 "+test=cases",
                  "+test=memories",
                  "+test=ideal",
                  "+test=planted",
                  "+test=fullscale",
-                 "+test=tone1g",
                  "+test=dsp_reset",
                  "+test=reg_reset",
                  "+test=frame",
-                 "+test=load"]
+                 "+test=load",
+                 "+test=collide"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tieq_model.py",

@@ -93,3 +93,25 @@ DR-15   With an input whose period divides a block, an        medium    The host
         ideal converter's gain and skew words drift by 47               that is not locked to the sample clock          case records the drift
         and 50 LSB in 60 passes                                         (spec 7.5)
 ======  ====================================================  ========  ==============================================  ======================================
+
+4. Findings from the bench
+==========================
+
+The bench run ``test=collide`` drives every row of the interface's table of
+requests that meet. Two rows failed against the RTL of commit 0fc5af4. Both
+stay open in the pending list, and the run stays in the bench as a failing
+run.
+
+======  ====================================================  ========  ==============================================  ======================================
+ID      Failing case                                          Severity  Fix                                             Covered by
+======  ====================================================  ========  ==============================================  ======================================
+DR-16   A RESTORE requested during LMS steps loads twice:     medium    Open. The RESTORE must merge with the pass's    bench run ``test=collide`` (fails)
+        the pass's own set reaches the outputs for 13                   own load, as interface 5 states. The LMS
+        frames, then the restored set                                   engine issues the pass's load in its settle
+                                                                        state and the RESTORE's load after it
+DR-17   A port access on the clk_div4 side takes longer       medium    Open. Either the bound of interface 5 is        bench run ``test=collide`` (fails)
+        than five clk_div4 cycles while the LMS engine                  wrong or the port does not go first on the
+        steps. At clk_dsp = 4 ns, FIR_SET writes took 17                residual and tap-set memories. At nominal
+        to 18 clk_reg cycles and residual reads up to 18,               clocks the other runs stay within the 16
+        over the front end's 16                                         clk_reg cycles that the front end waits
+======  ====================================================  ========  ==============================================  ======================================

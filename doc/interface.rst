@@ -126,29 +126,29 @@ Requests from the register port, the residual extractor and the LMS engine can
 meet on one memory or shadow word. The outcome of each case is listed in the
 following table.
 
-===============================================  ================================
-Case                                             Outcome
-===============================================  ================================
-Port and extractor on a residual bank, one cycle extractor first, port one cycle
-                                                 later (a read returns the new
-                                                 word)
-Port write and extractor write, same word        order free: the port must not
-                                                 write residuals while a pass
-                                                 collects
-Port and LMS read on residual banks, one cycle   port first, LMS one cycle later
-Port and tap-set RESTORE on a tap-set memory     port first, RESTORE one cycle
-                                                 later
-Port write and LMS step on one shadow word       port write kept, that step lost
-Port write in the clk_div4 cycle after a load    held one clk_div4 cycle
-Port LOAD and LMS load in one clk_div4 cycle     one load
-LOAD or RESTORE during LMS steps                 waits for the pass to end, and
-                                                 merges with the pass's own load
-LOAD or RESTORE while a pass collects            the pass restarts under the new
-                                                 set
-Port write and a RESTORE copy on one shadow      order free: the host must not
-word                                             write the shadow bank while
-                                                 COMMAND reads busy
-===============================================  ================================
+=================================================  ================================
+Case                                               Outcome
+=================================================  ================================
+Port and extractor on a residual bank, one cycle   extractor first, port one cycle
+                                                   later (a read returns the new
+                                                   word)
+Port write and extractor write, same word          order free: the port must not
+                                                   write residuals while a pass
+                                                   collects
+Port and LMS read on residual banks, one cycle     port first, LMS one cycle later
+Port and tap-set RESTORE on a tap-set memory       port first, RESTORE one cycle
+                                                   later
+Port write and LMS step on one shadow word         port write kept, that step lost
+Port write in the clk_div4 cycle after a load      held one clk_div4 cycle
+Port LOAD and LMS load in one clk_div4 cycle       one load
+LOAD or RESTORE during LMS steps                   waits for the pass to end, and
+                                                   merges with the pass's own load
+LOAD or RESTORE while a pass collects              the pass restarts under the new
+                                                   set
+Port write and a RESTORE copy on one shadow        order free: the host must not
+word                                               write the shadow bank while
+                                                   COMMAND reads busy
+=================================================  ================================
 
 Because the port goes first on every shared resource, a port access on the
 clk_div4 side takes at most five clk_div4 cycles once the request is seen.

@@ -48,7 +48,7 @@ module tieq_port_checks (
 
   // Handshake properties are suspended while a port reset cuts an access
   logic quiet;
-  assign quiet = !armed || since_fall < 2;
+  assign quiet = !armed || since_fall < 2 || !reg_rst_n;
 
   initial violations = 0;
 

@@ -17,6 +17,9 @@ module tieq_tb;
   localparam int  NEVER      = 32'h3fff_ffff;
   localparam int  ACCESS_MAX = 16;
   localparam real HOST_NS    = 1.0;
+  localparam int  MAX_SETS   = 256;
+  localparam int  BARRED     = MAX_SETS - 1;
+  localparam int  BLOCK      = 64;
 
   // Register map
   localparam logic [15:0] STATUS     = 16'h0000;
@@ -36,6 +39,17 @@ module tieq_tb;
   localparam logic [31:0] CMD_RESTORE = 32'h0000_0002;
   localparam logic [31:0] STEP_RESET  = 32'h0000_1010;
   localparam logic [15:0] FIR_UNITY   = 16'h4000;
+  localparam int          COLLECTING  = 24;
+  localparam int          STEPPING    = 25;
+
+  // A pass that restarts begins no earlier than the command, waits for its
+  // second block boundary, collects 256 blocks and makes 256 steps of one
+  // clk_div4 cycle each before its load
+  localparam int RESTART_EDGES = BLOCK + 256 * BLOCK + 256 * 4;
+
+  // Restarting commands come this far into a collection, so that a pass
+  // that went on instead would complete well before RESTART_EDGES
+  localparam int RESTART_DELAY = 100 * BLOCK;
 
   // Output expectations
   localparam int EXPECT_NONE    = 0;
@@ -494,6 +508,202 @@ module tieq_tb;
   endfunction
 
   // ==========================================================================
+  // Coefficient sets followed through the port
+  // ==========================================================================
+  // The collide run computes outputs from the arithmetic of the specification
+  // for any set, so that it can tell which set every frame used. Set 0 is the
+  // live set when tracking starts, and each later set is the shadow bank after
+  // one more write. A frame may move only to a later set, and only at a load.
+  logic [31:0] set_inner [MAX_SETS][32];
+  logic [15:0] set_fir [MAX_SETS][4][NTAPS];
+  int          set_request [MAX_SETS];
+  int          set_done [MAX_SETS];
+  int          set_count = 0;
+  int          set_live = 0;
+  int          set_switches = 0;
+  int          set_switch_edge = -1;
+  bit          barred_set = 1'b0;
+  string       barred_what = "";
+  bit          tracking = 1'b0;
+  int          frames_tracked = 0;
+  int          frame_errors = 0;
+  int          frame_start = -1;
+  logic [11:0] frame_got [32];
+  logic [11:0] frame_before [32];
+  int          frame_before_start = -1;
+  int          frame_before_set = -1;
+
+  function automatic int saturate(input int value, input int bits);
+    int high;
+    high = (1 << (bits - 1)) - 1;
+    if (value > high)
+      return high;
+    if (value < -high - 1)
+      return -high - 1;
+    return value;
+  endfunction
+
+  function automatic int input_sample(input int t);
+    logic [9:0] code;
+    code = hist_data[(t / 8) % HISTORY][10 * bit_reverse3(t % 8) +: 10];
+    return int'($signed(code));
+  endfunction
+
+  function automatic int fir_sample(input int set, input int t);
+    int sum;
+    sum = 0;
+    for (int i = 0; i < NTAPS; i++)
+      sum += int'($signed(set_fir[set][t % 4][i])) * input_sample(t - 1 + i);
+    return saturate((sum + 2048) >>> 12, 13);
+  endfunction
+
+  function automatic logic [11:0] inner_output(input int set, input int t, input int v, input int v_earlier,
+                                               input int v_later);
+    logic [31:0] word;
+    int          sum;
+    word = set_inner[set][8 * (t % 4) + (t / 4) % 8];
+    sum = 4 * (1024 + int'($signed(word[20:10]))) * v + int'($signed(word[31:21])) * (v_later - v_earlier);
+    return 12'(saturate(((sum + 2048) >>> 12) + int'($signed(word[9:0])), 12));
+  endfunction
+
+  function automatic bit sets_equal(input int first, input int second);
+    for (int p = 0; p < 32; p++)
+      if (set_inner[first][p] != set_inner[second][p])
+        return 1'b0;
+    for (int r = 0; r < 4; r++)
+      for (int i = 0; i < NTAPS; i++)
+        if (set_fir[first][r][i] != set_fir[second][r][i])
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // v of samples 8 start - 1 to 8 start + 32 under one set
+  int frame_v [34];
+
+  function automatic void frame_fir(input int set, input int start);
+    for (int i = 0; i < 34; i++)
+      frame_v[i] = fir_sample(set, 8 * start - 1 + i);
+  endfunction
+
+  function automatic logic [11:0] frame_output(input int set, input int start, input int i);
+    return inner_output(set, 8 * start + i, frame_v[i + 1], frame_v[i], frame_v[i + 2]);
+  endfunction
+
+  // The first and last samples of a frame reach into the neighbour frames
+  // through the central difference. Where a neighbour uses another set, the
+  // specification leaves open which taps give that neighbour's v, so either
+  // is accepted there. The last sample is checked again, exactly where the
+  // sets agree, once the next frame is known.
+  function automatic bit frame_matches(input int set, input int start, input int earlier);
+    int t;
+    bit matched;
+    frame_fir(set, start);
+    for (int i = 1; i < 31; i++)
+      if (frame_got[i] !== frame_output(set, start, i))
+        return 1'b0;
+    t = 8 * start;
+    if (frame_got[0] !== frame_output(set, start, 0)
+        && frame_got[0] !== inner_output(set, t, frame_v[1], fir_sample(earlier, t - 1), frame_v[2]))
+      return 1'b0;
+    t = 8 * start + 31;
+    matched = frame_got[31] === frame_output(set, start, 31);
+    for (int later = set + 1; later < set_count && !matched; later++)
+      matched = frame_got[31] === inner_output(set, t, frame_v[32], frame_v[31], fir_sample(later, t + 1));
+    if (barred_set && !matched)
+      matched = frame_got[31] === inner_output(set, t, frame_v[32], frame_v[31], fir_sample(BARRED, t + 1));
+    return matched;
+  endfunction
+
+  function automatic string frame_difference(input int set, input int start);
+    frame_fir(set, start);
+    for (int i = 0; i < 32; i++)
+      if (frame_got[i] !== frame_output(set, start, i))
+        return $sformatf("sample %0d reads %03h, set %0d gives %03h", i, frame_got[i], set,
+                         frame_output(set, start, i));
+    return "no difference";
+  endfunction
+
+  function automatic void classify_frame(input int start);
+    int          found;
+    int          earlier;
+    int          load_edge;
+    int          t;
+    int          v;
+    int          v_earlier;
+    logic [11:0] last;
+    for (int c = start - 1; c <= start + 4; c++)
+      if (hist_cycle[c % HISTORY] != c) begin
+        frame_before_start = -1;
+        return;
+      end
+    earlier = frame_before_start == start - 4 ? frame_before_set : set_live;
+    found = -1;
+    for (int set = set_live; set < set_count && found < 0; set++)
+      if (frame_matches(set, start, earlier))
+        found = set;
+    if (found < 0) begin
+      frame_errors++;
+      frame_before_start = -1;
+      if (barred_set && barred_matches(start)) begin
+        if (frame_errors <= 8)
+          fail($sformatf("frame at input cycle %0d uses the shadow bank as it stood at the %s",
+                         start, barred_what));
+        else
+          fail_quietly("frame uses a barred set");
+        frame_before = frame_got;
+        frame_before_start = start;
+        frame_before_set = BARRED;
+      end else if (frame_errors <= 8)
+        fail($sformatf("frame at input cycle %0d matches none of sets %0d to %0d; %s", start, set_live,
+                       set_count - 1, frame_difference(set_live, start)));
+      else
+        fail_quietly("frame matches no allowed set");
+      return;
+    end
+
+    // A load at E(q) changes the set from the frame of cycle q - 4 on
+    if (found != set_live) begin
+      load_edge = start + 4;
+      if (set_request[found] >= load_edge)
+        fail($sformatf("set %0d is live from the load at edge %0d, but its write was requested at edge %0d",
+                       found, load_edge, set_request[found]));
+      for (int set = found + 1; set < set_count; set++)
+        if (set_done[set] < load_edge) begin
+          fail($sformatf("the load at edge %0d took set %0d and left out set %0d, complete at edge %0d",
+                         load_edge, found, set, set_done[set]));
+          break;
+        end
+      set_live = found;
+      set_switches++;
+      set_switch_edge = load_edge;
+    end
+
+    if (frame_before_start == start - 4 && frame_before_set != BARRED) begin
+      t = 8 * start - 1;
+      v = fir_sample(frame_before_set, t);
+      v_earlier = fir_sample(frame_before_set, t - 1);
+      last = inner_output(frame_before_set, t, v, v_earlier, fir_sample(found, t + 1));
+      if (frame_before[31] !== last && (found == frame_before_set || frame_before[31]
+          !== inner_output(frame_before_set, t, v, v_earlier, fir_sample(frame_before_set, t + 1))))
+        fail($sformatf("last sample of the frame at input cycle %0d reads %03h, set %0d gives %03h",
+                       start - 4, frame_before[31], frame_before_set, last));
+    end
+    frame_before = frame_got;
+    frame_before_start = start;
+    frame_before_set = found;
+    frames_tracked++;
+  endfunction
+
+  function automatic void track_word(input int n, input logic [191:0] data);
+    for (int m = 0; m < 16; m++)
+      frame_got[8 * (n % 4) + m] = data[12 * m +: 12];
+    if (n % 4 == 0)
+      frame_start = n;
+    else if (frame_start == n - 2)
+      classify_frame(n - 2);
+  endfunction
+
+  // ==========================================================================
   // Acquisition monitor
   // ==========================================================================
   int           lock_b = -1;
@@ -673,6 +883,8 @@ module tieq_tb;
   function automatic void check_word(input int e, input int n, input logic [191:0] data);
     int start;
     start = n - n % 4;
+    if (tracking)
+      track_word(n, data);
     if (switching && switch_hi != NEVER && start > switch_hi)
       finish_switch();
     if (switching && start >= switch_lo - 4) begin
@@ -825,13 +1037,10 @@ module tieq_tb;
     wait_until_edge(lock_b + 60);
   endtask
 
-  // Power-up with both resets; align sets the frame of the lock so that the
-  // divided domains leave reset at an input cycle that is a multiple of it.
-  task automatic power_up(input int align);
-    int first;
+  // Power-up resets, reg_rst_n released
+  task automatic release_port_reset();
     dsp_rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    frame_from = NEVER;
     valid_quiet_from = 24;
     wait_reg(4);
     port_checks_armed = 1'b1;
@@ -840,6 +1049,14 @@ module tieq_tb;
     @(posedge clk_reg);
     #(reg_period_ns * 0.45);
     reg_rst_n = 1'b1;
+  endtask
+
+  // Power-up with both resets; align sets the frame of the lock so that the
+  // divided domains leave reset at an input cycle that is a multiple of it.
+  task automatic power_up(input int align);
+    int first;
+    frame_from = NEVER;
+    release_port_reset();
 
     dsp_phase(0.4);
     first = round_up4(next_edge() + 8);
@@ -858,6 +1075,10 @@ module tieq_tb;
   bit          access_waits = 1'b0;
   bit          port_reset_seen = 1'b1;
   int          access_limit = 100;
+  int          access_max = ACCESS_MAX;
+  int          slow_accesses = 0;
+  int          region_longest [4] = '{0, 0, 0, 0};
+  int          region_slow [4] = '{0, 0, 0, 0};
   bit          last_acked = 1'b0;
   int          longest_access = 0;
   int          idle_edge = -1;
@@ -876,6 +1097,33 @@ module tieq_tb;
     frame_pending = -1;
   endfunction
 
+  // The host changes its outputs just after a rising clk_reg edge
+  task automatic host_edge(input int resets_seen, output int outcome);
+    @(posedge clk_reg);
+    #(HOST_NS);
+    outcome = port_resets != resets_seen ? ACCESS_CUT : ACCESS_DONE;
+  endtask
+
+  // Waits for reg_ack at a level, sampled at falling clk_reg edges
+  task automatic wait_ack(input logic level, input int resets_seen, output int outcome, output int cycles);
+    outcome = ACCESS_DONE;
+    cycles = 0;
+    forever begin
+      @(negedge clk_reg or negedge reg_rst_n);
+      if (port_resets != resets_seen) begin
+        outcome = ACCESS_CUT;
+        return;
+      end
+      cycles++;
+      if (reg_ack === level)
+        return;
+      if (cycles > access_limit) begin
+        outcome = level ? ACCESS_TIMEOUT : ACCESS_STUCK;
+        return;
+      end
+    end
+  endtask
+
   task automatic port_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                              output logic [31:0] read_data, output int outcome);
     int cycles;
@@ -887,29 +1135,15 @@ module tieq_tb;
 
     // Previous acknowledge seen low
     if (!(reg_edge == idle_edge && clk_reg == 1'b0)) begin
-      cycles = 0;
-      forever begin
-        @(negedge clk_reg or negedge reg_rst_n);
-        if (port_resets != resets_seen) begin
-          outcome = ACCESS_CUT;
-          return;
-        end
-        if (reg_ack === 1'b0)
-          break;
-        if (++cycles > access_limit) begin
-          outcome = ACCESS_STUCK;
-          return;
-        end
-      end
+      wait_ack(1'b0, resets_seen, outcome, cycles);
+      if (outcome != ACCESS_DONE)
+        return;
     end
 
     // Request
-    @(posedge clk_reg);
-    #(HOST_NS);
-    if (port_resets != resets_seen) begin
-      outcome = ACCESS_CUT;
+    host_edge(resets_seen, outcome);
+    if (outcome != ACCESS_DONE)
       return;
-    end
     reg_addr = address;
     reg_we = write;
     reg_wdata = data;
@@ -921,22 +1155,11 @@ module tieq_tb;
       open_switch();
 
     // Acknowledge
-    cycles = 0;
-    forever begin
-      @(negedge clk_reg or negedge reg_rst_n);
-      if (port_resets != resets_seen) begin
-        outcome = ACCESS_CUT;
-        return;
-      end
-      cycles++;
-      if (reg_ack === 1'b1)
-        break;
-      if (cycles > access_limit) begin
-        outcome = ACCESS_TIMEOUT;
-        reg_req = 1'b0;
-        return;
-      end
-    end
+    wait_ack(1'b1, resets_seen, outcome, cycles);
+    if (outcome == ACCESS_TIMEOUT)
+      reg_req = 1'b0;
+    if (outcome != ACCESS_DONE)
+      return;
     read_data = reg_rdata;
     acknowledge_time = $realtime;
     acknowledge_edge = next_edge() - 1;
@@ -944,34 +1167,28 @@ module tieq_tb;
     if (!access_waits && !port_reset_seen) begin
       if (cycles > longest_access)
         longest_access = cycles;
-      if (cycles > ACCESS_MAX)
-        fail($sformatf("access to %04h took %0d clk_reg cycles", address, cycles));
+      if (address[15:14] == 2'b00 && cycles > region_longest[address[13:12]])
+        region_longest[address[13:12]] = cycles;
+      if (cycles > access_max) begin
+        slow_accesses++;
+        if (address[15:14] == 2'b00)
+          region_slow[address[13:12]]++;
+        if (slow_accesses <= 5)
+          fail($sformatf("access to %04h took %0d clk_reg cycles, %0d at most", address, cycles, access_max));
+        else
+          fail_quietly("access too long");
+      end
     end
     port_reset_seen = 1'b0;
 
     // Request low, then acknowledge low
-    @(posedge clk_reg);
-    #(HOST_NS);
-    if (port_resets != resets_seen) begin
-      outcome = ACCESS_CUT;
+    host_edge(resets_seen, outcome);
+    if (outcome != ACCESS_DONE)
       return;
-    end
     reg_req = 1'b0;
-    cycles = 0;
-    forever begin
-      @(negedge clk_reg or negedge reg_rst_n);
-      if (port_resets != resets_seen) begin
-        outcome = ACCESS_CUT;
-        return;
-      end
-      if (reg_ack === 1'b0)
-        break;
-      if (++cycles > access_limit) begin
-        outcome = ACCESS_STUCK;
-        return;
-      end
-    end
-    idle_edge = reg_edge;
+    wait_ack(1'b0, resets_seen, outcome, cycles);
+    if (outcome == ACCESS_DONE)
+      idle_edge = reg_edge;
   endtask
 
   function automatic string outcome_text(input int outcome);
@@ -1015,8 +1232,6 @@ module tieq_tb;
   // that shows the command no longer busy, because RESTORE goes on after
   // its write is acknowledged.
   task automatic command(input logic [31:0] word, input int new_mode);
-    logic [31:0] data;
-    int          polls;
     wait_switch_done();
     if (new_mode >= 0 && lock_b >= 0) begin
       switch_armed = 1'b1;
@@ -1029,6 +1244,14 @@ module tieq_tb;
     switch_armed = 1'b0;
     access_waits = 1'b0;
     access_limit = 100;
+    wait_not_busy(word);
+    if (switching && switch_hi == NEVER)
+      switch_hi = (acknowledge_edge / 4) * 4 - 4;
+  endtask
+
+  task automatic wait_not_busy(input logic [31:0] word);
+    logic [31:0] data;
+    int          polls;
     polls = 0;
     do begin
       reg_read(COMMAND, data);
@@ -1036,8 +1259,6 @@ module tieq_tb;
     end while (data[0] && polls < 100);
     if (data[0])
       fail($sformatf("COMMAND %08h still busy after %0d reads", word, polls));
-    if (switching && switch_hi == NEVER)
-      switch_hi = (acknowledge_edge / 4) * 4 - 4;
   endtask
 
   task automatic wait_switch_done();
@@ -1134,6 +1355,219 @@ module tieq_tb;
     word[20:16] = 5'(inner_set);
     return word;
   endfunction
+
+  // ==========================================================================
+  // Shadow bank and tap sets as the collide run expects them
+  // ==========================================================================
+  logic [31:0] mirror_inner [32];
+  logic [29:0] mirror_inner_frac [32];
+  logic [15:0] mirror_fir [4][NTAPS];
+  logic [9:0]  mirror_fir_frac [4][NTAPS];
+  logic [31:0] tap_inner [32][32];
+  logic [15:0] tap_fir [64][4][NTAPS];
+
+  function automatic void mirror_defaults();
+    for (int p = 0; p < 32; p++) begin
+      mirror_inner[p] = '0;
+      mirror_inner_frac[p] = '0;
+    end
+    for (int r = 0; r < 4; r++)
+      for (int i = 0; i < NTAPS; i++) begin
+        mirror_fir[r][i] = i == 1 ? FIR_UNITY : 16'h0;
+        mirror_fir_frac[r][i] = '0;
+      end
+  endfunction
+
+  function automatic void restore_mirror(input int fir_set, input int inner_set);
+    for (int p = 0; p < 32; p++) begin
+      mirror_inner[p] = tap_inner[inner_set][p];
+      mirror_inner_frac[p] = '0;
+    end
+    for (int r = 0; r < 4; r++)
+      for (int i = 0; i < NTAPS; i++) begin
+        mirror_fir[r][i] = tap_fir[fir_set][r][i];
+        mirror_fir_frac[r][i] = '0;
+      end
+  endfunction
+
+  function automatic bit is_fir(input logic [15:0] address, input logic [15:0] base);
+    return address >= base && address < base + 16 && int'(address[1:0]) < NTAPS;
+  endfunction
+
+  // Returns 1 when a word that a load copies has changed
+  function automatic bit mirror_write(input logic [15:0] address, input logic [31:0] data);
+    bit changed;
+    changed = 1'b0;
+    if (address >= INNER && address < INNER + 32) begin
+      changed = mirror_inner[5'(address - INNER)] != data;
+      mirror_inner[5'(address - INNER)] = data;
+      mirror_inner_frac[5'(address - INNER)] = '0;
+    end else if (address >= INNER_FRAC && address < INNER_FRAC + 32)
+      mirror_inner_frac[5'(address - INNER_FRAC)] = data[29:0];
+    else if (is_fir(address, FIR)) begin
+      changed = mirror_fir[address[3:2]][address[1:0]] != data[15:0];
+      mirror_fir[address[3:2]][address[1:0]] = data[15:0];
+      mirror_fir_frac[address[3:2]][address[1:0]] = '0;
+    end else if (is_fir(address, FIR_FRAC))
+      mirror_fir_frac[address[3:2]][address[1:0]] = data[9:0];
+    return changed;
+  endfunction
+
+  function automatic logic [31:0] mirror_read(input logic [15:0] address);
+    logic [29:0] fraction;
+    logic [9:0]  tap_fraction;
+    if (address >= INNER && address < INNER + 32)
+      return mirror_inner[5'(address - INNER)];
+    if (address >= INNER_FRAC && address < INNER_FRAC + 32) begin
+      fraction = mirror_inner_frac[5'(address - INNER_FRAC)];
+      return {{2{fraction[29]}}, fraction};
+    end
+    if (is_fir(address, FIR))
+      return {16'h0, mirror_fir[address[3:2]][address[1:0]]};
+    tap_fraction = mirror_fir_frac[address[3:2]][address[1:0]];
+    return {{22{tap_fraction[9]}}, tap_fraction};
+  endfunction
+
+  task automatic expect_mirror(input string what);
+    logic [15:0] address;
+    for (int p = 0; p < 32; p++) begin
+      reg_expect(INNER + 16'(p), mirror_read(INNER + 16'(p)), 32'hffff_ffff, {what, ", INNER"});
+      reg_expect(INNER_FRAC + 16'(p), mirror_read(INNER_FRAC + 16'(p)), 32'hffff_ffff, {what, ", INNER_FRAC"});
+    end
+    for (int r = 0; r < 4; r++)
+      for (int i = 0; i < NTAPS; i++) begin
+        address = FIR + 16'(4 * r + i);
+        reg_expect(address, mirror_read(address), 32'hffff_ffff, {what, ", FIR"});
+        address = FIR_FRAC + 16'(4 * r + i);
+        reg_expect(address, mirror_read(address), 32'hffff_ffff, {what, ", FIR_FRAC"});
+      end
+  endtask
+
+  // Mirror as the next set
+  function automatic void add_set(input int request, input int done);
+    if (set_count == BARRED)
+      compact_sets();
+    if (set_count == BARRED) begin
+      fail("more coefficient sets pending than the bench holds");
+      return;
+    end
+    set_inner[set_count] = mirror_inner;
+    set_fir[set_count] = mirror_fir;
+    set_request[set_count] = request;
+    set_done[set_count] = done;
+    set_count++;
+  endfunction
+
+  function automatic void compact_sets();
+    for (int set = set_live; set < set_count; set++) begin
+      set_inner[set - set_live] = set_inner[set];
+      set_fir[set - set_live] = set_fir[set];
+      set_request[set - set_live] = set_request[set];
+      set_done[set - set_live] = set_done[set];
+    end
+    set_count -= set_live;
+    if (frame_before_set >= 0 && frame_before_set != BARRED)
+      frame_before_set -= set_live;
+    set_live = 0;
+  endfunction
+
+  // A set that must never reach the outputs, kept for the failure message.
+  // INNER 9 is left out, because the port writes it while the set is barred.
+  function automatic bit barred_matches(input int start);
+    frame_fir(BARRED, start);
+    for (int i = 1; i < 31; i++)
+      if (8 * (i % 4) + 2 * (start % 4 + i / 8) + (i % 8) / 4 != 9 && frame_got[i] !== frame_output(BARRED, start, i))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void bar_set(input string what);
+    set_inner[BARRED] = mirror_inner;
+    set_fir[BARRED] = mirror_fir;
+    barred_set = 1'b1;
+    barred_what = what;
+  endfunction
+
+  // Live set as the only set
+  function automatic void track_rebase();
+    compact_sets();
+    set_count = 1;
+  endfunction
+
+  // Tracking from the mirror as the live set
+  function automatic void track_start();
+    set_count = 0;
+    set_live = 0;
+    frame_start = -1;
+    frame_before_start = -1;
+    frame_before_set = -1;
+    add_set(-1, -1);
+    tracking = 1'b1;
+  endfunction
+
+  task automatic shadow_write(input logic [15:0] address, input logic [31:0] data, input bit as_set);
+    bit changed;
+    changed = mirror_write(address, data);
+    reg_write(address, data);
+    if (changed && as_set && tracking)
+      add_set(request_edge, acknowledge_edge);
+  endtask
+
+  // The live set must equal one of sets first to last once the frames after
+  // the last load have been captured
+  task automatic check_live(input int first, input int last, input string what);
+    bit found;
+    wait_until_edge(next_edge() + LATENCY + 24);
+    found = 1'b0;
+    for (int set = first; set <= last; set++)
+      if (sets_equal(set_live, set))
+        found = 1'b1;
+    if (!found)
+      fail($sformatf("%s: the outputs use set %0d, expected one of sets %0d to %0d", what, set_live, first, last));
+  endtask
+
+  function automatic logic [31:0] random_inner_word();
+    int offset;
+    int gain;
+    int skew;
+    offset = random_range(-200, 200);
+    gain = random_range(-300, 300);
+    skew = random_range(-400, 400);
+    return {11'(skew), 11'(gain), 10'(offset)};
+  endfunction
+
+  function automatic logic [15:0] random_tap(input int i);
+    return i == 1 ? 16'(16384 + random_range(-2000, 2000)) : 16'(random_range(-2000, 2000));
+  endfunction
+
+  function automatic logic [15:0] inner_set_address(input int inner_set, input int p);
+    return INNER_SET + 16'(256 * (p / 8) + 8 * inner_set + p % 8);
+  endfunction
+
+  function automatic logic [15:0] fir_set_address(input int fir_set, input int r, input int half);
+    return FIR_SET + 16'(256 * (fir_set / 32) + 2 * (4 * (fir_set % 32) + r) + half);
+  endfunction
+
+  function automatic logic [31:0] fir_set_half(input int fir_set, input int r, input int half);
+    logic [63:0] word;
+    word = '0;
+    for (int i = 0; i < NTAPS; i++)
+      word[16 * i +: 16] = tap_fir[fir_set][r][i];
+    return half == 0 ? word[31:0] : word[63:32];
+  endfunction
+
+  task automatic write_random_tap_set(input int fir_set, input int inner_set);
+    for (int p = 0; p < 32; p++) begin
+      tap_inner[inner_set][p] = random_inner_word();
+      reg_write(inner_set_address(inner_set, p), tap_inner[inner_set][p]);
+    end
+    for (int r = 0; r < 4; r++) begin
+      for (int i = 0; i < NTAPS; i++)
+        tap_fir[fir_set][r][i] = random_tap(i);
+      for (int half = 0; half < 2; half++)
+        reg_write(fir_set_address(fir_set, r, half), fir_set_half(fir_set, r, half));
+    end
+  endtask
 
   // ==========================================================================
   // Readback and adaptation
@@ -1461,6 +1895,11 @@ module tieq_tb;
   // from the reset state and its first pass is pass 1
   task automatic next_case(input string name, input int pass_limit);
     bit periodic;
+    restart_case(name, periodic);
+    run_case(periodic, pass_limit);
+  endtask
+
+  task automatic restart_case(input string name, output bit periodic);
     int first;
     source = SOURCE_ZERO;
     expect_mode = EXPECT_NONE;
@@ -1483,7 +1922,6 @@ module tieq_tb;
     dsp_reset_release();
     wait_locked();
     check_status(3'b010, {"before case ", name});
-    run_case(periodic, pass_limit);
   endtask
 
   task automatic run_case(input bit periodic, input int pass_limit);
@@ -1511,6 +1949,16 @@ module tieq_tb;
     run_adaptation(pass_limit);
   endtask
 
+  // Workload set and endless stream
+  task automatic start_workload();
+    load_case("workload");
+    power_up(4);
+    expect_mode = EXPECT_DEFAULT;
+    write_setup();
+    command(CMD_LOAD, EXPECT_CASE);
+    start_stream(0);
+  endtask
+
   // dsp_rst_n in traffic, cutting writes, and repeated releases
   task automatic test_dsp_reset();
     logic [31:0] data;
@@ -1521,12 +1969,7 @@ module tieq_tb;
     realtime     lock_time;
     realtime     reset_time;
     realtime     written_late;
-    load_case("workload");
-    power_up(4);
-    expect_mode = EXPECT_DEFAULT;
-    write_setup();
-    command(CMD_LOAD, EXPECT_CASE);
-    start_stream(0);
+    start_workload();
     wait_dsp(1500);
 
     // Mid-traffic reset, with a read held from the first clk_reg cycle after it
@@ -1641,12 +2084,7 @@ module tieq_tb;
     int          first_cycles;
     realtime     release_time;
     bit          acked;
-    load_case("workload");
-    power_up(4);
-    expect_mode = EXPECT_DEFAULT;
-    write_setup();
-    command(CMD_LOAD, EXPECT_CASE);
-    start_stream(0);
+    start_workload();
 
     for (int k = 0; k < 20; k++) begin
       target = (5 * k) % 32;
@@ -1711,15 +2149,7 @@ module tieq_tb;
     stream_start = 4;
 
     // Both resets released, no adc_frame
-    dsp_rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    valid_quiet_from = 24;
-    wait_reg(4);
-    port_checks_armed = 1'b1;
-    wait_until_edge(32);
-    @(posedge clk_reg);
-    #(reg_period_ns * 0.45);
-    reg_rst_n = 1'b1;
+    release_port_reset();
     dsp_phase(0.4);
     dsp_reset_release();
     wait_dsp(400);
@@ -1857,6 +2287,609 @@ module tieq_tb;
   endtask
 
   // ==========================================================================
+  // Requests that meet
+  // ==========================================================================
+  int          restart_edge = NEVER;
+  int          restart_count = 0;
+  int          pass_known = 0;
+  int          pass_old_request = -1;
+  int          pass_new_ack = -1;
+  int          other_count = 0;
+  logic [15:0] other_address [64];
+  logic [31:0] other_data [64];
+
+  // Every PASS read of the collide run goes through here, so that a pass
+  // restarted by a command is held to its earliest completion
+  task automatic read_pass(output logic [31:0] word);
+    reg_read(PASS, word);
+    if (int'(word[15:0]) == pass_known)
+      pass_old_request = request_edge;
+    else begin
+      pass_known = int'(word[15:0]);
+      pass_new_ack = acknowledge_edge;
+    end
+    if (restart_edge != NEVER && int'(word[15:0]) > restart_count) begin
+      if (acknowledge_edge < restart_edge + RESTART_EDGES)
+        fail($sformatf("pass %0d completed %0d edges after the command that restarted it, %0d at the earliest",
+                       restart_count + 1, acknowledge_edge - restart_edge, RESTART_EDGES));
+      note($sformatf("pass %0d, restarted by the command at edge %0d, completed %0d to %0d edges after it",
+                     restart_count + 1, restart_edge, pass_old_request - restart_edge, acknowledge_edge - restart_edge));
+      restart_edge = NEVER;
+    end
+  endtask
+
+  task automatic wait_pass_bit(input int count, input int bit_index, output logic [31:0] word);
+    int limit;
+    limit = dsp_edge + 2 * RESTART_EDGES;
+    do
+      read_pass(word);
+    while (!word[bit_index] && int'(word[15:0]) == count && dsp_edge < limit);
+    if (int'(word[15:0]) != count || !word[bit_index])
+      fail($sformatf("PASS reads %08h while the bench waits for %s of pass %0d", word,
+                     bit_index == COLLECTING ? "the collection" : "the steps", count + 1));
+  endtask
+
+  task automatic wait_pass_count(input int count, output logic [31:0] word);
+    int limit;
+    limit = dsp_edge + 2 * RESTART_EDGES;
+    do
+      read_pass(word);
+    while (int'(word[15:0]) < count && dsp_edge < limit);
+    if (int'(word[15:0]) != count)
+      fail($sformatf("PASS shows %0d completed passes, %0d expected", word[15:0], count));
+    else if (word[18:16] != 3'(pass_kind(count - 1)))
+      fail($sformatf("pass %0d reported kind %0d, expected %0d", count, word[18:16], pass_kind(count - 1)));
+  endtask
+
+  task automatic expect_stepping(input int count, input string what);
+    logic [31:0] word;
+    read_pass(word);
+    if (!word[STEPPING] || int'(word[15:0]) != count)
+      fail($sformatf("%s did not all land while pass %0d stepped (PASS %08h)", what, count + 1, word));
+  endtask
+
+  task automatic expect_passes(input int count, input string what);
+    logic [31:0] word;
+    read_pass(word);
+    if (int'(word[15:0]) != count)
+      fail($sformatf("%s: PASS shows %0d completed passes, %0d expected", what, word[15:0], count));
+  endtask
+
+  // One round of polls while a command waits. COMMAND is read before PASS,
+  // so a command found done while PASS still shows the steps did not wait.
+  task automatic poll_command(input int count, inout int steps_seen, output bit done);
+    logic [31:0] data;
+    logic [31:0] word;
+    reg_read(COMMAND, data);
+    done = !data[0];
+    if (pass_known > count)
+      return;
+    read_pass(word);
+    if (word[STEPPING] && int'(word[15:0]) == count) begin
+      steps_seen = request_edge;
+      if (done)
+        fail($sformatf("COMMAND reads done while pass %0d still steps", count + 1));
+    end
+  endtask
+
+  // A command written during the steps waits for the pass to end and shares
+  // its load: one change of the outputs, after the last sight of the steps
+  task automatic expect_shared_load(input int count, input int switches, input int steps_seen, input string what);
+    expect_passes(count + 1, what);
+    if (steps_seen < 0)
+      fail($sformatf("%s: no PASS read after the command showed the steps, so the row was not driven", what));
+    if (set_switches != switches + 1)
+      fail($sformatf("%s: the outputs changed set %0d times, once expected", what, set_switches - switches));
+    else if (set_switch_edge <= steps_seen)
+      fail($sformatf("%s: load at edge %0d, while the steps still ran at edge %0d", what, set_switch_edge, steps_seen));
+    note($sformatf("%s: steps last seen at edge %0d, load at edge %0d, COMMAND done by edge %0d",
+                   what, steps_seen, set_switch_edge, acknowledge_edge));
+  endtask
+
+  // One tap-set access while a RESTORE is busy: a read of the set that it
+  // copies, or a write to another set of the same memories
+  task automatic tap_access(input int k, input int fir_set, input int inner_set, input int other_fir,
+                            input int other_inner);
+    int path;
+    int r;
+    r = (k / 4) % 4;
+    path = 8 * r + (k / 2) % 8;
+    case (k % 4)
+      0: reg_expect(inner_set_address(inner_set, path), tap_inner[inner_set][path], 32'hffff_ffff,
+                    "INNER_SET read while a RESTORE is busy");
+      1: reg_expect(fir_set_address(fir_set, r, (k / 4) % 2), fir_set_half(fir_set, r, (k / 4) % 2), 32'hffff_ffff,
+                    "FIR_SET read while a RESTORE is busy");
+      2: begin
+        tap_inner[other_inner][path] = random_inner_word();
+        other_address[other_count] = inner_set_address(other_inner, path);
+        other_data[other_count] = tap_inner[other_inner][path];
+      end
+      default: begin
+        for (int i = 0; i < NTAPS; i++)
+          tap_fir[other_fir][r][i] = random_tap(i);
+        other_address[other_count] = fir_set_address(other_fir, r, 0);
+        other_data[other_count] = fir_set_half(other_fir, r, 0);
+      end
+    endcase
+    if (k % 4 >= 2) begin
+      reg_write(other_address[other_count], other_data[other_count]);
+      for (int i = 0; i < other_count; i++)
+        if (other_address[i] == other_address[other_count]) begin
+          other_data[i] = other_data[other_count];
+          other_count--;
+          break;
+        end
+      other_count++;
+    end
+  endtask
+
+  // Shadow writes while a LOAD waits for the steps to end, across the load,
+  // and two after it. The load must take every write done before it and
+  // none requested after it.
+  task automatic writes_across_load(input int count, output int steps_seen);
+    logic [31:0] inner;
+    int          path;
+    int          after_load;
+    int          writes;
+    int          lowest;
+    int          highest;
+    bit          bounded;
+    bit          done;
+    after_load = 0;
+    writes = 0;
+    steps_seen = -1;
+    done = 1'b0;
+    while (after_load < 2 && writes < 400) begin
+      path = (3 * writes + 2) % 32;
+      inner = mirror_inner[path];
+      inner[9:0] = inner[9:0] + 10'd37;
+      shadow_write(INNER + 16'(path), inner, 1'b1);
+      writes++;
+      if (done)
+        after_load++;
+      else
+        poll_command(count, steps_seen, done);
+    end
+    if (!done)
+      fail($sformatf("LOAD during the steps of pass %0d not done after %0d shadow writes", count + 1, writes));
+
+    lowest = 0;
+    highest = set_count - 1;
+    bounded = 1'b0;
+    for (int set = 1; set < set_count; set++) begin
+      if (set_done[set] < pass_old_request)
+        lowest = set;
+      if (!bounded && set_request[set] > pass_new_ack) begin
+        highest = set - 1;
+        bounded = 1'b1;
+      end
+    end
+    check_live(lowest, highest, $sformatf("shadow writes across the load of pass %0d", count + 1));
+    note($sformatf("pass %0d: %0d shadow writes across its load, which took set %0d of %0d to %0d",
+                   count + 1, writes, set_live, lowest, highest));
+  endtask
+
+  // Shadow rows on a stream. The first two passes step by zero, so that the
+  // shadow bank changes only through the port.
+  task automatic collide_shadow();
+    logic [31:0] word;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] written [4];
+    int          path;
+    int          difference;
+    int          switches;
+    int          steps_seen;
+    int          rounds;
+    int          writes;
+    bit          done;
+
+    load_case("workload");
+    power_up(4);
+    start_stream(0);
+    mirror_defaults();
+    track_start();
+    reg_write(STEP, 32'h0);
+    write_random_tap_set(50, 12);
+    write_random_tap_set(9, 30);
+
+    // Case set. Its outputs are compared with the model's as well, which
+    // holds the bench arithmetic to the model.
+    for (int i = 0; i < setup_lines; i++)
+      shadow_write(setup_addr[i], setup_data[i], 1'b1);
+    command(CMD_LOAD, -1);
+    expect_from = acknowledge_edge;
+    expect_until = expect_from + 2000;
+    expect_mode = EXPECT_CASE;
+    check_live(set_count - 1, set_count - 1, "load of the case set");
+    wait_until_edge(expect_until + LATENCY + 4);
+    expect_mode = EXPECT_NONE;
+    if (halves_checked_case < 1500)
+      fail($sformatf("only %0d cycles checked against the model and the bench arithmetic", halves_checked_case));
+
+    // Pass 1, inner offset: LOAD while it collects, which restarts it
+    reg_write(CTRL, 32'h1);
+    wait_pass_bit(0, COLLECTING, word);
+    wait_dsp(RESTART_DELAY);
+    for (int k = 0; k < 4; k++)
+      shadow_write(INNER + 16'(7 * k + 3), random_inner_word(), 1'b1);
+    read_pass(word);
+    if (!word[COLLECTING])
+      fail($sformatf("pass 1 no longer collects before the LOAD (PASS %08h)", word));
+    reg_write(COMMAND, CMD_LOAD);
+    restart_edge = request_edge;
+    restart_count = 0;
+    wait_not_busy(CMD_LOAD);
+    check_live(set_count - 1, set_count - 1, "LOAD while pass 1 collects");
+
+    // Shadow writes against its steps, then a LOAD during them with more
+    // writes until and after the pass's load
+    wait_pass_bit(0, STEPPING, word);
+    for (int k = 0; k < 6; k++) begin
+      path = (5 * k + 1) % 32;
+      if (k % 2 == 0)
+        shadow_write(INNER + 16'(path), random_inner_word(), 1'b1);
+      else
+        shadow_write(INNER_FRAC + 16'(path), random_word() & 32'h3fff_ffff, 1'b1);
+    end
+    expect_stepping(0, "INNER and INNER_FRAC writes");
+    switches = set_switches;
+    reg_write(COMMAND, CMD_LOAD);
+    writes_across_load(0, steps_seen);
+    expect_shared_load(0, switches, steps_seen, "LOAD during the steps of pass 1");
+    expect_mirror("after pass 1, with shadow writes against its steps and load");
+
+    // Pass 2, first-rank tap 0: RESTORE while it collects, which restarts it
+    wait_pass_bit(1, COLLECTING, word);
+    wait_dsp(RESTART_DELAY);
+    track_rebase();
+    restore_mirror(9, 30);
+    add_set(next_edge(), NEVER);
+    reg_write(COMMAND, restore_command(9, 30));
+    restart_edge = request_edge;
+    restart_count = 1;
+    wait_not_busy(restore_command(9, 30));
+    set_done[set_count - 1] = acknowledge_edge;
+    check_live(set_count - 1, set_count - 1, "RESTORE while pass 2 collects");
+
+    // Writes against its steps, each read back at once, and then a RESTORE
+    // during them. The RESTORE replaces those writes before the one load,
+    // so they never reach the outputs. While it is busy the tap-set
+    // memories are read and written, and INNER 9 is written again and
+    // again, which the host must not do.
+    wait_pass_bit(1, STEPPING, word);
+    for (int k = 0; k < 4; k++) begin
+      value = {16'h0, random_tap(0)};
+      shadow_write(FIR + 16'(4 * k), value, 1'b0);
+      reg_expect(FIR + 16'(4 * k), value, 32'hffff_ffff, "FIR written against the steps of pass 2");
+      value = random_inner_word();
+      shadow_write(INNER + 16'(8 * k + 5), value, 1'b0);
+      reg_expect(INNER + 16'(8 * k + 5), value, 32'hffff_ffff, "INNER written during the steps of pass 2");
+    end
+    expect_stepping(1, "FIR and INNER writes and their reads");
+    bar_set("RESTORE written during the steps of pass 2, which must replace it before the one load");
+    track_rebase();
+    restore_mirror(50, 12);
+    add_set(next_edge(), NEVER);
+    switches = set_switches;
+    steps_seen = -1;
+    rounds = 0;
+    reg_write(COMMAND, restore_command(50, 12));
+    writes = 0;
+    do begin
+      value = random_inner_word();
+      mirror_inner[9] = value;
+      add_set(next_edge(), NEVER);
+      reg_write(INNER + 16'd9, value);
+      writes++;
+      if (rounds % 2 == 0)
+        tap_access(rounds / 2, 50, 12, 51, 13);
+      poll_command(1, steps_seen, done);
+      rounds++;
+    end while (!done && rounds < 200);
+    check_live(1, set_count - 1, "RESTORE during the steps of pass 2");
+    expect_shared_load(1, switches, steps_seen, "RESTORE during the steps of pass 2");
+    barred_set = 1'b0;
+
+    // INNER 9 ends as the tap set's word or the last port write
+    reg_read(INNER + 16'd9, data);
+    if (data !== value && data !== tap_inner[12][9])
+      fail($sformatf("INNER 9 reads %08h after writes during a RESTORE, %08h or %08h expected",
+                     data, value, tap_inner[12][9]));
+    note($sformatf("RESTORE during the steps of pass 2: INNER 9 written %0d times while COMMAND read busy, ends as %s",
+                   writes, data === value ? "the last port write" : "the tap set's word"));
+    restore_mirror(50, 12);
+    mirror_inner[9] = data;
+    expect_mirror("after a RESTORE during the steps of pass 2");
+
+    // Pass 3, inner gain with MU_INNER 64: gain writes against steps that
+    // move g. The outputs are not followed again until the shadow bank has
+    // been read back.
+    reg_write(STEP, 32'h0000_0040);
+    wait_pass_bit(2, STEPPING, word);
+    tracking = 1'b0;
+    for (int r = 0; r < 4; r++) begin
+      path = 8 * r + 3;
+      written[r] = mirror_inner[path];
+      written[r][20:10] = written[r][20:10] + 11'd500;
+      shadow_write(INNER + 16'(path), written[r], 1'b0);
+    end
+    expect_stepping(2, "INNER writes against steps of MU_INNER 64");
+    wait_pass_count(3, word);
+    reg_write(CTRL, 32'h0);
+
+    // Up to 256 steps and the average restore follow each write, which move
+    // g by at most (256 + 256) 64 / 1024 + 1 = 33. Offset and skew stay.
+    for (int p = 0; p < 32; p++) begin
+      reg_read(INNER + 16'(p), data);
+      if (data[9:0] !== mirror_inner[p][9:0] || data[31:21] !== mirror_inner[p][31:21])
+        fail($sformatf("INNER %0d reads %08h after a gain pass, offset and skew of %08h expected",
+                       p, data, mirror_inner[p]));
+      if (p % 8 == 3) begin
+        difference = int'($signed(data[20:10])) - int'($signed(written[p / 8][20:10]));
+        if (difference > 33 || difference < -33)
+          fail($sformatf("INNER %0d reads gain %0d after pass 3, %0d from the gain written during its steps",
+                         p, int'($signed(data[20:10])), difference));
+      end
+      mirror_inner[p] = data;
+      reg_read(INNER_FRAC + 16'(p), data);
+      if (data[9:0] !== mirror_inner_frac[p][9:0] || data[29:20] !== mirror_inner_frac[p][29:20])
+        fail($sformatf("INNER_FRAC %0d reads %08h after a gain pass, offset and skew fractions of %08h expected",
+                       p, data, mirror_inner_frac[p]));
+      mirror_inner_frac[p] = data[29:0];
+    end
+    expect_mirror("after pass 3");
+    track_start();
+    wait_dsp(400);
+
+    for (int k = 0; k < other_count; k++)
+      reg_expect(other_address[k], other_data[k], 32'hffff_ffff, "tap-set word written while a RESTORE was busy");
+    tracking = 1'b0;
+    note($sformatf("%0d frames matched the expected coefficient sets, %0d set changes", frames_tracked, set_switches));
+  endtask
+
+  // reg_rst_n falls during an access at a chosen point, and reg_ack must be
+  // low from the second clk_reg edge after the fall. The request stays high
+  // until then, so that only the reset can take reg_ack low.
+  task automatic reset_edge_checks();
+    logic [31:0] unused;
+    int          outcome;
+    int          high_before;
+    high_before = 0;
+    for (int k = 0; k < 8; k++) begin
+      fork
+        port_access(1'b0, STEP, 32'h0, unused, outcome);
+        begin
+          @(posedge reg_req);
+          if (k < 4)
+            repeat (k + 1) @(posedge clk_reg);
+          else
+            @(posedge reg_ack);
+          #(reg_period_ns * (k % 2 == 0 ? 0.2 : 0.7));
+          port_resets++;
+          reg_rst_n = 1'b0;
+          @(posedge clk_reg);
+          #(0.1);
+          if (reg_ack === 1'b1)
+            high_before++;
+          @(posedge clk_reg);
+          #(0.1);
+          if (reg_ack !== 1'b0)
+            fail($sformatf("reg_ack %b after the second clk_reg edge after reg_rst_n fell", reg_ack));
+          reg_req = 1'b0;
+          wait_reg(2);
+          #(0.37 * reg_period_ns);
+          reg_rst_n = 1'b1;
+          idle_edge = -1;
+          port_reset_seen = 1'b1;
+        end
+      join
+      check_status(3'b010, "first access after a reg_rst_n during an access");
+    end
+    note($sformatf("8 reg_rst_n falls during accesses, reg_ack high after the first edge %0d times", high_before));
+  endtask
+
+  // Model checks after a pass; returns when the next pass collects
+  task automatic next_pass(input int count, output int collect_start);
+    logic [31:0] word;
+    bit          found;
+    wait_pass_count(count, word);
+    expect_mode = EXPECT_NONE;
+    load_expected($sformatf("tests/cases/%s/expected_pass%0d.hex", case_name, count));
+    expect_from = acknowledge_edge + 8;
+    expect_until = acknowledge_edge + 16000;
+    expect_mode = EXPECT_CASE;
+    wait_pass_bit(count, COLLECTING, word);
+    collect_start = acknowledge_edge;
+    load_readback($sformatf("tests/cases/%s/readback_pass%0d.hex", case_name, count), found);
+    compare_readback($sformatf("%s shadow bank after pass %0d", case_name, count));
+    load_readback($sformatf("tests/cases/%s/residual_pass%0d.hex", case_name, count), found);
+    compare_readback($sformatf("%s residuals of pass %0d", case_name, count));
+  endtask
+
+  // Port reads and same-word writes while the LMS engine reads the banks
+  task automatic residuals_while_stepping(input int count, input logic [31:0] words [16]);
+    logic [31:0] word;
+    logic [31:0] data;
+    logic [15:0] address;
+    int          bank;
+    int          accesses;
+    accesses = 0;
+    word = '0;
+    word[STEPPING] = 1'b1;
+    word[15:0] = 16'(count);
+    while (word[STEPPING] && int'(word[15:0]) == count && accesses < 200) begin
+      bank = random_range(0, 15);
+      address = RESIDUAL + 16'(256 * bank + random_range(64, 255));
+      if (accesses % 2 == 0) begin
+        reg_read(address, data);
+        if (data !== words[bank])
+          fail($sformatf("residual %04h reads %08h while pass %0d steps, model %08h",
+                         address, data, count + 1, words[bank]));
+      end else
+        reg_write(address, words[bank]);
+      accesses++;
+      if (accesses % 2 == 0)
+        read_pass(word);
+    end
+    note($sformatf("%0d residual accesses while pass %0d stepped", accesses, count + 1));
+  endtask
+
+  // Reads that follow the extractor's write front in two banks. Every word
+  // holds its earlier word until it is written, and the new one after.
+  task automatic residual_reads_while_collecting(input int count, input int collect_start, input int first_word,
+                                                 input int last_word, input int banks [2],
+                                                 input logic [31:0] earlier [16], input logic [31:0] current [16]);
+    logic [31:0] word;
+    logic [31:0] data;
+    int          bank;
+    int          index;
+    int          newest;
+    int          reads;
+    int          changes;
+    bit          old_seen;
+    index = first_word;
+    newest = -1;
+    reads = 0;
+    changes = 0;
+    old_seen = 1'b0;
+    word = '0;
+    word[15:0] = 16'(count);
+    while (!word[STEPPING] && int'(word[15:0]) == count && index <= last_word && reads < 1000) begin
+      bank = banks[index % 2];
+      if (!old_seen && index < (next_edge() - collect_start) / BLOCK - 2)
+        index = (next_edge() - collect_start) / BLOCK - 2;
+      reg_read(RESIDUAL + 16'(256 * bank + index), data);
+      reads++;
+      if (data === current[bank]) begin
+        if (old_seen)
+          changes++;
+        if (index > newest)
+          newest = index;
+        old_seen = 1'b0;
+        index++;
+      end else if (data === earlier[bank]) begin
+        if (index <= newest)
+          fail($sformatf("residual word %0d of bank %0d reads its earlier word after word %0d was written",
+                         index, bank, newest));
+        old_seen = 1'b1;
+      end else
+        fail($sformatf("residual word %0d of bank %0d reads %08h while pass %0d collects, %08h or %08h expected",
+                       index, bank, data, count + 1, earlier[bank], current[bank]));
+      if (reads % 4 == 0)
+        read_pass(word);
+    end
+    if (changes == 0)
+      fail($sformatf("no residual read of pass %0d saw its word written", count + 1));
+    note($sformatf("%0d reads at the extractor's write front while pass %0d collected, %0d words seen before and after their write",
+                   reads, count + 1, changes));
+  endtask
+
+  // The host rule forbids port writes to residuals while a pass collects.
+  // The run breaks it once, at the end, to see that either order leaves one
+  // whole word.
+  task automatic residual_writes_while_collecting(input int count, input int collect_start,
+                                                  input logic [31:0] current [16]);
+    logic [15:0] address [8];
+    logic [31:0] value [8];
+    logic [31:0] word;
+    logic [31:0] data;
+    int          index;
+    int          kept;
+    for (int k = 0; k < 8; k++) begin
+      index = (next_edge() - collect_start) / BLOCK + k % 3 - 1;
+      if (index < 0)
+        index = 0;
+      if (index > 255)
+        index = 255;
+      address[k] = RESIDUAL + 16'(256 * (2 * k + 1) + index);
+      value[k] = ~current[2 * k + 1];
+      reg_write(address[k], value[k]);
+    end
+    reg_write(CTRL, 32'h0);
+    read_pass(word);
+    if (word[COLLECTING] || int'(word[15:0]) != count)
+      fail($sformatf("PASS reads %08h after ADAPT_EN was cleared while pass %0d collected", word, count + 1));
+    wait_dsp(4 * BLOCK);
+    kept = 0;
+    for (int k = 0; k < 8; k++) begin
+      reg_read(address[k], data);
+      if (data === value[k])
+        kept++;
+      else if (data !== current[2 * k + 1])
+        fail($sformatf("residual %04h reads %08h after a port write of %08h during collection, model %08h",
+                       address[k], data, value[k], current[2 * k + 1]));
+    end
+    note($sformatf("8 residual writes at the extractor's front: %0d kept the port's word, %0d the extractor's",
+                   kept, 8 - kept));
+  endtask
+
+  // Residual rows on a periodic case, whose residuals the model gives. Every
+  // address of a bank holds the same word after a pass.
+  task automatic collide_residuals();
+    logic [31:0] word;
+    logic [31:0] residual [2][16];
+    logic [31:0] marker [16];
+    int          banks [2];
+    bit          periodic;
+    bit          found;
+    int          collect_start;
+
+    restart_case("planted", periodic);
+    pass_known = 0;
+    for (int n = 0; n < 2; n++) begin
+      load_readback($sformatf("tests/cases/planted/residual_pass%0d.hex", n + 1), found);
+      if (!found || readback_lines != 16)
+        fail($sformatf("planted residual_pass%0d.hex does not hold 16 words", n + 1));
+      for (int i = 0; i < readback_lines; i++)
+        residual[n][int'(readback_addr[i] - RESIDUAL) / 256 % 16] = readback_data[i];
+    end
+
+    expect_mode = EXPECT_DEFAULT;
+    for (int i = 0; i < setup_lines; i++)
+      if (setup_addr[i] != CTRL)
+        reg_write(setup_addr[i], setup_data[i]);
+    command(CMD_LOAD, EXPECT_CASE);
+    wait_switch_done();
+
+    // Markers in words 4 to 67 of two banks, before any pass collects
+    banks = '{2, 3};
+    for (int b = 0; b < 16; b++)
+      marker[b] = ~residual[0][b];
+    for (int index = 4; index < 68; index++)
+      reg_write(RESIDUAL + 16'(256 * banks[index % 2] + index), marker[banks[index % 2]]);
+    reg_write(CTRL, 32'h1);
+    expect_until = acknowledge_edge + 16000;
+
+    // Pass 1: reads at the write front, then reads and same-word writes
+    // while the LMS engine reads the banks
+    wait_pass_bit(0, COLLECTING, word);
+    collect_start = acknowledge_edge;
+    residual_reads_while_collecting(0, collect_start, 4, 67, banks, marker, residual[0]);
+    wait_pass_bit(0, STEPPING, word);
+    residuals_while_stepping(0, residual[0]);
+
+    // Pass 2: port writes at the write front, then ADAPT_EN cleared
+    next_pass(1, collect_start);
+    residual_writes_while_collecting(1, collect_start, residual[1]);
+    expect_mode = EXPECT_NONE;
+  endtask
+
+  task automatic test_collide();
+    // A port access takes at most one clk_reg cycle to reach the crossing,
+    // three clk_div4 cycles to be seen, five to complete and two clk_reg
+    // cycles back, and reg_ack is sampled at the falling edge after it rises
+    access_max = 2 + int'($floor((32.0 * dsp_period_ns + 2.0 * reg_period_ns) / reg_period_ns));
+    collide_shadow();
+    reset_edge_checks();
+    collide_residuals();
+    note($sformatf("longest accesses in clk_reg cycles: registers %0d, RESIDUAL %0d, INNER_SET %0d, FIR_SET %0d; %0d at most",
+                   region_longest[0], region_longest[1], region_longest[2], region_longest[3], access_max));
+    note($sformatf("accesses over %0d cycles: registers %0d, RESIDUAL %0d, INNER_SET %0d, FIR_SET %0d",
+                   access_max, region_slow[0], region_slow[1], region_slow[2], region_slow[3]));
+  endtask
+
+  // ==========================================================================
   // Figures and verdict
   // ==========================================================================
   task automatic report_figures();
@@ -1914,17 +2947,20 @@ module tieq_tb;
       random_state = random_state ^ seed;
     case (test_name)
       "memories": watchdog_us = 4000.0;
+      "collide": watchdog_us = 1000.0;
       "ideal", "planted", "fullscale": watchdog_us = 400.0;
       default: watchdog_us = 300.0;
     endcase
 
     // Clock periods of each test are set before the clocks start. The memory
     // test runs clk_dsp at a quarter of its rate: its accesses are then set by
-    // clk_reg and the crossing, and it simulates far fewer clk_dsp cycles.
-    if (test_name == "memories")
+    // clk_reg and the crossing, and it simulates far fewer clk_dsp cycles. The
+    // collide test does the same so that port accesses follow each other
+    // within fewer clk_div4 cycles and meet short events such as a load.
+    if (test_name == "memories" || test_name == "collide")
       dsp_period_ns = 4.0 * dsp_period_ns;
     case (test_name)
-      "dsp_reset", "reg_reset", "frame", "load": reg_period_ns = 10.03;
+      "dsp_reset", "reg_reset", "frame", "load", "collide": reg_period_ns = 10.03;
       default: reg_period_ns = 10.0;
     endcase
 
@@ -1945,12 +2981,10 @@ module tieq_tb;
       "ideal":     test_case("ideal", 6);
       "planted":   test_case("planted", 6);
       "fullscale": test_case("fullscale", 3);
-      "tone1g": begin
+      "cases": begin
         test_case("tone1g", 1);
         next_case("ties", 1);
-      end
-      "extremes": begin
-        test_case("extremes", 0);
+        next_case("extremes", 0);
         next_case("digits1", 0);
         next_case("digits2", 0);
       end
@@ -1958,6 +2992,7 @@ module tieq_tb;
       "reg_reset": test_reg_reset();
       "frame":     test_frame();
       "load":      test_load();
+      "collide":   test_collide();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
