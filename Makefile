@@ -51,10 +51,13 @@ ci: model-test
 # --------------------------------------------------------------------------
 # Whole rebuild and sign-off (hours; outside CI)
 # --------------------------------------------------------------------------
+# The own checks run whatever the verdict, and a failure of either fails
 signoff:
-	$(MAKE) gds
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/tieq
-	$(MAKE) xprop reset-phase own-layout-checks
+	$(MAKE) gds route-picture
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/tieq || status=1; \
+	$(MAKE) -k xprop reset-phase own-layout-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

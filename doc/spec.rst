@@ -410,6 +410,32 @@ are stacked on the west edge below it with their pins facing east. The datapath
 flows west to east along the south edge, from the input register in converter
 order to the output register in time order.
 
+8.3 Outline
+-----------
+
+The outline follows from the macro row and the utilization target. The row
+sets the core width: ten pairs of 8.36 um macros with a pin channel of at least
+7.5 um each give 242.2 um. The core height is then the area to be placed over
+52% of that width, 140.2 um. That outline is 1.73:1, below the 1.8:1 minimum,
+so the width is raised until the aspect is 1.8:1, and the channels share the
+extra width.
+flow/floorplan.py makes this derivation from the synthesized netlist. For the
+frozen RTL it gives the figures in the following table.
+
+==========================================  ==================
+Item                                        Value
+==========================================  ==================
+Standard-cell area at synthesis             9,143.2 um2
+Growth from the scan swap (9,104 flops)     663.7 um2
+Tap and end-cap cells                       103.4 um2
+Macros (20 x 256x32, 2 x 128x64)            7,744.7 um2
+Core                                        247.428 x 137.430 um
+Aspect                                      1.80:1
+Utilization at the floorplan stage          51.9%
+Pin channel                                 8.023 um
+Die (2.16 um core margin on every side)     251.748 x 141.750 um
+==========================================  ==================
+
 9. Sizes
 ========
 
@@ -429,12 +455,12 @@ Instances are counted as every cell of the synthesized netlist (ORFS
 1_2_yosys.v), macros included. The trial synthesis gave the figures in the
 following table.
 
-===========================================================  =======  ========
-Synthesis                                                    NTAPS    Cells
-===========================================================  =======  ========
-Units and every small module kept apart                      3        91,191
-Units kept, modules under 10,000 NAND2 equivalents flattened 2        69,696
-===========================================================  =======  ========
+============================================================  =======  ========
+Synthesis                                                     NTAPS    Cells
+============================================================  =======  ========
+Units and every small module kept apart                       3        91,191
+Units kept, modules under 10,000 NAND2 equivalents flattened  2        69,696
+============================================================  =======  ========
 
 Each first-rank tap costs about 4,900 cells (FIR alone, 10,149 cells at NTAPS 2
 against 14,980 at NTAPS 3), and the adaptation side about 40,000 cells whatever
@@ -443,7 +469,7 @@ NTAPS is. Kept apart, the small modules also held about 4,600 tie cells and
 instances. The taps then reach x[t - 1] and x[t].
 
 10. Adaptation performance
-=========================
+==========================
 
 The figures below come from the reference model's adaptation study
 (model/study_adaptation.py) and are estimates of the method, not of the
@@ -466,3 +492,22 @@ under one coefficient set, and the central-difference skew term is exact at one
 frequency only. The average restore (7.4), the fraction bits (7.3) and the
 scaled residual (7.1) each hold as specified. The convergence fault is open in
 the design review record.
+
+11. Design freeze
+=================
+
+The RTL is frozen at commit 0fc5af4. The files under rtl/ have not changed
+since, and the layout runs of the first full pass were made from them. The
+outline of section 8.3 is derived from the synthesized netlist of that commit.
+Any later RTL change needs a reason from a report, a review finding or a
+failing test, and is listed with that reason in the following table.
+
+===============================  ==================================================
+Change                           Reason
+===============================  ==================================================
+Extractor products as one        The sign-off RTL check pairs registers by name.
+register a sample position       Synthesis splits the 16-word product array in two
+                                 halves (product[0], product[1]), whose bit names
+                                 collide with the RTL's word names, so 50 registers
+                                 pair wrongly. Pending, not yet made.
+===============================  ==================================================

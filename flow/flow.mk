@@ -9,6 +9,7 @@ FLOW_LOGS    := $(FLOW_BUILD)/logs/asap7/tieq/base
 FLOW_STAMPS  := $(FLOW_BUILD)/stamps
 FLOW_THREADS ?= 8
 FLOW_PYTHON  ?= python3
+PYTHON_EXE   ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 
 include $(TIEQ_ROOT)/flow/dont_use.mk
@@ -235,11 +236,16 @@ $(FLOW_BUILD)/reports/place_global.png: $(FLOW_CHECKS)/place_global.json $(TIEQ_
 	mkdir -p $(dir $@)
 	$(FLOW_PYTHON) $(TIEQ_ROOT)/flow/layout_picture.py $< $(FLOW_CHECKS)/place_global.cells.tsv $@
 
+$(FLOW_BUILD)/reports/tieq_routed.png: $(FLOW_BUILD)/final.gds $(TIEQ_ROOT)/flow/route_picture.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) $(TIEQ_ROOT)/flow/route_picture.py $< \
+	    $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@
+
 #------------------------------------------------------------------------------
 # Targets
 #------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place place-detail cts hold grt route eco gds place-timing route-trial ir-trial place-picture ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place place-detail cts hold grt route eco gds place-timing route-trial ir-trial place-picture route-picture ci-flow check-floorplan check-floorplan-bad
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -255,6 +261,7 @@ place-timing: $(FLOW_BUILD)/reports/place_timing.txt
 route-trial: $(FLOW_BUILD)/reports/route_trial.txt
 ir-trial: $(FLOW_BUILD)/reports/ir_trial.txt
 place-picture: $(FLOW_BUILD)/reports/place_global.png
+route-picture: $(FLOW_BUILD)/reports/tieq_routed.png
 
 check-floorplan: $(FLOW_CHECKS)/place_global.json
 	$(FLOW_PYTHON) $(TIEQ_ROOT)/scripts/check_floorplan.py $<

@@ -2,9 +2,9 @@
 .. README.rst  Run table of tieq
 .. ==========================================================================
 
-=============
+==============
 tieq run table
-=============
+==============
 
 Each row is one run that decided something. Slack is the worst setup slack
 over all clock pairs at the slow corner with 5% OCV and uncertainty, hold the

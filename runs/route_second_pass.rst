@@ -1,0 +1,94 @@
+.. ==========================================================================
+.. route_second_pass.rst  SRAM clock feed, hold stage and routing
+.. ==========================================================================
+
+==============================================
+Second pass: SRAM clock feed, hold and routing
+==============================================
+
+This pass rebuilt every stage from synthesis on an empty build folder, with
+the RTL of commit 0fc5af4 and the flow of commit 94dba38. Clock and timing
+figures are the flow's own or the project's scripts', named with each table.
+Sign-off figures are in section 4.
+
+1. SRAM clock feed
+==================
+
+In the first pass each SRAM hung on its own buffer from a leaf net of the
+clk_div4 register tree. Those buffers stood at the SRAMs, 50 to 76 um from
+the tree, and their input wire made the residual-store flops on the same nets
+the latest clk_div4 sinks. The SRAM clock pins now have a small tree of their
+own: a BUFx12f beside the clk_div4 root gate, a BUFx12f trunk under the middle
+of the macro row, and one BUFx8 under each pin channel clocking the two SRAMs
+that face each other across it (eleven channel buffers for 22 SRAMs). The
+SRAMs need 50 ps of input hold, so their clock is set 40 ps ahead of the mean
+clk_div4 register arrival. The flow's log (4_1_cts.log) shows that the feed
+met that target with no delay buffer:
+
+.. code-block:: text
+
+   [INFO FLW-0914] post_cts.tcl: mean clock arrival (ps) clk_dsp 422.5 clk_div2 398.6 clk_div4 400.8
+   [INFO FLW-0916] post_cts.tcl: SRAM clock arrival 379.2 ps, target 378.6 ps
+
+The following table compares scripts/clock_report.tcl on the clock-tree
+databases of both passes (placement parasitics, derates off).
+
+=====================================  ===========  ===========  ========
+Figure at SS                           First pass   This pass    Target
+=====================================  ===========  ===========  ========
+Insertion clk_dsp                      490 ps       490 ps       350 ps
+Insertion clk_div2                     445 ps       445 ps       420 ps
+Insertion clk_div4                     570 ps       484 ps       420 ps
+Skew clk_dsp                           n/a          71 ps        80 ps
+Skew clk_div2                          n/a          65 ps        80 ps
+Skew clk_div4, SRAM pins included      189 ps       151 ps       80 ps
+Skew clk_dsp to clk_div2 at crossings  51 ps        51 ps        80 ps
+Skew clk_dsp to clk_div4 at crossings  133 ps       96 ps        80 ps
+=====================================  ===========  ===========  ========
+
+At FF the insertion delays are 316, 286 and 330 ps, within their targets, and
+clk_div4 skew is 111 ps. The clk_div4 skew is now set by the SRAM pins, which
+are early by design, against the latest residual-store flop (ce[15]). The
+insertion delays at SS remain over their targets in every clock.
+
+2. Hold stage
+=============
+
+Hold repair after the tree stopped at its cap of 6% of the instances (4,295
+buffers) with 3,850 endpoints failing at first. The resizer then spent about
+one minute for every 65 endpoints, and on global-route parasitics about one
+minute for every 30, which made a full repair at either stage longer than the
+detailed route. A hold stage (flow/hold_fix.tcl) now follows the tree. In each
+round it finds every endpoint under the 8 ps margin, puts one BUFx2 in front
+of it (one buffer for the failing loads of one net) where the endpoint's setup
+slack is at least 60 ps, and times once. Its log (4_2_hold.log):
+
+.. code-block:: text
+
+   [INFO FLW-0930] hold_fix.tcl: round 1, 4690 endpoints under the margin, 4550 buffered, 0 without setup slack, 0 ports
+   [INFO FLW-0930] hold_fix.tcl: round 4, 1384 endpoints under the margin, 1325 buffered, 0 without setup slack, 0 ports
+   [INFO FLW-0930] hold_fix.tcl: round 8, 54 endpoints under the margin, 54 buffered, 0 without setup slack, 0 ports
+   [INFO FLW-0931] hold_fix.tcl: 12323 hold buffers
+
+The stage took about five minutes. Every endpoint had the setup slack for its
+buffers. Most of them are scan inputs, whose shift paths have no logic between
+flops. The count is high because every round adds the same small delay and
+some endpoints needed eight rounds. A delay cell would need fewer, but the
+platform bars the HB cells through its don't-use list, which the project keeps.
+
+The following table gives timing of the global-route database, one corner a
+session in the func mode, with placement parasitics
+(build/flow/reports/grt_corner_SS.log and _FF.log).
+
+=======  ===================  ==================  ==================  =================
+Corner   Setup WNS, first     Hold WNS, first     Setup WNS, this     Hold WNS, this
+=======  ===================  ==================  ==================  =================
+SS       +18.8 ps             -160.3 ps           +18.8 ps            +9.0 ps
+FF       +381.2 ps            -156.8 ps           +383.3 ps           -8.2 ps
+=======  ===================  ==================  ==================  =================
+
+The hold misses left at FF are five clk_div4 scan inputs in the adaptation
+control (u_lms.issue_wait[0], u_tapset_store.fir_pending[0] and three more),
+at up to -8.2 ps, which ran out of rounds. Global routing ended with no
+overflow (5_1_grt.log, 9 min): M2 37.5%, M3 32.1%, M4 28.5% of their
+resources. The database then held 85,877 instances, 22 of them macros.
