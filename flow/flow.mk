@@ -16,6 +16,7 @@ include $(TIEQ_ROOT)/flow/dont_use.mk
 include $(TIEQ_ROOT)/flow/cts.mk
 include $(TIEQ_ROOT)/flow/hold.mk
 include $(TIEQ_ROOT)/flow/route.mk
+include $(TIEQ_ROOT)/flow/droute.mk
 include $(TIEQ_ROOT)/flow/eco.mk
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -65,7 +66,10 @@ HOLD_INPUTS = $(FLOW_STAMPS)/cts.hash \
 ROUTE_INPUTS = $(FLOW_STAMPS)/hold.hash \
                $(TIEQ_ROOT)/flow/route.mk
 
-ECO_INPUTS = $(FLOW_STAMPS)/route.hash \
+DROUTE_INPUTS = $(FLOW_STAMPS)/route.hash \
+                $(TIEQ_ROOT)/flow/droute.mk
+
+ECO_INPUTS = $(FLOW_STAMPS)/droute.hash \
              $(TIEQ_ROOT)/flow/eco.mk \
              $(TIEQ_ROOT)/flow/eco.tcl
 
@@ -93,7 +97,10 @@ $(FLOW_STAMPS)/hold.hash: $(FLOW_STAMPS)/cts.hash FORCE
 $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/hold.hash FORCE
 	@$(CONTENT_HASH) $@ $(ROUTE_INPUTS)
 
-$(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash FORCE
+$(FLOW_STAMPS)/droute.hash: $(FLOW_STAMPS)/route.hash FORCE
+	@$(CONTENT_HASH) $@ $(DROUTE_INPUTS)
+
+$(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/droute.hash FORCE
 	@$(CONTENT_HASH) $@ $(ECO_INPUTS)
 
 #------------------------------------------------------------------------------
@@ -166,8 +173,8 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_STAMPS)/route.hash $(FLOW_BUILD)/hold.odb
 	$(ORFS) $(ROUTE_SETTINGS) do-5_1_grt
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
-$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb
-	$(ORFS) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/droute.hash $(FLOW_BUILD)/grt.odb
+	$(ORFS) $(ROUTE_SETTINGS) $(DROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 #------------------------------------------------------------------------------
