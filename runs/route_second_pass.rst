@@ -92,3 +92,61 @@ control (u_lms.issue_wait[0], u_tapset_store.fir_pending[0] and three more),
 at up to -8.2 ps, which ran out of rounds. Global routing ended with no
 overflow (5_1_grt.log, 9 min): M2 37.5%, M3 32.1%, M4 28.5% of their
 resources. The database then held 85,877 instances, 22 of them macros.
+
+3. Detailed routing
+===================
+
+Detailed routing of this database ran twice at eight threads, and neither run
+finished its second iteration in the session. The first run was stopped in
+its second iteration, which had reached 10% after 7 minutes and was heading
+for about 70. The second was started with DETAILED_ROUTE_END_ITERATION = 1
+to get a routed database sooner, but the router counts that setting from
+zero and went on into the same second iteration. Both first iterations gave
+the same result (5_2_route.log):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 29496.
+   [INFO DRT-0267] cpu time = 08:51:10, elapsed time = 01:08:22, memory = 25758.82 (MB), peak = 28497.96 (MB)
+
+The first pass's router had 16,430 violations at 80% of its first iteration,
+against 17,217 here, so the 12,323 hold buffers are not the main cause. Global
+routing shows no overflow and M2 at 37% of its resources, so the violations
+are local. Their kinds were not read in this session, because the router
+writes its report only at the end. Until the router finishes with few
+violations, there is no routed database, no GDS and no whole sign-off run.
+
+4. Sign-off
+===========
+
+Sign-off ran on the global-route database only, for the checks that read the
+netlist or the placement (build/signoff/grt_logic). Its results were not in when this record was written.
+
+5. Clock insertion delay
+========================
+
+The clock path to the u_clocks.rst_div flop at SS, with the 5% late derate
+and placement parasitics, was read on the hold-stage database. It arrives at
+458.5 ps and shows where the delay goes, in ps:
+
+.. code-block:: text
+
+   clk_dsp (in)                                    30.9
+   clkbuf_0_clk_dsp, clkbuf_1_0__f_clk_dsp        58.5   tree ahead of the root buffer
+   u_clocks.u_dsp_root.u_cell (BUFx4f, RVT)        55.6   81.6 ps output slew
+   delaybuf_12 .. delaybuf_16                     114.0   balancing against gated branches
+   clkbuf_regs_0 .. clkbuf_leaf_20 (6 levels)     199.0
+
+The tree builder balances the ungated registers against the branches behind
+the unit clock gates (u_inner.u_coef_gate and others) with five delay buffers,
+and builds two levels of its own ahead of the root buffer. The RVT root buffer
+drives its loads with a slow edge. Each of these is a cause to remove before
+the 350 ps target can be met. None was changed in this pass.
+
+6. Not done in this pass
+========================
+
+The ECO stage, the GDS, the whole sign-off run, the routed layout picture and
+the own scripts on the final database (scan shift, clock report, SLVT share,
+crossing report) did not run, since no routed database exists. The static IR
+drop with the bump sources is unmeasured.
