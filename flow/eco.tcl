@@ -33,6 +33,12 @@ proc tieq_slack {} {
 # Timing on extracted parasitics
 #------------------------------------------------------------------------------
 
+# The resizer's hold buffers after the tree and those of the hold stage
+# reach the rails by abutment but are on no supply net in the database
+# (sign-off's grid check counted 33,246 such pins on the global-route
+# database), so they are connected here.
+global_connect
+
 # The database is written before extraction, which drops the router's
 # patches from the session.
 write_db $eco_odb
