@@ -120,7 +120,31 @@ violations, there is no routed database, no GDS and no whole sign-off run.
 ===========
 
 Sign-off ran on the global-route database only, for the checks that read the
-netlist or the placement (build/signoff/grt_logic). Its results were not in when this record was written.
+netlist or the placement (``signoff run --only`` with the database given as
+build/flow/grt.odb, output in build/signoff/grt_logic). Its results are given
+in the following table.
+
+===========  ========  ==============================================================
+Check        Result    Items that failed
+===========  ========  ==============================================================
+placement    pass
+size         pass
+structure    pass
+macros       pass
+crossings    pass
+equiv        pass
+gatesim      fail      test=collide on both netlists, as on the RTL (DR-16, DR-17)
+rtl          fail      50 of 9,178 registers, all in the extractor's product array
+grid         fail      33,246 supply pins of hold buffers on no net
+===========  ========  ==============================================================
+
+The rtl failure is a naming fault. Synthesis splits the 16-word product array
+into two halves named product[0] and product[1], whose bit names collide with
+the RTL's word names, so the check pairs 14 registers with the wrong RTL bits
+and 36 accumulator registers behind them do not match. The grid failure comes
+from the hold buffers of the tree stage and the hold stage, which reach the
+rails by abutment but were never connected to the supply nets in the database.
+The ECO stage now runs global_connect (commit c01b837), which has not run yet.
 
 5. Clock insertion delay
 ========================

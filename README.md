@@ -22,21 +22,25 @@ section 11). The outline is 251.748 x 141.750 um (core 247.428 x 137.430 um,
 utilization in doc/spec.rst, section 8.3.
 
 Closed: the design and lock checks of `signoff`, the four-state and 100-reset
-simulations, the floorplan and scan checks, global routing with no overflow,
-and gate-level simulation of the synthesized netlist.
+simulations, the floorplan and scan checks, and global routing with no
+overflow. On the global-route database (run route-second-grt), the sign-off
+checks placement, size, structure, macros, crossings and equiv pass, and
+gate-level simulation passes every bench run but `test=collide`.
 
 Open, each with its reason in signoff/pending or the design review record:
 
 - Two outcomes of the interface's requests that meet fail in the bench run
   `test=collide` (DR-16, DR-17). While that run fails, `signoff` cannot run
   coverage and mutants, so neither is measured on the project.
+- The supply pins of the hold buffers were on no net in the global-route
+  database (sign-off grid check). The ECO stage now connects them, but has not
+  run yet.
 - The sign-off RTL check pairs 50 extractor registers wrongly, because
   synthesis splits the product array in two halves whose names collide with
   the RTL's (doc/spec.rst, section 11).
 - The clock trees miss their insertion-delay targets at SS in every clock,
   and clk_div4 misses its skew target.
 - The adaptation method does not converge on planted mismatch (DR-14).
-
 - Detailed routing has not finished. Its first iteration leaves 29,496
   violations after 68 minutes, and the second runs longer than a session
   allows (runs/route_second_pass.rst). So there is no routed database, GDS or
