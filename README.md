@@ -87,11 +87,12 @@ which cannot run while it fails, so those checks end OPEN and CI passes. On a
 clean clone with an empty HOME, CI took 26 min 1 s at commit 10599ad, so the
 20-minute aim is missed (synthesis through global placement is about 19 min).
 
-`make signoff` rebuilds every stage from a clean checkout to GDS (about three
-hours at eight threads, most of it in the clock-tree stage and detailed
-routing), runs the whole sign-off and then the project's own scripts: scan
-shift, clock report, SLVT share and crossing report on the final database,
-and the four-state and 100-reset simulations.
+`make signoff` rebuilds every stage from a clean checkout to GDS, runs the
+whole sign-off and then the project's own scripts: scan shift, clock report,
+SLVT share and crossing report on the final database, and the four-state and
+100-reset simulations. At eight threads the stages through global routing
+took about 75 minutes in run route-second-grt. No run has yet finished detailed
+routing, so `make signoff` has never completed.
 
 ## Tools
 
