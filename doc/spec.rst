@@ -505,9 +505,14 @@ failing test, and is listed with that reason in the following table.
 ===============================  ==================================================
 Change                           Reason
 ===============================  ==================================================
-Extractor products as one        The sign-off RTL check pairs registers by name.
-register a sample position       Synthesis splits the 16-word product array in two
-                                 halves (product[0], product[1]), whose bit names
-                                 collide with the RTL's word names, so 50 registers
-                                 pair wrongly. Pending, not yet made.
+Extractor products as packed     The sign-off RTL check pairs registers by name.
+arrays (product and              Synthesis splits the unpacked 16-word product
+product_negative)                array into two halves (product[0], product[1]),
+                                 whose bit names collide with the RTL's word
+                                 names, so 50 registers pair wrongly. A Yosys
+                                 synthesis of the extractor alone with the packed
+                                 form gave one 224-bit register named product.
+                                 Pending, not yet made.
+Two outcomes of requests that    The bench run test=collide fails on them (DR-16,
+meet (DR-16, DR-17)              DR-17 in the design review record). Pending.
 ===============================  ==================================================
