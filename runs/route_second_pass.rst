@@ -110,11 +110,20 @@ the same result (5_2_route.log):
    [INFO DRT-0267] cpu time = 08:51:10, elapsed time = 01:08:22, memory = 25758.82 (MB), peak = 28497.96 (MB)
 
 The first pass's router had 16,430 violations at 80% of its first iteration,
-against 17,217 here, so the 12,323 hold buffers are not the main cause. Global
-routing shows no overflow and M2 at 37% of its resources, so the violations
-are local. Their kinds were not read in this session, because the router
-writes its report only at the end. Until the router finishes with few
-violations, there is no routed database, no GDS and no whole sign-off run.
+against 17,217 here, so the 12,323 hold buffers are not the main cause. The
+router's table after the first iteration (runs/droute_excerpt.txt) puts 17,051
+of the violations on M2, 6,943 on M3 and 4,063 on M4, and almost none above.
+On M2 they are mostly end-of-line keep-outs (7,824), rechecks (4,110), shorts
+(2,856) and end-of-line spacing (1,561). The wiring is just as low: M2 to M4
+carry 451,355 of 535,882 um, M5 and M6 about 84,000 um, and M7 870 um, with
+504,052 vias from M2 to M3. Global routing shows no overflow and M2 at 37% of
+its resources, so the crowding is local, at the cell pins. The second
+iteration had brought the count to 22,138 at 30% when it was stopped for the
+end of the session. Until the router finishes with few violations, there is
+no routed database, no GDS and no whole sign-off run. The next run should
+take capacity off M2 and M3 in global routing, so that longer nets climb to
+M5 to M7, and spread the cells around the densest pins; both are judged at
+global routing before the router starts again.
 
 4. Sign-off
 ===========

@@ -42,8 +42,8 @@ Open, each with its reason in signoff/pending or the design review record:
   and clk_div4 misses its skew target.
 - The adaptation method does not converge on planted mismatch (DR-14).
 - Detailed routing has not finished. Its first iteration leaves 29,496
-  violations after 68 minutes, and the second runs longer than a session
-  allows (runs/route_second_pass.rst). So there is no routed database, GDS or
+  violations after 68 minutes, 17,051 of them on M2 at the cell pins, and the
+  second runs longer than a session allows (runs/route_second_pass.rst). So there is no routed database, GDS or
   whole sign-off run yet, and routed slack, IR drop, DRC and LVS are
   unmeasured.
 
