@@ -232,6 +232,14 @@ $(FLOW_BUILD)/reports/route_trial.txt: $(FLOW_BUILD)/place.odb $(TIEQ_ROOT)/flow
 	    RUN_SCRIPT=$(TIEQ_ROOT)/flow/route_trial.tcl RUN_LOG_NAME_STEM=route_trial > /dev/null
 	test -s $@ || (tail -30 $(FLOW_LOGS)/route_trial.log; exit 1)
 
+# The same trial on the hold-stage database with the trial layer capacities
+$(FLOW_BUILD)/reports/layer_trial.txt: $(FLOW_BUILD)/hold.odb $(TIEQ_ROOT)/flow/route_trial.tcl $(TIEQ_ROOT)/flow/fastroute_layers.tcl
+	rm -f $@
+	mkdir -p $(dir $@)
+	FLOW_ODB=$< FLOW_REPORT=$@ $(ORFS) FASTROUTE_TCL=$(TIEQ_ROOT)/flow/fastroute_layers.tcl run \
+	    RUN_SCRIPT=$(TIEQ_ROOT)/flow/route_trial.tcl RUN_LOG_NAME_STEM=layer_trial > /dev/null
+	test -s $@ || (tail -30 $(FLOW_LOGS)/layer_trial.log; exit 1)
+
 $(FLOW_BUILD)/reports/ir_trial.txt: $(FLOW_BUILD)/place.odb $(TIEQ_ROOT)/flow/ir_trial.tcl
 	rm -f $@
 	mkdir -p $(dir $@)
@@ -252,7 +260,7 @@ $(FLOW_BUILD)/reports/tieq_routed.png: $(FLOW_BUILD)/final.gds $(TIEQ_ROOT)/flow
 # Targets
 #------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place place-detail cts hold grt route eco gds place-timing route-trial ir-trial place-picture route-picture ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place place-detail cts hold grt route eco gds place-timing route-trial layer-trial ir-trial place-picture route-picture ci-flow check-floorplan check-floorplan-bad
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -266,6 +274,7 @@ eco: $(FLOW_BUILD)/eco.odb
 gds: $(FLOW_BUILD)/final.gds
 place-timing: $(FLOW_BUILD)/reports/place_timing.txt
 route-trial: $(FLOW_BUILD)/reports/route_trial.txt
+layer-trial: $(FLOW_BUILD)/reports/layer_trial.txt
 ir-trial: $(FLOW_BUILD)/reports/ir_trial.txt
 place-picture: $(FLOW_BUILD)/reports/place_global.png
 route-picture: $(FLOW_BUILD)/reports/tieq_routed.png
