@@ -43,9 +43,11 @@ Open, each with its reason in signoff/pending or the design review record:
 - The adaptation method does not converge on planted mismatch (DR-14).
 - Detailed routing has not finished. Its first iteration leaves 29,496
   violations after 68 minutes, 17,051 of them on M2 at the cell pins, and the
-  second runs longer than a session allows (runs/route_second_pass.rst). So there is no routed database, GDS or
-  whole sign-off run yet, and routed slack, IR drop, DRC and LVS are
-  unmeasured.
+  second runs longer than a session allows (runs/route_second_pass.rst). So
+  there is no routed database, GDS or whole sign-off run yet, and routed
+  slack, IR drop, DRC and LVS are unmeasured. A global-route trial that takes
+  capacity off M2 to M4 moved demand up to M5 to M7 with no overflow; it is
+  not in the flow yet.
 
 ## Targets against measured results
 
@@ -60,9 +62,9 @@ has the run table. A target with no figure has not been measured.
 | Divider phase over 100 resets | identical | identical, 16,000 / 15,000 ps each time | `make reset-phase`, 10599ad |
 | Mutants caught | 85% of 30, 70% of 20 | not measured: cannot run while `test=collide` fails | CI, 10599ad |
 | Coverage, lines and branches | 90% | not measured: cannot run while `test=collide` fails | CI, 10599ad |
-| Outline | 1.8:1 to 2.2:1, 52% at floorplan | 251.748 x 141.750 um die, 1.80:1, 51.9% | route-one-iter, 0fc5af4 RTL |
+| Outline | 1.8:1 to 2.2:1, 52% at floorplan | 251.748 x 141.750 um die, 1.80:1, 51.9% | route-second-grt, 94dba38 |
 | Setup at SS, func mode, global route | met | +18.8 ps (clk_dsp, root gate enable) | route-second-grt, 94dba38 |
-| Hold at FF, func mode, global route | met | -8.2 ps at five clk_div4 scan inputs | route-second-grt, 94dba38 |
+| Hold at FF, func mode, global route | met | -8.2 ps worst, at clk_div4 scan inputs | route-second-grt, 94dba38 |
 | Setup and hold, both modes, SS and FF, routed | met | not measured | |
 | Global-route overflow | 0 | 0 | route-second-grt, 94dba38 |
 | Detailed-route violations | 0 | 29,496 after the first iteration | route-second-grt, 94dba38 |
