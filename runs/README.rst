@@ -22,10 +22,13 @@ place-ntaps2                0fc5af4  detailed place   +124.0    0           -7.0
 cts-designed (unfinished)   0fc5af4  clock tree       met       0           -138.5    n/a       n/a        n/a
 grt-first                   0fc5af4  global route     +18.8     0           -160.3    0         n/a        10,052
 route-second-grt            94dba38  global route     +18.8     0           -8.2      0         29,496     n/a
+layer-trial                 e7cbedd  global route     n/a       n/a         n/a       0         n/a        n/a
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
 route_second_pass.rst. Detailed routing of grt-first was stopped at 80% of its
 first iteration with 16,430 violations. The DRC column of route-second-grt is
 the router's count after its first iteration (29,496). Its second iteration did
-not finish in the session, so no run has a routed database yet.
+not finish in the session, so no run has a routed database yet. Run
+layer-trial is a global-route trial of per-layer capacities on the hold-stage
+database of route-second-grt (route_second_pass.rst, section 3.1).
