@@ -1,5 +1,5 @@
 #==============================================================================
-# fastroute_layers.tcl  --  global-route capacity by layer, trial setting
+# fastroute_layers.tcl  --  global-route capacity by layer
 #==============================================================================
 
 # The first iteration of detailed routing left 17,051 violations on M2 and

@@ -9,4 +9,8 @@
 # stage on extracted parasitics. The resizer's repair on global-route
 # parasitics took 10 minutes for 300 of 4,047 endpoints, so it is left out.
 # The router's threads are the flow's NUM_CORES.
-ROUTE_SETTINGS = SKIP_INCREMENTAL_REPAIR=1
+#
+# Layer capacities come in before global routing only, because the placer
+# reads the floorplan's FASTROUTE_TCL too and would inflate cells by them.
+ROUTE_SETTINGS = SKIP_INCREMENTAL_REPAIR=1 \
+                 PRE_GLOBAL_ROUTE_TCL=$(TIEQ_ROOT)/flow/fastroute_layers.tcl
