@@ -68,6 +68,7 @@ ROUTE_INPUTS = $(FLOW_STAMPS)/hold.hash \
                $(TIEQ_ROOT)/flow/route.mk
 
 DROUTE_INPUTS = $(FLOW_STAMPS)/route.hash \
+                $(TIEQ_ROOT)/flow/droute_snapshot.tcl \
                 $(TIEQ_ROOT)/flow/droute.mk
 
 ECO_INPUTS = $(FLOW_STAMPS)/droute.hash \
