@@ -1,97 +1,199 @@
 #==============================================================================
-# eco.tcl  --  timing ECO on the routed database with extracted parasitics
+# eco.tcl  --  hold ECO on the routed database, one corner a session
 #==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-
-set eco_odb  $::env(RESULTS_DIR)/5_4_eco.odb
-set eco_spef $::env(RESULTS_DIR)/5_4_eco.spef
+set corner [lindex $::env(CORNERS) 0]
+load_design $::env(TIEQ_ECO_IN) 5_route.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(TIEQ_SDC)
 set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-    set_dont_use $::env(DONT_USE_CELLS)
+
+set block       [ord::get_db_block]
+set eco_spef    $::env(RESULTS_DIR)/5_4_eco.spef
+set budget_file $::env(RESULTS_DIR)/5_4_eco_setup.tsv
+set change_file $::env(RESULTS_DIR)/5_4_eco_changes.tsv
+set repair      [expr {![env_var_equals TIEQ_ECO_REPAIR 0]}]
+
+# Slacks and delays in ps
+set margin    $::env(HOLD_SLACK_MARGIN)
+set setup_fee 40
+set rounds    4
+if {$corner eq "slow"} {
+    set cells {{HB4xp67_ASAP7_75t_L 66 66} {HB2xp67_ASAP7_75t_L 42 42} {BUFx2_ASAP7_75t_L 35 35}}
+} else {
+    set cells {{HB4xp67_ASAP7_75t_L 38 66} {HB2xp67_ASAP7_75t_L 24 42} {BUFx2_ASAP7_75t_L 19 35}}
 }
 
-# One extraction rule set, read at both corners
-proc tieq_extract {spef} {
+proc hold_cell {cells missing} {
+    foreach entry $cells {
+        if {$missing >= [lindex $entry 1] * 0.8} {
+            return $entry
+        }
+    }
+    return [lindex $cells end]
+}
+
+proc report_corner {corner label} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    utl::info FLW 920 "eco.tcl: $corner $label, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+    report_tns -digits 1
+}
+
+proc eco_cells {block} {
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[string match *holdeco_* [$inst getName]]} {
+            lappend names $inst
+        }
+    }
+    return $names
+}
+
+#------------------------------------------------------------------------------
+# Extraction, once, in the slow session
+#------------------------------------------------------------------------------
+
+if {$corner eq "slow"} {
+    # Hold cells added after the tree reach the rails by abutment but are on
+    # no supply net until connected
+    global_connect
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+    write_spef $eco_spef
+    set stream [open $change_file w]
+    close $stream
+}
+read_spef $eco_spef
+report_corner $corner routed
+
+#------------------------------------------------------------------------------
+# Hold cells at failing endpoints
+#------------------------------------------------------------------------------
+
+# Endpoint setup slack that a cell may still take; the slow session measures
+# it, the fast session charges its cells against it
+set budget [dict create]
+if {$corner ne "slow"} {
+    set stream [open $budget_file r]
+    while {[gets $stream line] >= 0} {
+        dict set budget [lindex $line 0] [expr {[lindex $line 1] - $setup_fee}]
+    }
+    close $stream
+}
+
+# The fast session keeps the routed database when neither corner fails
+if {$corner ne "slow"} {
+    set stream [open $change_file r]
+    set slow_changes [string trim [read $stream]]
+    close $stream
+    set fast_misses [llength [find_timing_paths -path_delay min -slack_max $margin \
+                                  -group_path_count 100000 -endpoint_path_count 1]]
+    if {!$repair || ($slow_changes eq "" && !$fast_misses)} {
+        utl::info FLW 921 "eco.tcl: no hold cells, database kept as routed"
+        orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+        exit
+    }
+    remove_fillers
+    global_route -start_incremental
+}
+
+set changes {}
+set added 0
+for {set round 1} {$repair && $round <= $rounds} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    set loads [dict create]
+    set missing [dict create]
+    set skipped 0
+    foreach entry $endpoints {
+        lassign $entry pin slack
+        set name [get_full_name $pin]
+        if {[string first / $name] < 0} {
+            incr skipped
+            continue
+        }
+        set need [expr {$margin - $slack}]
+        if {$corner eq "slow"} {
+            set setup [get_property $pin slack_max]
+            set room [expr {$setup eq "INF" ? 1e9 : $setup - $setup_fee}]
+        } else {
+            set room [expr {[dict exists $budget $name] ? [dict get $budget $name] : 1e9}]
+        }
+        if {$room < [lindex [hold_cell $cells $need] 2]} {
+            incr skipped
+            continue
+        }
+        set net [get_name [get_nets -of_objects $pin]]
+        dict lappend loads $net $pin
+        if {![dict exists $missing $net] || [dict get $missing $net] < $need} {
+            dict set missing $net $need
+        }
+    }
+
+    set fixed 0
+    dict for {net pins} $loads {
+        set entry [hold_cell $cells [dict get $missing $net]]
+        set cell_name holdeco_${corner}_${round}_$fixed
+        insert_buffer -buffer_cell [lindex $entry 0] -net $net -load_pins $pins \
+            -buffer_name $cell_name -net_name holdeconet_${corner}_${round}_$fixed
+        lappend changes $cell_name
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            if {[dict exists $budget $name]} {
+                dict set budget $name [expr {[dict get $budget $name] - [lindex $entry 2]}]
+            }
+        }
+        incr fixed
+    }
+    incr added $fixed
+    utl::info FLW 930 "eco.tcl: $corner round $round, [llength $endpoints] endpoints under the margin,\
+        $fixed cells, $skipped skipped (port or setup)"
+    if {!$fixed} {
+        break
     }
 }
-
-proc tieq_slack {} {
-    return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
-}
+utl::info FLW 931 "eco.tcl: $corner, $added hold cells"
 
 #------------------------------------------------------------------------------
-# Timing on extracted parasitics
+# Slow session: hand the cells and setup slack to the fast session
 #------------------------------------------------------------------------------
 
-# The resizer's hold buffers after the tree and those of the hold stage
-# reach the rails by abutment but are on no supply net in the database
-# (sign-off's grid check counted 33,246 such pins on the global-route
-# database), so they are connected here.
-global_connect
-
-# The database is written before extraction, which drops the router's
-# patches from the session.
-write_db $eco_odb
-tieq_extract $eco_spef
-lassign [tieq_slack] setup hold
-utl::info FLW 920 "eco.tcl: routed, setup [format %.1f [sta::time_sta_ui $setup]] ps,\
-    hold [format %.1f [sta::time_sta_ui $hold]] ps"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-
-if {$setup >= 0 && $hold >= 0} {
-    utl::info FLW 921 "eco.tcl: nothing fails, database kept as routed"
+if {$corner eq "slow"} {
+    set stream [open $change_file w]
+    foreach name $changes {
+        puts $stream $name
+    }
+    close $stream
+    set stream [open $budget_file w]
+    foreach path [find_timing_paths -path_delay max -slack_max 400 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        puts $stream "[get_full_name [get_property $path endpoint]] [get_property $path slack]"
+    }
+    close $stream
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_slow.odb
     exit
 }
 
-# A pass that only measures (TIEQ_ECO_REPAIR=0) keeps the routed database
-if {[env_var_equals TIEQ_ECO_REPAIR 0]} {
-    utl::warn FLW 925 "eco.tcl: repair switched off, database kept as routed"
-    exit
-}
-
 #------------------------------------------------------------------------------
-# Repair round
+# Fast session: place and route the cells of both sessions
 #------------------------------------------------------------------------------
 
-set block [ord::get_db_block]
-
-# Unchanged cells stay where they are: only new and resized cells move.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+# Only the new cells of both sessions move
+set changes [eco_cells $block]
+set moving [dict create]
+foreach inst $changes {
+    dict set moving [$inst getName] 1
 }
-
-remove_fillers
-global_route -start_incremental
-if {[catch {repair_timing_helper {*}[env_var_or_empty TIEQ_HOLD_BUFFER_CAP]} message]} {
-    if {![string match *RSZ-0060* $message]} {
-        error $message
-    }
-    utl::warn FLW 926 "eco.tcl: hold repair stopped at its buffer cap"
-}
-
-set moved {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {![$inst isFixed] && ![[$inst getMaster] isBlock] && ![dict exists $moving [$inst getName]]} {
         $inst setPlacementStatus LOCKED
-    } else {
-        lappend moved $inst
     }
 }
 detailed_placement
@@ -100,11 +202,10 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-utl::info FLW 922 "eco.tcl: [llength $moved] new or resized cells"
 
-# Nets of every new or resized cell are routed again from scratch
+# Every net on a new cell is routed again
 set rerouted 0
-foreach inst $moved {
+foreach inst $changes {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} {
@@ -117,18 +218,13 @@ foreach inst $moved {
         }
     }
 }
-utl::info FLW 923 "eco.tcl: wires of $rerouted nets removed"
+utl::info FLW 922 "eco.tcl: [llength $changes] hold cells placed, wires of $rerouted nets removed"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 8 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-write_db $eco_odb
-tieq_extract $eco_spef
-lassign [tieq_slack] setup hold
-utl::info FLW 924 "eco.tcl: after repair, setup [format %.1f [sta::time_sta_ui $setup]] ps,\
-    hold [format %.1f [sta::time_sta_ui $hold]] ps"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

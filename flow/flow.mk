@@ -191,9 +191,13 @@ $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/droute.hash $(FLOW_BUILD)/grt.odb
 # unchanged.
 $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_BUILD)/route.odb
 	cp $(FLOW_BUILD)/route.odb $(FLOW_RESULTS)/5_route.odb
-	rm -f $(FLOW_RESULTS)/5_4_eco.odb
-	$(ORFS) $(ECO_SETTINGS) run RUN_SCRIPT=$(TIEQ_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
-	test -s $(FLOW_RESULTS)/5_4_eco.odb || (tail -30 $(FLOW_LOGS)/5_4_eco.log; exit 1)
+	rm -f $(FLOW_RESULTS)/5_4_eco_slow.odb $(FLOW_RESULTS)/5_4_eco.odb
+	$(ORFS) $(ECO_SETTINGS) CORNERS=slow TIEQ_ECO_IN=5_route.odb \
+	    run RUN_SCRIPT=$(TIEQ_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_slow > /dev/null
+	test -s $(FLOW_RESULTS)/5_4_eco_slow.odb || (tail -30 $(FLOW_LOGS)/5_4_eco_slow.log; exit 1)
+	$(ORFS) $(ECO_SETTINGS) CORNERS=fast TIEQ_ECO_IN=5_4_eco_slow.odb \
+	    run RUN_SCRIPT=$(TIEQ_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_fast > /dev/null
+	test -s $(FLOW_RESULTS)/5_4_eco.odb || (tail -30 $(FLOW_LOGS)/5_4_eco_fast.log; exit 1)
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 
 #------------------------------------------------------------------------------
