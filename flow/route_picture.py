@@ -6,6 +6,9 @@ import sys
 
 import klayout.lay as lay
 
+# M2 to M7 in the kit's GDS numbering
+ROUTING_LAYERS = (20, 30, 40, 50, 60, 70)
+
 
 def main():
     if len(sys.argv) != 4:
@@ -18,10 +21,10 @@ def main():
     view.max_hier()
     view.zoom_fit()
 
-    # The M8 and M9 grid hides the routing below it
+    # Signal routing only: the device layers and the cell outlines fill the
+    # core, and the M8 and M9 grid hides everything below it
     for node in view.each_layer():
-        if node.source_layer in (80, 85, 90):
-            node.visible = False
+        node.visible = node.source_layer in ROUTING_LAYERS
     view.save_image(png, 1600, 900)
 
 

@@ -16,19 +16,23 @@ reset-phase:
 # --------------------------------------------------------------------------
 DB ?= build/flow/final.odb
 
+# Sign-off's extraction, one file a corner; empty for placement parasitics
+SPEF ?=
+SPEF_OPTION = $(if $(SPEF),-spef $(SPEF))
+
 .PHONY: scan-shift clock-report slvt crossing-report power-sources own-layout-checks
 
 scan-shift:
 	scripts/scan_shift.sh $(DB)
 
 clock-report:
-	tclsh scripts/clock_report.tcl $(DB)
+	tclsh scripts/clock_report.tcl $(DB) $(SPEF_OPTION)
 
 slvt:
 	python3 scripts/slvt_share.py $(DB)
 
 crossing-report:
-	tclsh scripts/crossing_report.tcl $(DB) runs/crossing_report.txt
+	tclsh scripts/crossing_report.tcl $(DB) runs/crossing_report.txt $(SPEF_OPTION)
 
 power-sources:
 	python3 scripts/power_sources.py build/flow/floorplan.odb

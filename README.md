@@ -12,67 +12,81 @@ specification is doc/spec.rst, the ports and registers doc/interface.rst.
 
 ![tieq after placement: macro row on the north edge, 128x64 stack on the west, datapath along the south](runs/tieq_placed.png)
 
-The picture is the placed database of run place-ntaps2 (commit 0fc5af4).
+![tieq after the first routed pass: M2 to M7 routing, macro row on the north edge, 128x64 stack on the west](runs/tieq_routed.png)
+
+The picture is the GDS of run route-third (RTL of commit 0fc5af4, flow of
+commit 0c1abe7), drawn with signal layers M2 to M7 only.
 
 ## Status
 
-tieq is **not signed off**. The RTL is frozen at commit 0fc5af4 (doc/spec.rst,
+tieq is **not signed off**. The RTL was frozen at commit 0fc5af4 (doc/spec.rst,
 section 11). The outline is 251.748 x 141.750 um (core 247.428 x 137.430 um,
 1.80:1, 51.9% at the floorplan), derived from the macro row and 52%
 utilization in doc/spec.rst, section 8.3.
 
-Closed: the design and lock checks of `signoff`, the four-state and 100-reset
-simulations, the floorplan and scan checks, and global routing with no
-overflow. On the global-route database (run route-second-grt), the sign-off
-checks placement, size, structure, macros, crossings and equiv pass, and
-gate-level simulation passes every bench run but `test=collide`.
+Run route-third took the frozen RTL through one routed pass to a GDS and a
+whole `signoff` run in both modes (build/signoff/tieq, figures recorded in
+runs/signoff.csv). Its detailed route stopped after the router's first pass,
+so the layout is dirty by design of that pass. Every miss of that run stands
+in signoff/pending. Record: runs/route_third_pass.rst.
+
+Closed in that run: lock, design, placement, size, structure, macros, grid,
+equiv, crossings, parasitics, corners, power, static IR drop with the bump
+sources, sdc, constrained, exceptions and goals. The four-state and 100-reset
+simulations, the floorplan and scan checks, the scan shift simulation on the
+final database, the SLVT share and global routing with no overflow pass too.
 
 Open, each with its reason in signoff/pending or the design review record:
 
-- Two outcomes of the interface's requests that meet fail in the bench run
-  `test=collide` (DR-16, DR-17). While that run fails, `signoff` cannot run
-  coverage and mutants, so neither is measured on the project.
-- The supply pins of the hold buffers were on no net in the global-route
-  database (sign-off grid check). The ECO stage now connects them, but has not
-  run yet.
-- The sign-off RTL check pairs 50 extractor registers wrongly, because
-  synthesis splits the product array in two halves whose names collide with
-  the RTL's (doc/spec.rst, section 11).
-- The clock trees miss their insertion-delay targets at SS in every clock,
-  and clk_div4 misses its skew target.
+- Detailed routing: 20,585 violations after the router's first pass. Sign-off
+  finds them as routing, drc and lvs misses (770 shorts, 18 shapes missing
+  from the GDS, 26,335 M2 enclosures of V1).
+- Timing on sign-off's extraction: setup -170 ps at SS (the reset flop
+  u_clocks.rst_div into the shadow bank's clock-gate enables, 64 endpoints)
+  and hold -73 ps at SS and -67 ps at FF (shadow-bank registers behind their
+  clock gates). Slew misses (591 pins at SS) and 239 clock pins over the
+  60 ps clock slew, in the same place. The flow repairs no slew after the
+  placement stage, and the small trees behind the shadow bank's clock gates
+  are too weak for their extracted wires.
+- Clock targets: insertion delay at SS 483 / 397 / 509 ps against 350 / 420 /
+  420 ps, clk_dsp skew 85 ps and clk_div4 skew 189 ps against 80 ps, and the
+  clk_dsp to clk_div4 crossing 99 ps against 80 ps (own clock report on
+  sign-off's extraction).
+- The bench run `test=collide` fails on the DR-17 access time. While it
+  fails, `signoff` cannot run coverage and mutants, so neither is measured.
 - The adaptation method does not converge on planted mismatch (DR-14).
-- Detailed routing has not finished. Its first iteration leaves 29,496
-  violations after 68 minutes, 17,051 of them on M2 at the cell pins, and the
-  second runs longer than a session allows (runs/route_second_pass.rst). So
-  there is no routed database, GDS or whole sign-off run yet, and routed
-  slack, IR drop, DRC and LVS are unmeasured. A global-route trial that takes
-  capacity off M2 to M4 moved demand up to M5 to M7 with no overflow; it is
-  not in the flow yet.
+
+After run route-third, the RTL changed for two reasons given in
+doc/spec.rst, section 11: the extractor's product arrays are packed, so that
+the sign-off rtl check pairs every register (its run on the new synthesis
+passes), and a RESTORE during the LMS steps now merges with the pass's load
+(DR-16). The layout has not been rebuilt from that RTL, so the layout and
+sign-off figures above belong to commit 0fc5af4's RTL.
 
 ## Targets against measured results
 
 The figures come from the runs named, at the commit given; runs/README.rst
-has the run table. A target with no figure has not been measured.
+has the run table. "Sign-off" marks a figure of the whole `signoff` run of
+run route-third. A target with no figure has not been measured.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | bench `test=workload`, 10599ad |
 | Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | bench `test=workload`, 10599ad |
-| Requests that meet (interface 5) | every row as documented | two rows fail (DR-16, DR-17) | bench `test=collide`, 10599ad |
+| Requests that meet (interface 5) | every row as documented | the access-time row fails (DR-17); DR-16 fixed after the run | bench `test=collide`, RTL after route-third |
 | Divider phase over 100 resets | identical | identical, 16,000 / 15,000 ps each time | `make reset-phase`, 10599ad |
-| Mutants caught | 85% of 30, 70% of 20 | not measured: cannot run while `test=collide` fails | CI, 10599ad |
-| Coverage, lines and branches | 90% | not measured: cannot run while `test=collide` fails | CI, 10599ad |
+| Mutants caught | 85% of 30, 70% of 20 | not measured: cannot run while `test=collide` fails | sign-off, route-third |
+| Coverage, lines and branches | 90% | not measured: cannot run while `test=collide` fails | sign-off, route-third |
 | Outline | 1.8:1 to 2.2:1, 52% at floorplan | 251.748 x 141.750 um die, 1.80:1, 51.9% | route-second-grt, 94dba38 |
-| Setup at SS, func mode, global route | met | +18.8 ps (clk_dsp, root gate enable) | route-second-grt, 94dba38 |
-| Hold at FF, func mode, global route | met | -8.2 ps worst, at clk_div4 scan inputs | route-second-grt, 94dba38 |
-| Setup and hold, both modes, SS and FF, routed | met | not measured | |
-| Global-route overflow | 0 | 0 | route-second-grt, 94dba38 |
-| Detailed-route violations | 0 | 29,496 after the first iteration | route-second-grt, 94dba38 |
-| Insertion delay clk_dsp / div2 / div4 at SS | 350 / 420 / 420 ps | 490 / 445 / 484 ps (FF 316 / 286 / 330 ps) | route-second-grt, 94dba38 |
-| Skew within each domain, SRAM pins included | 80 ps | clk_dsp 71, clk_div2 65, clk_div4 151 ps at SS | route-second-grt, 94dba38 |
-| Skew clk_dsp to divided clocks at crossing flops | 80 ps | 51 ps (clk_div2), 96 ps (clk_div4) at SS | route-second-grt, 94dba38 |
-| SLVT share | 35% of instances | 0.0% after placement | place-ntaps2, 0fc5af4 |
-| Static IR drop | 3% per rail | 15.8% (flow's own trial, generic feed); sign-off with bump sources not run | place-ntaps2, 0fc5af4 |
+| Setup at SS, routed | met | -170.0 ps, 64 endpoints (func); shift met | sign-off, route-third |
+| Hold at SS / FF, routed | met | -73.0 / -66.5 ps, 158 / 447 endpoints | sign-off, route-third |
+| Global-route overflow | 0 | 0 | route-third, 16b4c88 |
+| Detailed-route violations | 0 | 20,585 after the first pass | route-third, 8b008fe |
+| Insertion delay clk_dsp / div2 / div4 at SS | 350 / 420 / 420 ps | 483 / 397 / 509 ps (FF 287 / 234 / 322 ps) | own clock report on sign-off's extraction, route-third |
+| Skew within each domain, SRAM pins included | 80 ps | clk_dsp 85, clk_div2 47, clk_div4 189 ps at SS | own clock report, route-third |
+| Skew clk_dsp to divided clocks at crossing flops | 80 ps | 58 ps (clk_div2), 99 ps (clk_div4) at SS | own clock report, route-third |
+| SLVT share | 35% of instances | 0.26% | `make slvt`, route-third |
+| Static IR drop | 3% per rail | 0.77% VDD, 0.91% VSS with the bump sources | sign-off, route-third |
 
 ## Test command
 
@@ -93,10 +107,14 @@ most of it.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
 whole sign-off and then the project's own scripts: scan shift, clock report,
-SLVT share and crossing report on the final database, and the four-state and
-100-reset simulations. At eight threads the stages through global routing
-took about 75 minutes in run route-second-grt. No run has yet finished detailed
-routing, so `make signoff` has never completed.
+SLVT share and crossing report on the final database (clock and crossing
+reports on sign-off's extraction), and the four-state and 100-reset
+simulations. In run route-third the stages ran as follows: synthesis to the
+hold stage about 70 minutes (run route-second-grt), hold 5 and global route 14
+at eight threads, the router's first pass 60 at ten, the ECO stage 3, final
+and GDS 8, and the whole sign-off run 64 at eight jobs. That run was made
+stage by stage, with the same targets that `make signoff` calls; `make
+signoff` itself has not run from a clean checkout.
 
 ## Tools
 
