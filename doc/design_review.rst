@@ -98,20 +98,28 @@ DR-15   With an input whose period divides a block, an        medium    The host
 ==========================
 
 The bench run ``test=collide`` drives every row of the interface's table of
-requests that meet. Two rows failed against the RTL of commit 0fc5af4. Both
-stay open in the pending list, and the run stays in the bench as a failing
-run.
+requests that meet. Two rows failed against the RTL of commit 0fc5af4. DR-16 is
+fixed in the RTL since. DR-17 stays open in the pending list, and the run stays
+in the bench as a failing run.
 
 ======  ====================================================  ========  ==============================================  ======================================
 ID      Failing case                                          Severity  Fix                                             Covered by
 ======  ====================================================  ========  ==============================================  ======================================
-DR-16   A RESTORE requested during LMS steps loads twice:     medium    Open. The RESTORE must merge with the pass's    bench run ``test=collide`` (fails)
-        the pass's own set reaches the outputs for 13                   own load, as interface 5 states. The LMS
-        frames, then the restored set                                   engine issues the pass's load in its settle
-                                                                        state and the RESTORE's load after it
-DR-17   A port access on the clk_div4 side takes longer       medium    Open. Either the bound of interface 5 is        bench run ``test=collide`` (fails)
-        than five clk_div4 cycles while the LMS engine                  wrong or the port does not go first on the
-        steps. At clk_dsp = 4 ns, FIR_SET writes took 17                residual and tap-set memories. At nominal
-        to 18 clk_reg cycles and residual reads up to 18,               clocks the other runs stay within the 16
-        over the front end's 16                                         clk_reg cycles that the front end waits
+DR-16   A RESTORE requested during LMS steps loads twice:     medium    Fixed after the freeze (spec 11). The settle    bench run ``test=collide``: its
+        the pass's own set reaches the outputs for 13                   state issues no load while a RESTORE waits,     RESTORE rows pass, and the run still
+        frames, then the restored set                                   so the RESTORE copies its set and takes the     fails on DR-17
+                                                                        one load. A COMMAND write in the settle cycle
+                                                                        holds the settle one cycle, so that a RESTORE
+                                                                        taken in that cycle merges too
+DR-17   A port access on the clk_div4 side takes longer       medium    Open, RTL unchanged. The tap-set store          bench run ``test=collide`` (fails: 54
+        than five clk_div4 cycles while the LMS engine                  grants the port in every cycle, and in the      RESIDUAL and 21 FIR_SET accesses over
+        steps. At clk_dsp = 4 ns, FIR_SET writes took 17                run FIR_SET writes miss the limit from 5.9 us   16 clk_reg cycles)
+        to 18 clk_reg cycles and residual reads up to 18,               on, before ADAPT_EN is set. A monitor on the
+        over the front end's 16                                         same run saw every access within five clk_div4
+                                                                        cycles, but up to 2.9 clk_reg periods to the
+                                                                        crossing and 3.0 back, where interface 6
+                                                                        counts one and two. The sum in interface 6 is
+                                                                        short, and the 16-cycle limit does not hold
+                                                                        at clk_dsp = 4 ns. Correcting the sum and the
+                                                                        limit is open
 ======  ====================================================  ========  ==============================================  ======================================

@@ -496,11 +496,11 @@ the design review record.
 11. Design freeze
 =================
 
-The RTL is frozen at commit 0fc5af4. The files under rtl/ have not changed
-since, and the layout runs of the first full pass were made from them. The
-outline of section 8.3 is derived from the synthesized netlist of that commit.
-Any later RTL change needs a reason from a report, a review finding or a
-failing test, and is listed with that reason in the following table.
+The RTL is frozen at commit 0fc5af4. The layout runs of the first full pass
+were made from the files under rtl/ at that commit, and the outline of section
+8.3 is derived from its synthesized netlist. Any later RTL change needs a reason
+from a report, a review finding or a failing test, and is listed with that
+reason in the following table.
 
 ===============================  ==================================================
 Change                           Reason
@@ -509,10 +509,21 @@ Extractor products as packed     The sign-off RTL check pairs registers by name.
 arrays (product and              Synthesis splits the unpacked 16-word product
 product_negative)                array into two halves (product[0], product[1]),
                                  whose bit names collide with the RTL's word
-                                 names, so 50 registers pair wrongly. A Yosys
-                                 synthesis of the extractor alone with the packed
-                                 form gave one 224-bit register named product.
-                                 Pending, not yet made.
-Two outcomes of requests that    The bench run test=collide fails on them (DR-16,
-meet (DR-16, DR-17)              DR-17 in the design review record). Pending.
+                                 names, so 50 registers pair wrongly. Made in
+                                 rtl/tieq_extractor.sv with the same widths. A
+                                 Yosys synthesis of the extractor alone gives one
+                                 224-bit register named product and one 16-bit
+                                 register named product_negative.
+A RESTORE that waits for the     DR-16 in the design review record. The bench run
+LMS steps takes the pass's       test=collide showed the pass's own set at the
+load (DR-16)                     outputs for 13 frames and then the restored set,
+                                 where interface 5 merges the two loads. Made in
+                                 rtl/tieq_lms.sv: the settle state issues no load
+                                 while a RESTORE waits, and a COMMAND write in the
+                                 settle cycle holds the settle one cycle.
+Port access bound while the      DR-17 in the design review record. Not made. The
+LMS engine steps (DR-17)         port already goes first on the tap-set memories,
+                                 and FIR_SET writes miss the bench's limit before
+                                 any pass runs, so no arbitration change would
+                                 meet it. The run test=collide still fails on it.
 ===============================  ==================================================

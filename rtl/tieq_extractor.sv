@@ -103,12 +103,12 @@ module tieq_extractor (
   end
 
   // Products, stored as one's complement plus a carry-in
-  logic [13:0] product [16];
-  logic        product_negative [16];
-  logic        product_valid;
-  logic        product_late;
-  logic        product_first;
-  logic        product_last;
+  logic [15:0][13:0] product;
+  logic [15:0]       product_negative;
+  logic              product_valid;
+  logic              product_late;
+  logic              product_first;
+  logic              product_last;
 
   always_ff @(posedge clk_div2) begin
     for (int m = 0; m < 16; m++) begin

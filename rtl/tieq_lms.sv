@@ -89,7 +89,10 @@ module tieq_lms #(
   logic        average_apply;
 
   // A load, a RESTORE or a cleared ADAPT_EN ends a pass that is collecting.
-  // Once its steps have begun, a pass runs to its own load.
+  // Once its steps have begun, a pass runs to its own load. A RESTORE that
+  // waited for the steps copies its set first and takes that load, so the
+  // pass's set never goes live. A COMMAND write in the settle cycle holds
+  // the settle one cycle, so that a RESTORE taken then is seen too.
   always_comb begin
     next_state    = state;
     begin_pass    = 1'b0;
@@ -139,8 +142,8 @@ module tieq_lms #(
       end
 
       STATE_SETTLE, STATE_RESTORE: begin
-        if (state == STATE_SETTLE || restore_done) begin
-          load_request = 1'b1;
+        if ((state == STATE_SETTLE && !write_command) || restore_done) begin
+          load_request = (state == STATE_RESTORE) | ~restore_pending;
           finish_pass  = (state == STATE_SETTLE);
           if (restore_pending) begin
             restore_start = 1'b1;
