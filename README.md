@@ -73,7 +73,7 @@ run route-third. A target with no figure has not been measured.
 |---|---|---|---|
 | Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | bench `test=workload`, 10599ad |
 | Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | bench `test=workload`, 10599ad |
-| Requests that meet (interface 5) | every row as documented | the access-time row fails (DR-17); DR-16 fixed after the run | bench `test=collide`, RTL after route-third |
+| Requests that meet (interface 5) | every row as documented | the access-time row fails (DR-17); the RESTORE rows pass since the DR-16 fix | bench `test=collide` in CI, 4499ea0 |
 | Divider phase over 100 resets | identical | identical, 16,000 / 15,000 ps each time | `make reset-phase`, 10599ad |
 | Mutants caught | 85% of 30, 70% of 20 | not measured: cannot run while `test=collide` fails | sign-off, route-third |
 | Coverage, lines and branches | 90% | not measured: cannot run while `test=collide` fails | sign-off, route-third |
