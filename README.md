@@ -100,10 +100,9 @@ the early sign-off run on the placed database and the floorplan and scan
 check. `.ci/run` installs what it needs and calls it. The bench run
 `test=collide` fails and stands in signoff/pending with coverage and mutants,
 which cannot run while it fails, so those checks end OPEN and CI passes. On a
-clean clone with an empty HOME, CI took 20 min 33 s at commit e1248b9 on an
-otherwise idle machine (26 min 1 s at 10599ad beside a detailed route), so
-the 20-minute aim is just missed. Synthesis through global placement takes
-most of it.
+clean clone with an empty HOME, CI took 23 min 34 s at commit 4499ea0 on an
+otherwise idle machine (20 min 33 s at e1248b9), so the 20-minute aim is
+missed. Synthesis through global placement takes most of it.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
 whole sign-off and then the project's own scripts: scan shift, clock report,
