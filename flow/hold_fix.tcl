@@ -13,7 +13,7 @@ estimate_parasitics -placement
 
 # With both corners in one session a divided clock took the slow latency up
 # to its divider at the fast corner too, and 4,690 endpoints failed where
-# sign-off's one-corner timing finds 2,566. So the slow session runs first,
+# a session with the fast corner alone found 2,566. So the slow session runs first,
 # repairs its own misses and writes each endpoint's setup slack. The fast
 # session charges each buffer's slow delay to that slack.
 # Slacks and delays in ps
