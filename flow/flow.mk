@@ -61,10 +61,12 @@ CTS_INPUTS = $(FLOW_STAMPS)/detail.hash \
 
 HOLD_INPUTS = $(FLOW_STAMPS)/cts.hash \
               $(TIEQ_ROOT)/flow/hold.mk \
+              $(TIEQ_ROOT)/flow/post_tree.tcl \
               $(TIEQ_ROOT)/flow/hold_fix.tcl
 
 ROUTE_INPUTS = $(FLOW_STAMPS)/hold.hash \
                $(TIEQ_ROOT)/flow/fastroute_layers.tcl \
+               $(TIEQ_ROOT)/flow/grt_repair.tcl \
                $(TIEQ_ROOT)/flow/route.mk
 
 DROUTE_INPUTS = $(FLOW_STAMPS)/route.hash \
@@ -159,8 +161,11 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts.hash $(FLOW_BUILD)/place.odb
 
 $(FLOW_BUILD)/hold.odb: $(FLOW_STAMPS)/hold.hash $(FLOW_BUILD)/cts.odb
 	cp $(FLOW_BUILD)/cts.odb $(FLOW_RESULTS)/4_cts.odb
-	rm -f $(FLOW_RESULTS)/4_2_hold_slow.odb $(FLOW_RESULTS)/4_2_hold.odb
-	$(ORFS) $(HOLD_SETTINGS) CORNERS=slow TIEQ_HOLD_IN=4_cts.odb TIEQ_HOLD_OUT=4_2_hold_slow.odb \
+	rm -f $(FLOW_RESULTS)/4_2_post_tree.odb $(FLOW_RESULTS)/4_2_hold_slow.odb $(FLOW_RESULTS)/4_2_hold.odb
+	$(ORFS) $(HOLD_SETTINGS) TIEQ_HOLD_IN=4_cts.odb TIEQ_HOLD_OUT=4_2_post_tree.odb \
+	    run RUN_SCRIPT=$(TIEQ_ROOT)/flow/post_tree.tcl RUN_LOG_NAME_STEM=4_2_post_tree > /dev/null
+	test -s $(FLOW_RESULTS)/4_2_post_tree.odb || (tail -30 $(FLOW_LOGS)/4_2_post_tree.log; exit 1)
+	$(ORFS) $(HOLD_SETTINGS) CORNERS=slow TIEQ_HOLD_IN=4_2_post_tree.odb TIEQ_HOLD_OUT=4_2_hold_slow.odb \
 	    run RUN_SCRIPT=$(TIEQ_ROOT)/flow/hold_fix.tcl RUN_LOG_NAME_STEM=4_2_hold_slow > /dev/null
 	test -s $(FLOW_RESULTS)/4_2_hold_slow.odb || (tail -30 $(FLOW_LOGS)/4_2_hold_slow.log; exit 1)
 	$(ORFS) $(HOLD_SETTINGS) CORNERS=fast TIEQ_HOLD_IN=4_2_hold_slow.odb TIEQ_HOLD_OUT=4_2_hold.odb \
