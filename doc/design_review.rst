@@ -99,27 +99,28 @@ DR-15   With an input whose period divides a block, an        medium    The host
 
 The bench run ``test=collide`` drives every row of the interface's table of
 requests that meet. Two rows failed against the RTL of commit 0fc5af4. DR-16 is
-fixed in the RTL since. DR-17 stays open in the pending list, and the run stays
-in the bench as a failing run.
+fixed in the RTL since. DR-17 was a fault of the specification, whose sum of the
+port's access time counted too few clk_reg stages. The sum is corrected and the
+run's limit follows it, with the RTL unchanged, and the run passes.
 
 ======  ====================================================  ========  ==============================================  ======================================
 ID      Failing case                                          Severity  Fix                                             Covered by
 ======  ====================================================  ========  ==============================================  ======================================
 DR-16   A RESTORE requested during LMS steps loads twice:     medium    Fixed after the freeze (spec 11). The settle    bench run ``test=collide``: its
-        the pass's own set reaches the outputs for 13                   state issues no load while a RESTORE waits,     RESTORE rows pass, and the run still
-        frames, then the restored set                                   so the RESTORE copies its set and takes the     fails on DR-17
+        the pass's own set reaches the outputs for 13                   state issues no load while a RESTORE waits,     RESTORE rows pass
+        frames, then the restored set                                   so the RESTORE copies its set and takes the
                                                                         one load. A COMMAND write in the settle cycle
                                                                         holds the settle one cycle, so that a RESTORE
                                                                         taken in that cycle merges too
-DR-17   A port access on the clk_div4 side takes longer       medium    Open, RTL unchanged. The tap-set store          bench run ``test=collide`` (fails: 54
-        than five clk_div4 cycles while the LMS engine                  grants the port in every cycle, and in the      RESIDUAL and 21 FIR_SET accesses over
-        steps. At clk_dsp = 4 ns, FIR_SET writes took 17                run FIR_SET writes miss the limit from 5.9 us   16 clk_reg cycles)
-        to 18 clk_reg cycles and residual reads up to 18,               on, before ADAPT_EN is set. A monitor on the
-        over the front end's 16                                         same run saw every access within five clk_div4
-                                                                        cycles, but up to 2.9 clk_reg periods to the
-                                                                        crossing and 3.0 back, where interface 6
-                                                                        counts one and two. The sum in interface 6 is
-                                                                        short, and the 16-cycle limit does not hold
-                                                                        at clk_dsp = 4 ns. Correcting the sum and the
-                                                                        limit is open
+DR-17   At clk_dsp = 4 ns, FIR_SET writes took 17 to 18       medium    Fixed in the specification, RTL unchanged. The  bench run ``test=collide`` passes,
+        clk_reg cycles and residual reads up to 18, over                sum in interface 6 counted one clk_reg cycle    with a longest access of 18 clk_reg
+        the bench's limit of 16, which followed the sum in              in and two back. The RTL takes two in, a third  cycles against its limit of 19
+        interface 6                                                     while the previous acknowledge still reads
+                                                                        high, and three back. A monitor on the run saw
+                                                                        up to 2.9 clk_reg periods in and 3.0 back,
+                                                                        and within eight clk_div4 cycles from the
+                                                                        request to the acknowledge. The corrected sum
+                                                                        gives the bench's limit and shows that the
+                                                                        wait after reg_rst_n covers the longest access
+                                                                        up to clk_dsp = 3.3 ns
 ======  ====================================================  ========  ==============================================  ======================================

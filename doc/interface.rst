@@ -186,7 +186,40 @@ No port accepts a transfer while the logic behind it is in reset. Without
 adc_frame after dsp_rst_n the divided domains stay in reset, so only STATUS is
 answered, and it shows DSP in reset, not locked.
 
-The wait after reg_rst_n covers the longest access: the request is high for at
-least one clk_reg cycle, the clk_div4 side sees it within three clk_div4 cycles,
-completes within five, and the acknowledge takes two clk_reg cycles back, about
-60 ns in all against the 160 ns of the wait.
+The wait of 16 clk_reg cycles after reg_rst_n must outlast the longest access.
+An access from reg_req to reg_ack passes the stages in the following table. Each
+synchronizer is counted with the wait for its first clock edge and its two
+stages.
+
+===============================================  ========  ======
+Stage                                            Clock     Cycles
+===============================================  ========  ======
+Input register of reg_req                        clk_reg   1
+Request register                                 clk_reg   1 or 2
+Request synchronizer and capture                 clk_div4  3
+Access on the clk_div4 side (section 5)          clk_div4  5
+Acknowledge synchronizer                         clk_reg   2
+reg_ack register                                 clk_reg   1
+===============================================  ========  ======
+
+The request register takes the second cycle when the acknowledge of the previous
+access still reads high. The clk_div4 side lowers that acknowledge within three
+clk_div4 cycles after reg_ack rises, and the front end samples it for the next
+request four clk_reg cycles after that edge at the earliest. The second cycle is
+therefore taken only when three clk_div4 cycles are longer than four clk_reg
+cycles.
+
+At the operating point (clk_dsp 1 ns, clk_reg 10 ns) the longest access is 5
+clk_reg and 8 clk_div4 cycles, which is 82 ns against the 160 ns of the wait.
+The wait covers the longest access for clk_dsp periods up to 3.3 ns at a 10 ns
+clk_reg. Above that period the request register can take its second cycle, and
+the sum of 6 clk_reg and 8 clk_div4 cycles exceeds the wait. A synchronizer
+whose first stage resolves late adds one cycle of its own clock at each
+crossing. That gives 96 ns at the operating point and lowers the largest
+clk_dsp period to 2.5 ns.
+
+The quarter-rate runs of the testbench (clk_dsp 4 ns, clk_reg 10.03 ns) lie
+beyond that period. There the sum is 6 clk_reg and 8 clk_div4 cycles, 188 ns
+against a wait of 160 ns. A reg_rst_n in mid-access at that rate is outside
+what this sum covers, so the reset cases that the testbench runs at 4 ns do not
+prove the wait.

@@ -230,7 +230,7 @@ adc_frame, in the same phase when the frames keep their period.
 -------------
 
 reg_rst_n is asynchronous, active low, and is synchronized into clk_reg. It
-resets the register port front end alone (section 7 of the interface
+resets the register port front end alone (section 6 of the interface
 specification). Nothing in the clk_dsp, clk_div2 or clk_div4 domains is reset by
 it, and an access that the div4 side has already taken is completed there.
 
@@ -521,9 +521,13 @@ load (DR-16)                     outputs for 13 frames and then the restored set
                                  rtl/tieq_lms.sv: the settle state issues no load
                                  while a RESTORE waits, and a COMMAND write in the
                                  settle cycle holds the settle one cycle.
-Port access bound while the      DR-17 in the design review record. Not made. The
-LMS engine steps (DR-17)         port already goes first on the tap-set memories,
-                                 and FIR_SET writes miss the bench's limit before
-                                 any pass runs, so no arbitration change would
-                                 meet it. The run test=collide still fails on it.
+Port access bound while the      DR-17 in the design review record. Not made.
+LMS engine steps (DR-17)         The fault was in the sum of the access time in
+                                 interface 6, which now counts two clk_reg cycles
+                                 in, a third while the previous acknowledge still
+                                 reads high, eight clk_div4 cycles and three
+                                 clk_reg cycles back. The limit of the bench run
+                                 test=collide follows it (19 clk_reg cycles at
+                                 clk_dsp = 4 ns), and the run passes with a
+                                 longest access of 18.
 ===============================  ==================================================

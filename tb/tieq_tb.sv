@@ -2876,10 +2876,13 @@ module tieq_tb;
   endtask
 
   task automatic test_collide();
-    // A port access takes at most one clk_reg cycle to reach the crossing,
-    // three clk_div4 cycles to be seen, five to complete and two clk_reg
-    // cycles back, and reg_ack is sampled at the falling edge after it rises
-    access_max = 2 + int'($floor((32.0 * dsp_period_ns + 2.0 * reg_period_ns) / reg_period_ns));
+    int previous_wait;
+
+    // Two clk_reg cycles in, a third while the previous acknowledge is still high
+    // (it falls within three clk_div4 cycles, sampled four clk_reg cycles on), eight
+    // clk_div4 cycles, three clk_reg cycles back, and the falling-edge sample of reg_ack
+    previous_wait = 12.0 * dsp_period_ns > 4.0 * reg_period_ns ? 1 : 0;
+    access_max = 1 + previous_wait + int'($floor((32.0 * dsp_period_ns + 5.0 * reg_period_ns) / reg_period_ns));
     collide_shadow();
     reset_edge_checks();
     collide_residuals();
