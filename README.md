@@ -52,8 +52,6 @@ Open, each with its reason in signoff/pending or the design review record:
   420 ps, clk_dsp skew 85 ps and clk_div4 skew 189 ps against 80 ps, and the
   clk_dsp to clk_div4 crossing 99 ps against 80 ps (own clock report on
   sign-off's extraction).
-- The bench run `test=collide` fails on the DR-17 access time. While it
-  fails, `signoff` cannot run coverage and mutants, so neither is measured.
 - The adaptation method does not converge on planted mismatch (DR-14).
 
 After run route-third, the RTL changed for two reasons given in
@@ -62,6 +60,12 @@ the sign-off rtl check pairs every register (its run on the new synthesis
 passes), and a RESTORE during the LMS steps now merges with the pass's load
 (DR-16). The layout has not been rebuilt from that RTL, so the layout and
 sign-off figures above belong to commit 0fc5af4's RTL.
+
+DR-17 was a fault of the specification: interface section 6 counted one
+clk_reg cycle into the port and two back, where the front end takes two (a
+third while the previous acknowledge still reads high) and three. The sum is
+corrected, the bench run `test=collide` takes its limit from it and passes,
+and coverage and mutants now run in CI (commit 3ce3f99, RTL unchanged).
 
 ## Targets against measured results
 
@@ -73,10 +77,10 @@ run route-third. A target with no figure has not been measured.
 |---|---|---|---|
 | Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | bench `test=workload`, 10599ad |
 | Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | bench `test=workload`, 10599ad |
-| Requests that meet (interface 5) | every row as documented | the access-time row fails (DR-17); the RESTORE rows pass since the DR-16 fix | bench `test=collide` in CI, 4499ea0 |
+| Requests that meet (interface 5) | every row as documented | every row passes; longest access 18 clk_reg cycles against 19 at clk_dsp 4 ns | bench `test=collide`, sign-off function checks, 3ce3f99 |
 | Divider phase over 100 resets | identical | identical, 16,000 / 15,000 ps each time | `make reset-phase`, 10599ad |
-| Mutants caught | 85% of 30, 70% of 20 | not measured: cannot run while `test=collide` fails | sign-off, route-third |
-| Coverage, lines and branches | 90% | not measured: cannot run while `test=collide` fails | sign-off, route-third |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off function checks, 3ce3f99 |
+| Coverage, lines and branches | 90% | 98.18% of lines, 95.14% of branches | sign-off function checks, 3ce3f99 |
 | Outline | 1.8:1 to 2.2:1, 52% at floorplan | 251.748 x 141.750 um die, 1.80:1, 51.9% | route-second-grt, 94dba38 |
 | Setup at SS, routed | met | -170.0 ps, 64 endpoints (func); shift met | sign-off, route-third |
 | Hold at SS / FF, routed | met | -73.0 / -66.5 ps, 158 / 447 endpoints | sign-off, route-third |
@@ -97,10 +101,15 @@ make ci
 `make ci` runs the reference model's unit tests, the sign-off function checks
 (lock, design, bench, coverage, mutants), the flow through global placement,
 the early sign-off run on the placed database and the floorplan and scan
-check. `.ci/run` installs what it needs and calls it. The bench run
-`test=collide` fails and stands in signoff/pending with coverage and mutants,
-which cannot run while it fails, so those checks end OPEN and CI passes. On a
-clean clone with an empty HOME, CI took 23 min 34 s at commit 4499ea0 on an
+check. `.ci/run` installs what it needs and calls it. On a run of the function
+checks alone at three jobs (commit 3ce3f99), the bench took 392 s, coverage
+398 s and mutants 774 s. The coverage holes include the front end's wait for a
+returned acknowledge that is still high after reg_rst_n
+(rtl/tieq_regport.sv, line 118): no bench run resets the port while an old
+acknowledge outlasts the 16-cycle wait. At commit 3ce3f99, CI on a clean
+clone with an empty HOME passed in 31 min 47 s, run at low priority beside a
+twelve-thread detailed route (mutants 541 s, coverage 214 s, bench 182 s at
+15 jobs). Before coverage and mutants ran, on a clean clone with an empty HOME, CI took 23 min 34 s at commit 4499ea0 on an
 otherwise idle machine (20 min 33 s at e1248b9), so the 20-minute aim is
 missed. Synthesis through global placement takes most of it.
 
