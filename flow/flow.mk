@@ -188,6 +188,27 @@ $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/droute.hash $(FLOW_BUILD)/grt.odb
 	$(ORFS) $(ROUTE_SETTINGS) $(DROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
+# A route stopped for time goes on to the later stages from the router's last
+# complete pass (make route-from-pass DROUTE_PASS=N), violations and all. Its
+# ECO stage must then run with TIEQ_ECO_REPAIR=0, or the ECO's own detailed
+# route would start on every violation left.
+route-from-pass:
+	test -s $(FLOW_RESULTS)/droute_passes/drt_iter$(DROUTE_PASS).odb
+	cp $(FLOW_RESULTS)/droute_passes/drt_iter$(DROUTE_PASS).odb $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) $(ROUTE_SETTINGS) $(DROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/route.odb
+
+# A stopped route can also go on routing from such a pass (make route-resume
+# DROUTE_PASS=N): the router takes the pass's wiring as it stands and works on
+# its violations. The global-route result is put back afterwards.
+route-resume:
+	test -s $(FLOW_RESULTS)/droute_passes/drt_iter$(DROUTE_PASS).odb
+	cp $(FLOW_RESULTS)/droute_passes/drt_iter$(DROUTE_PASS).odb $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) $(ROUTE_SETTINGS) $(DROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc || \
+	    (cp $(FLOW_BUILD)/grt.odb $(FLOW_RESULTS)/5_1_grt.odb; exit 1)
+	cp $(FLOW_BUILD)/grt.odb $(FLOW_RESULTS)/5_1_grt.odb
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/route.odb
+
 #------------------------------------------------------------------------------
 # Timing ECO on extracted parasitics
 #------------------------------------------------------------------------------
@@ -275,7 +296,7 @@ $(FLOW_BUILD)/reports/tieq_routed.png: $(FLOW_BUILD)/final.gds $(TIEQ_ROOT)/flow
 # Targets
 #------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place place-detail cts hold grt route eco gds place-timing route-trial layer-trial ir-trial place-picture route-picture ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place place-detail cts hold grt route route-from-pass route-resume eco gds place-timing route-trial layer-trial ir-trial place-picture route-picture ci-flow check-floorplan check-floorplan-bad
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
