@@ -24,10 +24,13 @@ grt-first                   0fc5af4  global route     +18.8     0           -160
 route-second-grt            94dba38  global route     +18.8     0           -8.2      0         29,496     n/a
 layer-trial                 e7cbedd  global route     n/a       n/a         n/a       0         n/a        n/a
 route-third                 0c1abe7  GDS, sign-off    -170.0    -3.617      -66.5     0         20,585     10,827
+route-fourth                b69f71b  GDS, sign-off    +19.1     0           -77.6     0         2,578      11,060
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
-route_second_pass.rst, route_third_pass.rst. The figures of route-third are
+route_second_pass.rst, route_third_pass.rst, route_fourth_pass.rst. The
+figures of route-fourth are sign-off's as well; its DRC column is the
+router's count after its second pass (pass 1), at which the layout was cut. The figures of route-third are
 sign-off's, on its extraction, from the whole run on its GDS; its DRC column
 is the router's count after its first pass, and its cell area sign-off's. Detailed routing of grt-first was stopped at 80% of its
 first iteration with 16,430 violations. The DRC column of route-second-grt is

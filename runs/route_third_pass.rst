@@ -171,8 +171,8 @@ and placement parasitics showed none of it.
 
 The scan shift simulation passed on every chain (SCAN PASS). The SLVT share
 is 0.26% of every instance, inside the 35% bound. The clock report and the
-crossing report ran on sign-off's extraction (runs/clock_report_routed_excerpt.txt,
-runs/crossing_report.txt). The clock report gives at SS an insertion delay of
+crossing report ran on sign-off's extraction (runs/clock_report_routed_excerpt.txt;
+runs/crossing_report.txt, which now holds the report of run route-fourth). The clock report gives at SS an insertion delay of
 483, 397 and 509 ps for clk_dsp, clk_div2 and clk_div4 against 350, 420 and
 420 ps, skew of 85, 47 and 189 ps against 80 ps, and 58 and 99 ps between
 clk_dsp and the divided clocks at the crossing flops. At FF only the clk_div4

@@ -14,52 +14,52 @@ specification is doc/spec.rst, the ports and registers doc/interface.rst.
 
 ![tieq after the first routed pass: M2 to M7 routing, macro row on the north edge, 128x64 stack on the west](runs/tieq_routed.png)
 
-The picture is the GDS of run route-third (RTL of commit 0fc5af4, flow of
-commit 0c1abe7), drawn with signal layers M2 to M7 only.
+The picture is the GDS of run route-fourth (RTL after the freeze, flow of
+commit b69f71b, wiring of the router's pass 1), drawn with signal layers M2
+to M7 only.
 
 ## Status
 
 tieq is **not signed off**. The RTL was frozen at commit 0fc5af4 (doc/spec.rst,
-section 11). The outline is 251.748 x 141.750 um (core 247.428 x 137.430 um,
-1.80:1, 51.9% at the floorplan), derived from the macro row and 52%
-utilization in doc/spec.rst, section 8.3.
+section 11), and two later changes are listed there with their reasons. The
+outline of the current synthesis is 251.316 x 141.480 um (core 246.996 x
+137.160 um, 1.80:1, 51.9% at the floorplan), derived from the macro row and
+52% utilization in doc/spec.rst, section 8.3.
 
-Run route-third took the frozen RTL through one routed pass to a GDS and a
-whole `signoff` run in both modes (build/signoff/tieq, figures recorded in
-runs/signoff.csv). Its detailed route stopped after the router's first pass,
-so the layout is dirty by design of that pass. Every miss of that run stands
-in signoff/pending. Record: runs/route_third_pass.rst.
+Run route-fourth took the current RTL to a GDS and a whole `signoff` run in
+both modes (figures in runs/signoff.csv). The router did not finish in the
+session: after its first pass (21,672 violations) its second left 2,578, and
+the layout takes that pass as it stands. Every miss of the run stands in
+signoff/pending. Record: runs/route_fourth_pass.rst; the earlier first
+routed pass is runs/route_third_pass.rst.
 
-Closed in that run: lock, design, placement, size, structure, macros, grid,
-equiv, crossings, parasitics, corners, power, static IR drop with the bump
-sources, sdc, constrained, exceptions and goals. The four-state and 100-reset
-simulations, the floorplan and scan checks, the scan shift simulation on the
-final database, the SLVT share and global routing with no overflow pass too.
+Closed in that run: lock, design, bench, coverage, mutants, gatesim, rtl,
+placement, size, structure, macros, grid, equiv, crossings, parasitics,
+corners, power, static IR drop with the bump sources, sdc, constrained,
+exceptions and goals, and setup in both modes at every corner. The four-state
+and 100-reset simulations, the floorplan and scan checks, the scan shift
+simulation on the final database, the SLVT share and global routing with no
+overflow pass too.
 
 Open, each with its reason in signoff/pending or the design review record:
 
-- Detailed routing: 20,585 violations after the router's first pass. Sign-off
-  finds them as routing, drc and lvs misses (770 shorts, 18 shapes missing
-  from the GDS, 26,335 M2 enclosures of V1).
-- Timing on sign-off's extraction: setup -170 ps at SS (the reset flop
-  u_clocks.rst_div into the shadow bank's clock-gate enables, 64 endpoints)
-  and hold -73 ps at SS and -67 ps at FF (shadow-bank registers behind their
-  clock gates). Slew misses (591 pins at SS) and 239 clock pins over the
-  60 ps clock slew, in the same place. The flow repairs no slew after the
-  placement stage, and the small trees behind the shadow bank's clock gates
-  are too weak for their extracted wires.
-- Clock targets: insertion delay at SS 483 / 397 / 509 ps against 350 / 420 /
-  420 ps, clk_dsp skew 85 ps and clk_div4 skew 189 ps against 80 ps, and the
-  clk_dsp to clk_div4 crossing 99 ps against 80 ps (own clock report on
-  sign-off's extraction).
+- Detailed routing: the router's pass 1 as it stands. Sign-off finds 64
+  shorts, 16 shapes missing from the GDS and 7,966 corner-spacing misses in
+  the wiring, and 27,179 M2 enclosures of V1 in the GDS. The enclosure count
+  did not fall from the first pass of route-third, so it has a cause of its
+  own, still to be traced.
+- Hold on sign-off's extraction: -68.5 ps at SS and -77.6 ps at FF (1,209
+  endpoints at FF), between shadow-bank registers behind different clock
+  gates. The ECO stage places hold cells only on a clean route, so none were
+  placed.
+- Slew: 7 pins at SS and 17 at FF just over 0.32 ns (0.3227 ns worst), and 3
+  clock pins over the 60 ps clock slew at TT (81.5 ps worst).
+- Clock targets: insertion delay at SS 484 / 442 / 528 ps against 350 / 420 /
+  420 ps, skew 100 / 76 / 178 ps against 80 ps, and the clk_dsp to clk_div4
+  crossing 131 ps against 80 ps (own clock report on sign-off's extraction).
+  The SRAM clock feed carries 104 to 177 ps of slew at the SRAM pins on
+  global-route parasitics.
 - The adaptation method does not converge on planted mismatch (DR-14).
-
-After run route-third, the RTL changed for two reasons given in
-doc/spec.rst, section 11: the extractor's product arrays are packed, so that
-the sign-off rtl check pairs every register (its run on the new synthesis
-passes), and a RESTORE during the LMS steps now merges with the pass's load
-(DR-16). The layout has not been rebuilt from that RTL, so the layout and
-sign-off figures above belong to commit 0fc5af4's RTL.
 
 DR-17 was a fault of the specification: interface section 6 counted one
 clk_reg cycle into the port and two back, where the front end takes two (a
@@ -71,7 +71,7 @@ and coverage and mutants now run in CI (commit 3ce3f99, RTL unchanged).
 
 The figures come from the runs named, at the commit given; runs/README.rst
 has the run table. "Sign-off" marks a figure of the whole `signoff` run of
-run route-third. A target with no figure has not been measured.
+run route-fourth. A target with no figure has not been measured.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -81,16 +81,16 @@ run route-third. A target with no figure has not been measured.
 | Divider phase over 100 resets | identical | identical, 16,000 / 15,000 ps each time | `make reset-phase`, 10599ad |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off function checks, 3ce3f99 |
 | Coverage, lines and branches | 90% | 98.18% of lines, 95.14% of branches | sign-off function checks, 3ce3f99 |
-| Outline | 1.8:1 to 2.2:1, 52% at floorplan | 251.748 x 141.750 um die, 1.80:1, 51.9% | route-second-grt, 94dba38 |
-| Setup at SS, routed | met | -170.0 ps, 64 endpoints (func); shift met | sign-off, route-third |
-| Hold at SS / FF, routed | met | -73.0 / -66.5 ps, 158 / 447 endpoints | sign-off, route-third |
-| Global-route overflow | 0 | 0 | route-third, 16b4c88 |
-| Detailed-route violations | 0 | 20,585 after the first pass | route-third, 8b008fe |
-| Insertion delay clk_dsp / div2 / div4 at SS | 350 / 420 / 420 ps | 483 / 397 / 509 ps (FF 287 / 234 / 322 ps) | own clock report on sign-off's extraction, route-third |
-| Skew within each domain, SRAM pins included | 80 ps | clk_dsp 85, clk_div2 47, clk_div4 189 ps at SS | own clock report, route-third |
-| Skew clk_dsp to divided clocks at crossing flops | 80 ps | 58 ps (clk_div2), 99 ps (clk_div4) at SS | own clock report, route-third |
-| SLVT share | 35% of instances | 0.26% | `make slvt`, route-third |
-| Static IR drop | 3% per rail | 0.77% VDD, 0.91% VSS with the bump sources | sign-off, route-third |
+| Outline | 1.8:1 to 2.2:1, 52% at floorplan | 251.316 x 141.480 um die, 1.80:1, 51.9% | route-fourth (synthesis of the current RTL), b69f71b |
+| Setup at SS, routed | met | +19.1 ps (func), +557.2 ps (shift) | sign-off, route-fourth, b69f71b |
+| Hold at SS / FF, routed | met | -68.5 / -77.6 ps, 253 / 1,209 endpoints | sign-off, route-fourth, b69f71b |
+| Global-route overflow | 0 | 0 | route-fourth, 0e42fe4 |
+| Detailed-route violations | 0 | 2,578 after the second pass (pass 1); 21,672 after the first | route-fourth, 0e42fe4 |
+| Insertion delay clk_dsp / div2 / div4 at SS | 350 / 420 / 420 ps | 484 / 442 / 528 ps (FF 297 / 267 / 331 ps) | own clock report on sign-off's extraction, route-fourth |
+| Skew within each domain, SRAM pins included | 80 ps | clk_dsp 100, clk_div2 76, clk_div4 178 ps at SS | own clock report, route-fourth |
+| Skew clk_dsp to divided clocks at crossing flops | 80 ps | 41 ps (clk_div2), 131 ps (clk_div4) at SS | own clock report, route-fourth |
+| SLVT share | 35% of instances | 0.27% | `make slvt`, route-fourth |
+| Static IR drop | 3% per rail | 0.76% VDD, 0.90% VSS with the bump sources | sign-off, route-fourth |
 
 ## Test command
 
@@ -117,12 +117,15 @@ missed. Synthesis through global placement takes most of it.
 whole sign-off and then the project's own scripts: scan shift, clock report,
 SLVT share and crossing report on the final database (clock and crossing
 reports on sign-off's extraction), and the four-state and 100-reset
-simulations. In run route-third the stages ran as follows: synthesis to the
-hold stage about 70 minutes (run route-second-grt), hold 5 and global route 14
-at eight threads, the router's first pass 60 at ten, the ECO stage 3, final
-and GDS 8, and the whole sign-off run 64 at eight jobs. That run was made
-stage by stage, with the same targets that `make signoff` calls; `make
-signoff` itself has not run from a clean checkout.
+simulations. In run route-fourth the stages ran as follows at eight threads:
+synthesis 7 minutes, floorplan and placement 17, the tree 45, the hold stage
+with its leaf split 6 and global routing with its repair 25; then the router's
+first two passes 57 and 76 minutes at twelve threads, and the ECO stage, final
+and GDS 18 minutes at four. The whole sign-off run took 74 minutes at six jobs
+beside the router. The run was made stage by stage, with the same targets that
+`make signoff` calls, and the layout was cut at the router's second pass
+(`make route-from-pass`). `make signoff` runs the router to its end, which no
+run has reached, and has not run from a clean checkout.
 
 ## Tools
 
