@@ -198,9 +198,10 @@ route-from-pass:
 	$(ORFS) $(ROUTE_SETTINGS) $(DROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/route.odb
 
-# A stopped route can also go on routing from such a pass (make route-resume
-# DROUTE_PASS=N): the router takes the pass's wiring as it stands and works on
-# its violations. The global-route result is put back afterwards.
+# A stopped route can also go on from such a pass (make route-resume
+# DROUTE_PASS=N), with the pass's wiring as the router's input. Whether the
+# router keeps that wiring or routes again from the guides has not been
+# measured. The global-route result is put back afterwards.
 route-resume:
 	test -s $(FLOW_RESULTS)/droute_passes/drt_iter$(DROUTE_PASS).odb
 	cp $(FLOW_RESULTS)/droute_passes/drt_iter$(DROUTE_PASS).odb $(FLOW_RESULTS)/5_1_grt.odb
