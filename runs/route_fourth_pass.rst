@@ -181,8 +181,11 @@ sign-off: +19.1 ps of setup (clk_dsp to clk_dsp at SS) and -77.6 ps of hold
 
 The router's third pass was at 50% with 2,185 violations after 36 minutes
 when the kernel stopped it for memory beside the sign-off run. Its databases
-after passes 0 and 1 stay in the build folder, and ``make route-resume
-DROUTE_PASS=1`` goes on from the second, which has not yet run. The ECO
+after passes 0 and 1 stay in the build folder. After the sign-off run,
+``make route-resume DROUTE_PASS=1`` was started on the second at ten threads.
+Its first pass reached 10% after 4 minutes with no violations, as the first
+run's pass 0 did, so whether the router keeps a pass's wiring or routes again
+from the guides is not known; the session ended before that run did. The ECO
 stage's hold cells, its incremental detailed route and the full `make
 signoff` from a clean checkout have not run on this design.
 
