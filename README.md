@@ -109,7 +109,9 @@ returned acknowledge that is still high after reg_rst_n
 acknowledge outlasts the 16-cycle wait. At commit 3ce3f99, CI on a clean
 clone with an empty HOME passed in 31 min 47 s, run at low priority beside a
 twelve-thread detailed route (mutants 541 s, coverage 214 s, bench 182 s at
-15 jobs). Before coverage and mutants ran, on a clean clone with an empty HOME, CI took 23 min 34 s at commit 4499ea0 on an
+15 jobs). At commit 252405e it passed in 26 min 35 s, beside a ten-thread
+detailed route (later commits change only a comment and records). Before
+coverage and mutants ran, on a clean clone with an empty HOME, CI took 23 min 34 s at commit 4499ea0 on an
 otherwise idle machine (20 min 33 s at e1248b9), so the 20-minute aim is
 missed. Synthesis through global placement takes most of it.
 
