@@ -183,9 +183,11 @@ The router's third pass was at 50% with 2,185 violations after 36 minutes
 when the kernel stopped it for memory beside the sign-off run. Its databases
 after passes 0 and 1 stay in the build folder. After the sign-off run,
 ``make route-resume DROUTE_PASS=1`` was started on the second at ten threads.
-Its first pass reached 10% after 4 minutes with no violations, as the first
-run's pass 0 did, so whether the router keeps a pass's wiring or routes again
-from the guides is not known; the session ended before that run did. The ECO
+It was stopped when its first pass had reached 30% with 1,030 violations
+after 16 minutes, at about the pace of the first run's pass 0, so the router
+seems to route again from the guides rather than keep the pass's wiring. That
+was not measured to the end. The global-route database was put back in the
+build folder. The ECO
 stage's hold cells, its incremental detailed route and the full `make
 signoff` from a clean checkout have not run on this design.
 
