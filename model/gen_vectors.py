@@ -167,15 +167,14 @@ def tie_start():
 
 
 def tie_stimulus(x):
-    """One correction per frame column of a block whose offset residuals are zero.
+    """One correction per frame column, which sets every offset residual.
 
     Under tie_start the offset residual of a path is (5 O + 2) >>> 2, where O
-    is the sum of its second differences. The targets give 12 paths O = -1
-    (residual -1), 18 paths O = +1 (residual +1) and paths 0 and 24 O = -3
-    (residual -4), so the sum is -2 and every tied path equals the odd path
-    mean -1 with a nonzero remainder. Adding D_c to one sample of column c
-    changes O by 2 D_c - D_(c-1) - D_(c+1), which is solved for D around the
-    block. Paths 0 and 24 are a pair for which D comes out whole.
+    is the sum of its 16 samples of the block. The targets give 12 paths
+    O = -1 (residual -1), 18 paths O = +1 (residual +1) and paths 0 and 24
+    O = -3 (residual -4), so the sum is -2 and every tied path equals the odd
+    path mean -1 with a nonzero remainder. Adding D_c to one sample of column
+    c changes O of its path by D_c.
     """
     target_path = np.ones(model.PATHS, dtype=np.int64)
     target_path[TIE_PATHS] = -1
@@ -183,16 +182,11 @@ def tie_stimulus(x):
     column = np.arange(model.FRAME_SAMPLES)
     target = target_path[model.path_of(column)]
 
-    before = np.concatenate([[0], np.cumsum(target)[:-1]])
-    assert before.sum() % model.FRAME_SAMPLES == 0
-    step = before.sum() // model.FRAME_SAMPLES - before
-    correction = np.cumsum(step)
-    correction -= int(np.round(correction.mean()))
-    assert np.array_equal(2 * correction - np.roll(correction, 1) - np.roll(correction, -1), target)
-
-    # Each correction goes where it leaves the smallest sample
     x = np.asarray(x, dtype=np.int64).copy()
     frames = np.arange(model.BLOCK_FRAMES)
+    correction = target - x.reshape(model.BLOCK_FRAMES, model.FRAME_SAMPLES).sum(axis=0)
+
+    # Each correction goes where it leaves the smallest sample
     for c in column:
         k = frames[np.argmin(np.abs(x[model.FRAME_SAMPLES * frames + c] + correction[c]))]
         x[model.FRAME_SAMPLES * k + c] += correction[c]

@@ -203,8 +203,54 @@ def study_modes(long_passes, seed):
             error = error - np.repeat(error.reshape(4, 8).mean(axis=1), 8)
             spectrum = np.abs(np.fft.rfft(error[position_path])) / (model.FRAME_SAMPLES / 2)
             print(f"  {name:6s} {index:5d}  " + "  ".join(f"{spectrum[m]:6.2f}" for m in patterns))
-    print("  The second difference e sees pattern m with weight 2 - 2 cos(2 pi m / 32) for")
-    print("  the offset: " + "  ".join(f"m={m} {2 - 2 * np.cos(2 * np.pi * m / 32):.3f}" for m in patterns))
+
+
+CONVERGENCE_CHECKPOINTS = (100, 300, 1000, 3000, 10000)
+
+
+def convergence(passes, mu_inner=64, mu_fir=64, seed=2002):
+    """Total images of the 1.30 GHz test tone over a planted run on the four tones."""
+    mismatch = vectors.planted_mismatch(np.random.default_rng(seed))
+    checkpoints = [p for p in CONVERGENCE_CHECKPOINTS if p < passes] + [passes]
+    _, measures = run(calibration_source(mismatch), passes, mu_inner, mu_fir,
+                      measure=lambda c: image_level(c, mismatch)[0], checkpoints=checkpoints)
+    return measures
+
+
+def best_fit(mismatch, signal, count=65536, start=12345):
+    """Words fitted by least squares to 4 s(t) on one input: what any adaptation could reach."""
+    t = start + np.arange(count)
+    x = vectors.convert(signal, start, count, mismatch).astype(float)
+    inner = np.arange(1, count - 1)
+    path = model.path_of(t[inner])
+    rows = np.arange(len(inner))
+    design = np.zeros((len(inner), 3 * model.PATHS + model.TRACK_HOLDS))
+    design[rows, 3 * path] = 4 * x[inner]
+    design[rows, 3 * path + 1] = 4 * (x[inner + 1] - x[inner - 1])
+    design[rows, 3 * path + 2] = 1
+    design[rows, 3 * model.PATHS + t[inner] % model.TRACK_HOLDS] = 4 * x[inner - 1]
+    solution = np.linalg.lstsq(design, 4 * signal(t[inner].astype(float)), rcond=None)[0]
+
+    words = model.CoefficientSet()
+    words.gain = np.round(1024 * (solution[0:96:3] - 1)).astype(np.int64)
+    words.skew = np.round(4096 * solution[1:96:3]).astype(np.int64)
+    words.offset = np.round(solution[2:96:3]).astype(np.int64)
+    words.fir[:, 0] = np.round(16384 * solution[96:]).astype(np.int64)
+    return words
+
+
+def study_convergence(long_passes, seed):
+    print_title(f"DR-14. Planted errors (seed {seed}), free-running four tones, images against passes")
+    print("  Total images of a 1.30 GHz tone in dBc after each number of passes")
+    checkpoints = [p for p in CONVERGENCE_CHECKPOINTS if p < long_passes] + [long_passes]
+    print(f"  {'MU':>7s}  " + "  ".join(f"{p:>7d}" for p in [0] + checkpoints))
+    for mu in (16, 64):
+        measures = convergence(long_passes, mu, mu, seed)
+        print(f"  {mu:3d}/{mu:<3d}  " + "  ".join(f"{measures[p]:7.1f}" for p in [0] + checkpoints), flush=True)
+    mismatch = vectors.planted_mismatch(np.random.default_rng(seed))
+    words = best_fit(mismatch, vectors.tones(FREE_TONES, AMPLITUDES, PHASES))
+    print("  Least-squares words on the four tones: images " + ", ".join(
+        f"{b * 8000 / TEST_LENGTH:.0f} MHz {level:.1f}" for b, level in zip(TEST_BINS, band_images(words, mismatch))))
 
 
 def study_bench_planted(seed):
@@ -305,7 +351,7 @@ def main():
     parser.add_argument("--seed", type=int, default=2002)
     parser.add_argument("--steps", default="16/16,16/255,32/255,8/128",
                         help="MU_INNER/MU_FIR pairs of the convergence runs")
-    parser.add_argument("--only", default="ideal,planted,modes,bench,restore,tone,fraction,range")
+    parser.add_argument("--only", default="ideal,planted,convergence,modes,bench,restore,tone,fraction,range")
     arguments = parser.parse_args()
     chosen = set(arguments.only.split(","))
     steps = [tuple(int(v) for v in pair.split("/")) for pair in arguments.steps.split(",")]
@@ -315,6 +361,8 @@ def main():
         study_ideal(arguments.passes)
     if "planted" in chosen:
         study_planted(arguments.long, arguments.seed, steps, arguments.low_band)
+    if "convergence" in chosen:
+        study_convergence(arguments.long, arguments.seed)
     if "modes" in chosen:
         study_modes(arguments.long, arguments.seed)
     if "bench" in chosen:

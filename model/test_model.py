@@ -11,6 +11,7 @@ import numpy as np
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import study_adaptation as study
 import tieq_model as model
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -174,30 +175,32 @@ def test_output_words():
 def test_residual_single_impulse():
     y = np.zeros(model.BLOCK_SAMPLES, dtype=np.int64)
     y[100] = 100
+    y[101] = -3
     residual = model.block_residuals(y, y, model.KIND_OFFSET, periodic=True)[0]
-    # e = 200 at sample 100 and -100 beside it; (-100 + 2) >>> 2 = -25
-    assert residual[model.path_of(100)] == 50
-    assert residual[model.path_of(99)] == -25
-    assert residual[model.path_of(101)] == -25
-    assert np.count_nonzero(residual) == 3
+    # (100 + 2) >>> 2 = 25 and (-3 + 2) >>> 2 = -1
+    assert residual[model.path_of(100)] == 25
+    assert residual[model.path_of(101)] == -1
+    assert np.count_nonzero(residual) == 2
 
 
 def test_residual_regressor_signs():
     y = np.zeros(model.BLOCK_SAMPLES, dtype=np.int64)
     y[100] = -100
+    y[101] = -8
     gain = model.block_residuals(y, y, model.KIND_GAIN, periodic=True)[0]
-    # Sign of y[100] is -1, sign of 0 is +1
-    assert gain[model.path_of(100)] == 50
-    assert gain[model.path_of(99)] == 25
+    # Both samples are negative, so both products are positive
+    assert gain[model.path_of(100)] == 25
+    assert gain[model.path_of(101)] == 2
     skew = model.block_residuals(y, y, model.KIND_SKEW, periodic=True)[0]
-    # Regressor y[t+1] - y[t-1]: -100 at 99, +100 at 101, 0 at 100
-    assert skew[model.path_of(99)] == (-100 + 2) >> 2
-    assert skew[model.path_of(101)] == 25
+    # Regressor y[t+1] - y[t-1]: -8 at 100, +100 at 101
+    assert skew[model.path_of(100)] == 25
+    assert skew[model.path_of(101)] == (-8 + 2) >> 2 == -2
     x = np.zeros(model.BLOCK_SAMPLES, dtype=np.int64)
     x[99] = -5
     tap0 = model.block_residuals(x, y, model.KIND_TAP + 0, periodic=True)[0]
-    # Tap 0 regressor of sample 100 is x[99]
-    assert tap0[model.path_of(100)] == 50
+    # Tap 0 regressor of sample 100 is x[99], of sample 101 the zero x[100]
+    assert tap0[model.path_of(100)] == 25
+    assert tap0[model.path_of(101)] == -2
 
 
 def test_residual_bank_word():
@@ -210,7 +213,8 @@ def test_residual_bound_on_full_scale_tone():
     t = np.arange(model.BLOCK_SAMPLES)
     y = np.where(t % 2 == 0, 2047, -2048)
     residual = model.block_residuals(y, y, model.KIND_GAIN, periodic=True)
-    assert np.abs(residual).max() <= 32760
+    # 16 x 2048 = 32,768 on the odd paths, the largest sum there can be
+    assert np.abs(residual).max() == 8192
 
 
 # --------------------------------------------------------------------------
@@ -389,10 +393,20 @@ def test_residuals_match_formulas():
     for kind in (0, 1, 2, 4, 5, 6):
         sums = [0] * 32
         for t in range(model.BLOCK_SAMPLES):
-            e = 2 * y[t] - y[t - 1] - y[(t + 1) % model.BLOCK_SAMPLES]
+            e = y[t]
             z = {0: 1, 1: y[t], 2: y[(t + 1) % model.BLOCK_SAMPLES] - y[t - 1]}.get(kind)
             if z is None:
                 z = x[(t - 1 + kind - 4) % model.BLOCK_SAMPLES]
             sums[8 * (t % 4) + (t // 4) % 8] += e * (1 if z >= 0 else -1)
         expected = [(s + 2) >> 2 for s in sums]
         assert model.block_residuals(x, y, kind, periodic=True)[0].tolist() == expected
+
+
+# --------------------------------------------------------------------------
+# Adaptation
+# --------------------------------------------------------------------------
+
+def test_planted_case_converges():
+    # Specification, section 10: -41.6 dBc after 300 passes at MU 64/64
+    images = study.convergence(300)
+    assert images[300] <= -41.1, f"images after 300 passes {images[300]:.1f} dBc, from {images[0]:.1f}"

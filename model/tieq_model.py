@@ -306,8 +306,7 @@ def block_residuals(x, y, kind, start=0, blocks=None, periodic=False):
         blocks = (len(y) - start) // BLOCK_SAMPLES
     t = start + np.arange(blocks * BLOCK_SAMPLES)
 
-    error = 2 * _at(y, t, periodic) - _at(y, t - 1, periodic) - _at(y, t + 1, periodic)
-    product = error * sign_bit(regressor(kind, x, y, t, periodic))
+    product = _at(y, t, periodic) * sign_bit(regressor(kind, x, y, t, periodic))
 
     # Column c = t mod 32 of a frame is path 8 (c mod 4) + c div 4
     by_column = product.reshape(blocks, BLOCK_FRAMES, FRAME_SAMPLES).sum(axis=1)

@@ -60,7 +60,7 @@ module tieq_extractor (
   end
 
   // --------------------------------------------------------------------------
-  // Second difference and regressor sign
+  // Error sample and regressor sign
   // --------------------------------------------------------------------------
 
   logic [11:0] around_y [18];
@@ -78,15 +78,14 @@ module tieq_extractor (
     around_xsign[18] = word_xsign[1];
   end
 
-  logic [13:0] difference [16];
+  // The error is the sample itself. A second difference of y here couples
+  // each path's gain and skew to its neighbours' and lets the adaptation
+  // drift away, on an ideal converter too.
   logic [12:0] slope [16];
   logic        negative [16];
 
   always_comb begin
     for (int m = 0; m < 16; m++) begin
-      difference[m] = {{1{around_y[m + 1][11]}}, around_y[m + 1], 1'b0}
-                      - {{2{around_y[m][11]}}, around_y[m]}
-                      - {{2{around_y[m + 2][11]}}, around_y[m + 2]};
       slope[m] = {around_y[m + 2][11], around_y[m + 2]}
                  - {around_y[m][11], around_y[m]};
 
@@ -103,7 +102,7 @@ module tieq_extractor (
   end
 
   // Products, stored as one's complement plus a carry-in
-  logic [15:0][13:0] product;
+  logic [15:0][11:0] product;
   logic [15:0]       product_negative;
   logic              product_valid;
   logic              product_late;
@@ -112,7 +111,7 @@ module tieq_extractor (
 
   always_ff @(posedge clk_div2) begin
     for (int m = 0; m < 16; m++) begin
-      product[m]          <= difference[m] ^ {14{negative[m]}};
+      product[m]          <= around_y[m + 1] ^ {12{negative[m]}};
       product_negative[m] <= negative[m];
     end
   end
@@ -178,7 +177,7 @@ module tieq_extractor (
       end else begin
         base = early_sum;
       end
-      next_sum = base + {{4{product[m][13]}}, product[m]} + {17'd0, product_negative[m]};
+      next_sum = base + {{6{product[m][11]}}, product[m]} + {17'd0, product_negative[m]};
     end
 
     always_ff @(posedge clk_early) begin
