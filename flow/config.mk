@@ -85,7 +85,11 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 #------------------------------------------------------------------------------
 
-export PLACE_DENSITY           = 0.60
+# Global placement fills the free core to 46%. At a target density of 0.60
+# it packed the cells into 77% of the core and left the east strip empty,
+# and the tree, hold and repair cells then went into the packed centre. At
+# 0.54 the cells spread over the whole core with room for those later cells.
+export PLACE_DENSITY           = 0.54
 export POST_GLOBAL_PLACE_TCL   = $(TIEQ_ROOT)/flow/scan_stitch.tcl
 export HOLD_SLACK_MARGIN       = 15
 export SETUP_SLACK_MARGIN      = 0

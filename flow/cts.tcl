@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # among them. It is put back here under its netlist name, driving every
 # clk_dsp load except the two root gates.
 set root_name u_clocks.u_dsp_root.u_cell
-set root_cell BUFx4f_ASAP7_75t_R
+set root_cell BUFx16f_ASAP7_75t_SL
 set clock_net [[$block findBTerm clk_dsp] getNet]
 
 set root ""
@@ -41,11 +41,54 @@ if {$root eq ""} {
     utl::info FLW 910 "cts.tcl: root buffer $root_name restored with [llength $root_loads] loads"
 }
 
+if {[[$root getMaster] getName] ne $root_cell} {
+    $root swapMaster [[ord::get_db] findMaster $root_cell]
+}
+
 # The tree builder skips a net that holds one of its own buffer masters, so
 # the root buffer is a cell that the tree never uses.
 if {[string first $root_cell $::env(CTS_ARGS)] >= 0} {
     error "cts.tcl: root buffer $root_cell is one of the tree's buffers"
 }
+
+#------------------------------------------------------------------------------
+# Clock gates
+#------------------------------------------------------------------------------
+
+# The RTL's ICGx2 (RVT) drove its subtree's first buffer with up to 150 ps
+# of slew, and placement left each gate near its enable logic, up to 60 um
+# from its registers. Every gate becomes an ICGx4 in SLVT, and each gate
+# below the root stands at the centre of its registers, so that its subtree
+# starts where its sinks are.
+set gate_cell [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    $inst swapMaster $gate_cell
+    if {[string match u_clocks.* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count} {
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        incr gates_moved
+    }
+}
+utl::info FLW 917 "cts.tcl: $gates_moved clock gates placed at their registers' centre"
 
 #------------------------------------------------------------------------------
 # Root cells and phase counter at the clk_dsp pin

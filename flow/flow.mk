@@ -57,11 +57,13 @@ DETAIL_INPUTS = $(FLOW_STAMPS)/place.hash
 CTS_INPUTS = $(FLOW_STAMPS)/detail.hash \
              $(TIEQ_ROOT)/flow/cts.mk \
              $(TIEQ_ROOT)/flow/cts.tcl \
-             $(TIEQ_ROOT)/flow/post_cts.tcl
+             $(TIEQ_ROOT)/flow/post_cts.tcl \
+             $(TIEQ_ROOT)/flow/tree_procs.tcl
 
 HOLD_INPUTS = $(FLOW_STAMPS)/cts.hash \
               $(TIEQ_ROOT)/flow/hold.mk \
               $(TIEQ_ROOT)/flow/post_tree.tcl \
+              $(TIEQ_ROOT)/flow/tree_procs.tcl \
               $(TIEQ_ROOT)/flow/hold_fix.tcl
 
 ROUTE_INPUTS = $(FLOW_STAMPS)/hold.hash \

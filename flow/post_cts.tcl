@@ -21,6 +21,8 @@ proc tieq_driver {net} {
     return ""
 }
 
+source [file join [file dirname [info script]] tree_procs.tcl]
+
 # Instances by name, for names that findInst does not take
 proc tieq_insts {pattern} {
     set found {}
@@ -105,8 +107,10 @@ proc tieq_add_buffer {name master x y input} {
     return $net
 }
 
+
+
 lassign [$div4_gate getLocation] gate_x gate_y
-set root_net [tieq_add_buffer clkbuf_sram_root BUFx12f_ASAP7_75t_L \
+set root_net [tieq_add_buffer clkbuf_sram_root BUFx12f_ASAP7_75t_SL \
     [expr {$gate_x + 2000}] $gate_y $div4_root_net]
 
 set sum_x 0
@@ -120,7 +124,7 @@ dict for {name sram} $srams {
     set sum_x [expr {$sum_x + [lindex $sram 1]}]
 }
 set trunk_x [expr {int($sum_x / [dict size $srams])}]
-set trunk_net [tieq_add_buffer clkbuf_sram_trunk BUFx12f_ASAP7_75t_L \
+set trunk_net [tieq_add_buffer clkbuf_sram_trunk BUFx12f_ASAP7_75t_SL \
     $trunk_x [expr {int($low_y) - 3000}] $root_net]
 
 set index 0
@@ -142,13 +146,36 @@ foreach group $groups {
     } else {
         incr gx 3000
     }
-    set net [tieq_add_buffer clkbuf_sram_$index BUFx8_ASAP7_75t_L $gx $gy $trunk_net]
+    set net [tieq_add_buffer clkbuf_sram_$index BUFx24_ASAP7_75t_SL $gx $gy $trunk_net]
     foreach name $group {
         [[lindex [dict get $srams $name] 0] findITerm clk] connect $net
     }
     utl::info FLW 912 "post_cts.tcl: clkbuf_sram_$index clocks [join $group {, }]"
     incr index
 }
+
+# One trunk buffer drove the eleven channel buffers along the 240 um macro
+# row, which left 150 to 220 ps of slew at their inputs, so the trunk is
+# bisected into a small tree. The channel buffers are BUFx24: a BUFx8 gave
+# 120 to 186 ps at its two 25 fF SRAM clock pins (TT, global-route
+# parasitics).
+set dbu [$block getDbUnitsPerMicron]
+set trunk_limit 60.0
+set trunk_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set trunk_net [$block findNet clkbuf_sram_trunk_net]
+if {$trunk_net eq "NULL"} {
+    error "post_cts.tcl: no SRAM trunk net"
+}
+set trunk_sinks {}
+foreach iterm [$trunk_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend trunk_sinks [list $iterm $x $y]
+    }
+}
+set trunk_buffers [tieq_bisect $trunk_net $trunk_sinks [expr {$trunk_limit * $dbu}] $trunk_cell clkbuf_sram_tree]
+
+utl::info FLW 932 "post_cts.tcl: SRAM trunk split by $trunk_buffers buffers"
 global_connect
 detailed_placement
 
@@ -280,7 +307,7 @@ proc tieq_sram_arrival {} {
     return $latest
 }
 
-set sram_lead 40.0
+set sram_lead 30.0
 for {set pass 0} {$pass < 2} {incr pass} {
     set target [expr {[tieq_mean_arrival clk_div4] - $sram_lead}]
     set arrival [tieq_sram_arrival]

@@ -1,211 +1,117 @@
 #==============================================================================
-# post_tree.tcl  --  clock leaf split, SRAM feed and scan output buffers
+# post_tree.tcl  --  scan enable tree and scan output buffers
 #==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TIEQ_HOLD_IN) 4_cts.sdc
 
-# The tree builder sizes the small trees behind the shadow bank's clock
-# gates by sink count, not by spread. Leaves there spanned up to 56 x 22 um
-# and reached 162 ps of clock slew on the routed database, where the other
-# leaves stay near 20 ps within 35 um. Each leaf whose sinks span more than
-# the limit (half perimeter, um) is split by halving along its longer side
-# until every group fits, and each group gets a buffer at its centre.
-# Leaves along a row (4 um high) stay whole up to one and a half times the
-# limit, since they held about 20 ps.
-set limit        40.0
-set split_cell   BUFx8_ASAP7_75t_L
-set block        [ord::get_db_block]
-set dbu          [$block getDbUnitsPerMicron]
-set master       [[ord::get_db] findMaster $split_cell]
+source [file join [file dirname [info script]] tree_procs.tcl]
 
-# Sink pins of a net with their places, dummy loads left out
-proc tieq_sinks {net} {
-    set sinks {}
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Clock leaves stay as the tree builder made them. With SLVT clock
+# buffers, clock gates at their registers and sink clusters within 25 um,
+# splitting each leaf over 40 um (692 buffers) raised the clk_dsp insertion
+# delay from 342 to 360 ps at SS on placement parasitics, for no gain in
+# skew.
+
+
+#------------------------------------------------------------------------------
+# Scan enable tree
+#------------------------------------------------------------------------------
+
+# Placement repair buffered scan_en eight levels deep, with up to 35 enable
+# pins on a BUFx2 across the datapath, and 17 of them ended just over the
+# 0.32 ns slew limit at FF on the routed database. The repair buffers come
+# out, and a tree is built in their place: each leaf buffer drives at most
+# 24 enable pins within 30 um, and each level above gathers up to 8
+# buffers, until at most 4 hang on the port.
+set enable_leaf_cell [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set enable_tree_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_pins {}
+set old_buffers {}
+set pending [list $enable_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getType] ne "CORE"} {
-            continue
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend old_buffers $inst
+            lappend pending [[$inst findITerm Y] getNet]
+        } elseif {[string match INV* $master]} {
+            error "post_tree.tcl: inverter [$inst getName] on scan_en"
+        } else {
+            lassign [$iterm getAvgXY] found x y
+            lappend enable_pins [list $iterm $x $y]
         }
-        set output [$inst findITerm Y]
-        if {$output ne "NULL" && [$output getNet] eq "NULL"} {
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm $x $y]
-    }
-    return $sinks
-}
-
-proc tieq_span {sinks} {
-    set xs {}
-    set ys {}
-    foreach sink $sinks {
-        lappend xs [lindex $sink 1]
-        lappend ys [lindex $sink 2]
-    }
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    return [list $dx $dy]
-}
-
-proc tieq_groups {sinks limit} {
-    lassign [tieq_span $sinks] dx dy
-    if {($dx + $dy) <= $limit || [llength $sinks] < 2} {
-        return [list $sinks]
-    }
-    set axis [expr {$dx >= $dy ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [tieq_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [tieq_groups [lrange $sorted $half end] $limit]]
-}
-
-# Leaf nets of the built trees
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq ""} {
-        continue
-    }
-    set sinks [tieq_sinks $net]
-    set flops 0
-    foreach sink $sinks {
-        set iterm [lindex $sink 0]
-        if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
-            incr flops
-        }
-    }
-    if {$flops == 0} {
-        continue
-    }
-    set touchable 1
-    foreach sink $sinks {
-        if {[[[lindex $sink 0] getInst] isDoNotTouch]} {
-            set touchable 0
-        }
-    }
-    if {!$touchable} {
-        continue
-    }
-    lassign [tieq_span $sinks] dx dy
-    set span [expr {($dx + $dy) * 1.0 / $dbu}]
-    if {$span > 1.5 * $limit || ($span > $limit && min($dx, $dy) * 1.0 / $dbu > $limit / 4)} {
-        lappend leaves [list $net $sinks]
-        utl::info FLW 931 "post_tree.tcl: [$net getName] [llength $sinks] sinks over [format "%.1f x %.1f" [expr {$dx * 1.0 / $dbu}] [expr {$dy * 1.0 / $dbu}]] um"
     }
 }
+foreach inst $old_buffers {
+    set out [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL" && $out ne $enable_net} {
+        odb::dbNet_destroy $out
+    }
+}
+foreach pin $enable_pins {
+    [lindex $pin 0] disconnect
+}
 
-# Split
-set count 0
-set buffers 0
-foreach leaf $leaves {
-    lassign $leaf net sinks
-    set groups [tieq_groups $sinks [expr {$limit * $dbu}]]
+set level 0
+set enable_buffers 0
+set items $enable_pins
+set span 30.0
+set size 24
+set cell $enable_leaf_cell
+while {1} {
+    set groups [tieq_cluster $items [expr {$span * $dbu}] $size]
+    if {$level > 0 && [llength $items] <= 4} {
+        foreach item $items {
+            [lindex $item 0] connect $enable_net
+        }
+        break
+    }
+    set next {}
+    set index 0
     foreach group $groups {
-        set name clksplit_$buffers
-        set inst [odb::dbInst_create $block $master $name]
+        set name scan_enable_${level}_$index
+        set inst [odb::dbInst_create $block $cell $name]
         set out  [odb::dbNet_create $block ${name}_net]
-        $out setSigType CLOCK
         set sum_x 0
         set sum_y 0
-        foreach sink $group {
-            lassign $sink iterm x y
-            $iterm disconnect
+        foreach item $group {
+            lassign $item iterm x y
             $iterm connect $out
             incr sum_x $x
             incr sum_y $y
         }
-        [$inst findITerm A] connect $net
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
         [$inst findITerm Y] connect $out
-        $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        incr buffers
+        lappend next [list [$inst findITerm A] $x $y]
+        incr index
+        incr enable_buffers
     }
-    incr count
+    utl::info FLW 934 "post_tree.tcl: scan_en level $level, [llength $groups] buffers for [llength $items] loads"
+    set items $next
+    set span [expr {$span * 2.5}]
+    set size 8
+    set cell $enable_tree_cell
+    incr level
 }
-utl::info FLW 930 "post_tree.tcl: $count leaf nets over [format %.0f $limit] um split by $buffers buffers"
-
-#------------------------------------------------------------------------------
-# SRAM clock feed
-#------------------------------------------------------------------------------
-
-# One trunk buffer drove the eleven channel buffers along the 240 um macro
-# row, which left 150 to 220 ps of slew at their inputs, and each BUFx8
-# channel buffer gave 120 to 186 ps at its two 25 fF SRAM clock pins (TT,
-# global-route parasitics). The trunk is bisected into a small tree, and
-# the channel buffers are upsized.
-set trunk_limit 60.0
-set trunk_cell  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set channel_cell [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-
-proc tieq_bisect {net sinks limit master prefix} {
-    set block [ord::get_db_block]
-    lassign [tieq_span $sinks] dx dy
-    if {($dx + $dy) <= $limit || [llength $sinks] < 2} {
-        return 0
-    }
-    set axis [expr {$dx >= $dy ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    set added 0
-    set side 0
-    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-        set name ${prefix}_$side
-        set inst [odb::dbInst_create $block $master $name]
-        set out  [odb::dbNet_create $block ${name}_net]
-        $out setSigType CLOCK
-        set sum_x 0
-        set sum_y 0
-        foreach sink $group {
-            lassign $sink iterm x y
-            $iterm disconnect
-            $iterm connect $out
-            incr sum_x $x
-            incr sum_y $y
-        }
-        [$inst findITerm A] connect $net
-        [$inst findITerm Y] connect $out
-        $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $inst setPlacementStatus PLACED
-        incr added [expr {1 + [tieq_bisect $out $group $limit $master $name]}]
-        incr side
-    }
-    return $added
-}
-
-set trunk_net [$block findNet clkbuf_sram_trunk_net]
-if {$trunk_net eq "NULL"} {
-    error "post_tree.tcl: no SRAM trunk net"
-}
-set trunk_sinks {}
-foreach iterm [$trunk_net getITerms] {
-    if {![$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend trunk_sinks [list $iterm $x $y]
-    }
-}
-set trunk_buffers [tieq_bisect $trunk_net $trunk_sinks [expr {$trunk_limit * $dbu}] $trunk_cell clkbuf_sram_tree]
-
-set channels 0
-foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_sram_[0-9]+$} [$inst getName]]} {
-        $inst swapMaster $channel_cell
-        incr channels
-    }
-}
-utl::info FLW 932 "post_tree.tcl: SRAM trunk split by $trunk_buffers buffers, $channels channel buffers upsized"
+utl::info FLW 935 "post_tree.tcl: scan_en tree of $enable_buffers buffers in place of [llength $old_buffers],\
+    [llength $enable_pins] enable pins"
 
 #------------------------------------------------------------------------------
 # Scan output buffers
