@@ -26,7 +26,8 @@ DR-03   A 13-cycle pipeline or the wrong pairing of cycles    high      Oldest s
         misses the neighbour's fixed 16 ns trigger delay                pairing of frame cycles 2k and 2k+1, padding     100-reset simulation
                                                                         at the input (spec 4)
 DR-04   A 3.75 GHz tone at 2,000 LSB wraps a 16-bit gain      low       18-bit sums stored divided by four, which       bench run ``test=fullscale``; model study
-        residual and reverses the step                                  always fits 16 bits (spec 7.1)
+        residual and reverses the step                                  always fits 16 bits. Since the DR-14 change
+                                                                        the residual is at most 8,192 (spec 7.1)
 DR-05   Divided clocks stopped during a synchronous reset     medium    The phase counter has no reset and runs         bench run ``test=dsp_reset``; four-state
         leave acq_valid and the SRAM controls unknown                   through every reset; the divided domains stay   simulation
                                                                         in reset with clocks running until the frame
@@ -68,7 +69,8 @@ SR-3    Whole-LSB steps make the gains wander by over 1%      Ten fraction bits 
                                                               coefficient; only the rounded word is loaded
                                                               (spec 7.3)
 SR-4    Gain residuals of all paths saturate on a large       The 18-bit sum is stored divided by four, so    bench run ``test=fullscale``; model study
-        high-frequency tone                                   it never saturates (spec 7.1)
+        high-frequency tone                                   it never saturates. Since the DR-14 change the
+                                                              residual is at most 8,192 (spec 7.1)
 SR-5    After a short reg_rst_n an old acknowledge answers    The front end waits 16 clk_reg cycles and for   bench run ``test=reg_reset``
         a new read                                            the acknowledge to read low; the port goes
                                                               first on every shared resource, which bounds
@@ -80,15 +82,23 @@ SR-5    After a short reg_rst_n an old acknowledge answers    The front end wait
 
 The adaptation study of the reference model gave the following findings after
 the specification was written. They change the architecture, so each needs the
-same review before its fix.
+same review before its fix. The fix of DR-14 is in the RTL since the freeze
+(spec 11), and its review is still open.
 
 ======  ====================================================  ========  ==============================================  ======================================
 ID      Failing case                                          Severity  Fix                                             Covered by
 ======  ====================================================  ========  ==============================================  ======================================
-DR-14   Planted gain, offset, skew and tap errors improve     high      Open. The residual weights slowly varying       model study (open)
-        the images of a 1.30 GHz tone only from -34.1 to                error patterns about a hundred times less
-        -38.7 dBc in 1200 passes                                        than fast ones, a pass takes 256 steps
-                                                                        blind, and the skew term fits one frequency
+DR-14   Planted gain, offset, skew and tap errors improve     high      Fixed after the freeze (spec 11). The residual  model study ``--only convergence``;
+        the images of a 1.30 GHz tone only from -34.1 to                takes the sample itself as its error, in place  model unit test
+        -38.7 dBc in 1200 passes                                        of the second difference, whose neighbour       ``test_planted_case_converges``; bench
+                                                                        terms coupled the gain and skew of adjacent     runs ``test=planted`` and
+                                                                        paths and made the adaptation drift (spec       ``test=fullscale`` on the regenerated
+                                                                        7.1). In the model study's convergence mode,    vectors
+                                                                        the planted case at MU 64 reaches -41.6 dBc
+                                                                        after 300 passes and -44.6 dBc after 3,000,
+                                                                        against -46.1 dBc for the least-squares words
+                                                                        on that input (spec 10). The host sets STEP to
+                                                                        0x4040 for calibration (spec 7.3)
 DR-15   With an input whose period divides a block, an        medium    The host adapts only on a calibration input     model study; the bench's ``test=ideal``
         ideal converter's gain and skew words drift by 47               that is not locked to the sample clock          case records the drift
         and 50 LSB in 60 passes                                         (spec 7.5)

@@ -255,15 +255,14 @@ reg_rst_n, mid-access        write done whole or not at all, no stale answer
 ----------------------
 
 The extractor runs on clk_div2 and takes the 16 samples y[t] of each output
-word, with the neighbouring samples of the previous and next word. It forms the
-second difference
+word, with the neighbouring samples of the previous and next word that the skew
+regressor needs. It multiplies each sample by the sign of the regressor of the
+current pass kind, listed in the following table. The sign of z is +1 for
+z >= 0 and -1 otherwise.
 
 .. code-block:: text
 
-   e[t] = 2 y[t] - y[t - 1] - y[t + 1]        (14 bits, -8190 to 8190)
-
-and multiplies it by the sign of the regressor of the current pass kind, listed
-in the following table. The sign of z is +1 for z >= 0 and -1 otherwise.
+   product[t] = y[t] * sign(regressor[t])          (-2048 to 2048)
 
 ===========  ==============  ==========================================
 Kind code    Pass kind       Regressor
@@ -276,12 +275,12 @@ Kind code    Pass kind       Regressor
 
 Every path gets one sample per frame. A block is 16 frames (64 input cycles, 512
 samples), and blocks follow each other from the frame boundary E(b) on. Each
-path sums its 16 products of one block in 18 bits (at most 16 x 8190 = 131,040
+path sums its 16 products of one block in 18 bits (at most 16 x 2048 = 32,768
 in magnitude), and the residual is that sum divided by four with rounding,
 
 .. code-block:: text
 
-   res = (sum + 2) >>> 2                       (16 bits, at most 32,760)
+   res = (sum + 2) >>> 2                       (16 bits, at most 8,192)
 
 which always fits, so no saturation is needed. The sign bits of x travel with
 the datapath in a delay line.
@@ -318,10 +317,13 @@ sets
    A = clamp(A - mu * step)
    W = (A + 512) >>> 10,   F = A - 1024 W
 
-mu is MU_INNER or MU_FIR (8-bit, in units of 2^-10 of a coefficient LSB). clamp
-limits A to the range in which W stays inside its own width. Only W is loaded
-into the live registers, so a step below one LSB moves the output only when the
-fractions carry.
+mu is MU_INNER or MU_FIR (8-bit, in units of 2^-10 of a coefficient LSB), the
+two fields of the STEP register. STEP resets to 0x1010 (16, 16). For
+calibration the host sets STEP to 0x4040 (64, 64), which reaches a given image
+level in about a third of the passes (section 10). clamp limits A to the range
+in which W stays inside its own width. Only W is loaded into the live
+registers, so a step below one LSB moves the output only when the fractions
+carry.
 
 7.4 Average restore
 -------------------
@@ -471,27 +473,75 @@ instances. The taps then reach x[t - 1] and x[t].
 10. Adaptation performance
 ==========================
 
-The figures below come from the reference model's adaptation study
-(model/study_adaptation.py) and are estimates of the method, not of the
-layout. The following table gives the interleave images of a 1.30 GHz test
+The figures of this section come from the reference model's adaptation study
+(model/study_adaptation.py) and are estimates of the method, not of the layout.
+The calibration input is four free-running tones at 596, 1312, 2227 and
+3264 MHz (140, 110, 90 and 60 codes, with 0.5 code of noise). The converter
+carries the planted errors of the model's planted case (seed 2002): gains
+within 1%, offsets within 3 codes, skews within 3% of a sample and one
+first-rank tap error of 0.5 to 1% per T/H. The figure of merit is the total of
+the interleave images of a 1.30 GHz test tone at 400 codes, relative to the
 tone.
 
-================================================  ==============  ============
-Case                                              Images before   After
-================================================  ==============  ============
-Ideal converter, free-running tones, 60 passes    -75.1 dBc       -65.9 dBc
-Ideal converter, one 512-sample block repeated    -75.1 dBc       -28.5 dBc
-Planted mismatch, four tones, 1200 passes         -34.1 dBc       -38.7 dBc
-Planted mismatch, two low tones, 1200 passes      -34.1 dBc       -39.8 dBc
-================================================  ==============  ============
+A pass takes about 20.7 us at the operating point: up to two blocks of wait,
+256 blocks of 64 ns, and 256 steps of four clk_div4 cycles. The following table
+gives the images in dBc against passes, from the run
+``study_adaptation.py --only convergence --long 3000``.
 
-The method does not converge on planted mismatch. The second difference weights
-error patterns that vary slowly across the 32 time positions about a hundred
-times less than the fastest ones, all 256 steps of a pass use residuals taken
-under one coefficient set, and the central-difference skew term is exact at one
-frequency only. The average restore (7.4), the fraction bits (7.3) and the
-scaled residual (7.1) each hold as specified. The convergence fault is open in
-the design review record.
+==================================  =======  =======  =======  =======  =======
+Passes                              0        100      300      1,000    3,000
+==================================  =======  =======  =======  =======  =======
+Time at the operating point         0        2.1 ms   6.2 ms   21 ms    62 ms
+STEP 0x1010 (MU 16, 16)             -34.1    -35.7    -37.9    -41.4    -43.0
+STEP 0x4040 (MU 64, 64)             -34.1    -38.4    -41.6    -43.5    -44.6
+==================================  =======  =======  =======  =======  =======
+
+With STEP at 0x4040 the block therefore reaches -41.6 dBc after 300 passes
+(6.2 ms) and -44.6 dBc after 3,000 passes (62 ms). At the reset value of STEP it
+needs about three times as many passes for the same level. The model's unit
+tests hold the 300-pass figure with 0.5 dB of margin.
+
+No coefficient set of the block does much better at 1.30 GHz on this input.
+The words fitted by least squares to the ideal response of the four tones
+(``best_fit`` in the same run, which does not depend on the residual) give the
+images in dBc in the following table. The before row gives the images under
+the default coefficients (``band_images`` of the same study). The skew term's
+central difference is exact at one frequency only, so one skew word per path
+serves the four tones as a compromise. For the same reason the images of a
+3.26 GHz tone stay near -30 dBc after adaptation.
+
+===================================  ========  ========  ========  ========
+Test tone                            299 MHz   1.30 GHz  2.23 GHz  3.26 GHz
+===================================  ========  ========  ========  ========
+Before adaptation                    -39.6     -34.1     -30.2     -27.1
+Least-squares words, four tones      -53.5     -46.1     -48.1     -30.8
+===================================  ========  ========  ========  ========
+
+On an ideal converter the adaptation must leave the words near their defaults.
+The following table gives the largest excursion of the words over 60 passes at
+MU 16 and the images in dBc of the 1.30 GHz tone, from the run
+``study_adaptation.py --only ideal``. An input whose period divides a block
+makes every block alike, so the words then follow the input's own pattern.
+
+=============================  =======  ========  ==================================
+Input                          Before   After     Largest excursion (LSB)
+=============================  =======  ========  ==================================
+Free-running tones             -75.1    -68.3     gain 1, skew 1, taps 2
+One 512-sample block repeated  -75.1    -28.5     gain 56, skew 50, taps 66
+=============================  =======  ========  ==================================
+
+The frozen RTL took the second difference 2 y[t] - y[t - 1] - y[t + 1] as the
+error. Through the neighbouring samples, that error couples each path's gain
+and skew residuals to its neighbours' words, and the adaptation drifts. The
+following table gives its images in dBc on the same input, from the same run
+made with the residual of the model at commit 973d294.
+
+==================================  =======  =======  =======  =======  =======
+Passes                              0        100      300      1,000    3,000
+==================================  =======  =======  =======  =======  =======
+STEP 0x1010 (MU 16, 16)             -34.1    -35.5    -37.0    -38.6    -38.2
+STEP 0x4040 (MU 64, 64)             -34.1    -37.2    -38.3    -37.7    -34.2
+==================================  =======  =======  =======  =======  =======
 
 11. Design freeze
 =================
@@ -512,8 +562,9 @@ product_negative)                array into two halves (product[0], product[1]),
                                  names, so 50 registers pair wrongly. Made in
                                  rtl/tieq_extractor.sv with the same widths. A
                                  Yosys synthesis of the extractor alone gives one
-                                 224-bit register named product and one 16-bit
-                                 register named product_negative.
+                                 192-bit register named product (224 bits before
+                                 the DR-14 change) and one 16-bit register named
+                                 product_negative.
 A RESTORE that waits for the     DR-16 in the design review record. The bench run
 LMS steps takes the pass's       test=collide showed the pass's own set at the
 load (DR-16)                     outputs for 13 frames and then the restored set,
@@ -530,4 +581,18 @@ LMS engine steps (DR-17)         The fault was in the sum of the access time in
                                  test=collide follows it (19 clk_reg cycles at
                                  clk_dsp = 4 ns), and the run passes with a
                                  longest access of 18.
+Residual error taken as the      DR-14 in the design review record. The second
+sample itself (DR-14)            difference made the adaptation drift on planted
+                                 mismatch (section 10). Made in
+                                 rtl/tieq_extractor.sv: each product is y[t] with
+                                 the regressor's sign, the 16 subtractors of the
+                                 second difference are removed, and the product
+                                 register narrows from 14 to 12 bits a word. The
+                                 18-bit sums and the residual format are kept.
+                                 Yosys generic synthesis of the extractor alone
+                                 (synth -flatten, clock gate as a behavioural
+                                 stub) gives 4,223 cells and 1,018 flops against
+                                 6,034 and 1,050 at the frozen RTL. The outline
+                                 of section 8.3 and the layout runs still come
+                                 from the frozen RTL.
 ===============================  ==================================================

@@ -340,7 +340,7 @@ def study_residual_range():
     residual = model.block_residuals(x, y, model.KIND_GAIN, periodic=True)
     print(f"  3984.4 MHz with every gain word at 1023 (output clamped): largest |res|"
           f" {int(np.abs(residual).max())}")
-    print(f"  Bound by construction: 16 x 8190 / 4 = 32,760")
+    print(f"  Bound by construction: 16 x 2048 / 4 = 8,192")
 
 
 def main():
