@@ -53,17 +53,26 @@ proc eco_cells {block} {
 }
 
 #------------------------------------------------------------------------------
-# Extraction, once, in the slow session
+# Extraction, in a session of its own
 #------------------------------------------------------------------------------
+
+# extract_parasitics drops the router's patches (its min-area and corner
+# fixes) from the database it runs on. Run route-fourth extracted in the
+# slow session and carried on from that database, and its GDS lost all
+# 140,256 patches: 27,179 V1 enclosures and 7,966 corner-spacing misses at
+# sign-off. This session writes the SPEF only, and its database is never
+# read again.
+if {[env_var_equals TIEQ_ECO_STEP extract]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $eco_spef
+    exit
+}
 
 if {$corner eq "slow"} {
     # Hold cells added after the tree reach the rails by abutment but are on
     # no supply net until connected
     global_connect
-    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $eco_spef
     set stream [open $change_file w]
     close $stream
 }

@@ -220,7 +220,10 @@ route-resume:
 # unchanged.
 $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_BUILD)/route.odb
 	cp $(FLOW_BUILD)/route.odb $(FLOW_RESULTS)/5_route.odb
-	rm -f $(FLOW_RESULTS)/5_4_eco_slow.odb $(FLOW_RESULTS)/5_4_eco.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco.spef $(FLOW_RESULTS)/5_4_eco_slow.odb $(FLOW_RESULTS)/5_4_eco.odb
+	$(ORFS) $(ECO_SETTINGS) CORNERS=slow TIEQ_ECO_STEP=extract TIEQ_ECO_IN=5_route.odb \
+	    run RUN_SCRIPT=$(TIEQ_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract > /dev/null
+	test -s $(FLOW_RESULTS)/5_4_eco.spef || (tail -30 $(FLOW_LOGS)/5_4_eco_extract.log; exit 1)
 	$(ORFS) $(ECO_SETTINGS) CORNERS=slow TIEQ_ECO_IN=5_route.odb \
 	    run RUN_SCRIPT=$(TIEQ_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_slow > /dev/null
 	test -s $(FLOW_RESULTS)/5_4_eco_slow.odb || (tail -30 $(FLOW_LOGS)/5_4_eco_slow.log; exit 1)
@@ -234,10 +237,14 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_BUILD)/route.odb
 #------------------------------------------------------------------------------
 
 # The finishing stages read 5_route.odb, which from here on holds the ECO's
-# database.
+# database. The final database must keep the router's patches (its min-area
+# and corner fixes), which an extraction in the same session drops.
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb
 	cp $(FLOW_BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	openroad -python -exit -no_splash $(TIEQ_ROOT)/flow/patch_check.py \
+	    $(FLOW_BUILD)/route.odb $(FLOW_RESULTS)/6_final.odb > $(FLOW_LOGS)/patch_check.log 2>&1 \
+	    || (tail -3 $(FLOW_LOGS)/patch_check.log; exit 1)
 	cp $(FLOW_RESULTS)/6_final.odb $@
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
