@@ -83,15 +83,15 @@ SR-5    After a short reg_rst_n an old acknowledge answers    The front end wait
 The adaptation study of the reference model gave the following findings after
 the specification was written. They change the architecture, so each needs the
 same review before its fix. The fix of DR-14 is in the RTL since the freeze
-(spec 11), and its review is still open.
+(spec 11), and section 5 gives its review.
 
 ======  ====================================================  ========  ==============================================  ======================================
 ID      Failing case                                          Severity  Fix                                             Covered by
 ======  ====================================================  ========  ==============================================  ======================================
-DR-14   Planted gain, offset, skew and tap errors improve     high      Fixed after the freeze (spec 11). The residual  model study ``--only convergence``;
-        the images of a 1.30 GHz tone only from -34.1 to                takes the sample itself as its error, in place  model unit test
-        -38.7 dBc in 1200 passes                                        of the second difference, whose neighbour       ``test_planted_case_converges``; bench
-                                                                        terms coupled the gain and skew of adjacent     runs ``test=planted`` and
+DR-14   Planted gain, offset, skew and tap errors improve     high      Fixed after the freeze (spec 11). The residual  model study ``--only convergence``,
+        the images of a 1.30 GHz tone only from -34.1 to                takes the sample itself as its error, in place  planted and ``--ideal``; model unit
+        -38.7 dBc in 1200 passes                                        of the second difference, whose neighbour       test ``test_planted_case_converges``;
+                                                                        terms coupled the gain and skew of adjacent     bench runs ``test=planted`` and
                                                                         paths and made the adaptation drift (spec       ``test=fullscale`` on the regenerated
                                                                         7.1). In the model study's convergence mode,    vectors
                                                                         the planted case at MU 64 reaches -41.6 dBc
@@ -134,3 +134,38 @@ DR-17   At clk_dsp = 4 ns, FIR_SET writes took 17 to 18       medium    Fixed in
                                                                         wait after reg_rst_n covers the longest access
                                                                         up to clk_dsp = 3.3 ns
 ======  ====================================================  ========  ==============================================  ======================================
+
+5. Review of the DR-14 change
+=============================
+
+The DR-14 change was reviewed once, against the requirements and the
+specification alone. The review read no RTL beyond the change itself, and it
+simulated, synthesized and ran nothing. The following table gives its seven
+findings and the action taken on each.
+
+===  ====================================================  ====================================================
+No.  Finding                                               Action
+===  ====================================================  ====================================================
+1    The layout runs and the outline of spec 8.3 still     The layout was rebuilt from the changed RTL in run
+     came from the frozen RTL, so sign-off on that         route-fifth. Spec 8.3 gives the outline of the
+     database could not match the changed RTL              changed RTL (9,072 flops, 52.0% utilization)
+2    The change landed without a bench, coverage or        A sign-off run of bench, coverage and mutants on
+     mutant update                                         the changed RTL and the regenerated vectors, with
+                                                           the bench unchanged, passes: 12 of 12 bench runs,
+                                                           coverage 98.18% of lines and 95.14% of branches,
+                                                           mutants 30 of 30 caught and control 20 of 20
+3    The fix changes the adaptation method and needs its   This section
+     own entry in this record
+4    Spec 10 did not show that the drift is gone over      Spec 10 names the error term of every table and
+     thousands of passes, nor which error term its         gives an ideal converter over 3,000 passes at STEP
+     tables used                                           0x4040
+5    The table of the old error term was a method          Moved to the run record "DR-14: adaptation runs
+     comparison inside the specification                   on the model", which spec 10 names in one sentence
+6    The skew regressor still takes the neighbouring       Spec 7.3 and 10 say that the skew pass compares
+     samples, so the skew pass keeps a coupling to the     each path with its neighbours, and that the
+     neighbours, and the signal's contribution is          signal's contribution is common only on average
+     common to all paths only on average over a pass       over a pass
+7    The RTL comment "Error sample and regressor sign"     Left as it is for now, because any RTL edit reruns
+     names an error step that the block below no longer    synthesis and the layout. Listed for the next RTL
+     has                                                   change
+===  ====================================================  ====================================================

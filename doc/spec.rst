@@ -306,9 +306,12 @@ sgn3(z) = +1, 0 or -1 for z greater than, equal to or less than 0:
    first-rank kinds:   R_r = sum of res_(8r+s) over s = 0..7
                        step_r = sgn3(4 R_r - (R_0 + R_1 + R_2 + R_3))
 
-Subtracting the mean removes the signal's own contribution, which is common to
-all paths, so only differences between paths steer the coefficients. Each
-adapted coefficient is held in the shadow bank as A = W 2^10 + F, where W is the
+Subtracting the mean removes the signal's own contribution on average over a
+pass, so the steps follow the differences between paths. In any one block the
+residual of a path still carries the signal of its own 16 samples. The skew
+regressor takes the neighbouring samples, which belong to other paths, so the
+skew pass compares each path with its neighbours (section 10). Each adapted
+coefficient is held in the shadow bank as A = W 2^10 + F, where W is the
 coefficient word of section 3 and F is a 10-bit fraction in -512 to 511. A step
 sets
 
@@ -418,25 +421,33 @@ order to the output register in time order.
 The outline follows from the macro row and the utilization target. The row
 sets the core width: ten pairs of 8.36 um macros with a pin channel of at least
 7.5 um each give 242.2 um. The core height is then the area to be placed over
-52% of that width, 140.2 um. That outline is 1.73:1, below the 1.8:1 minimum,
+52% of that width, 137.0 um. That outline is 1.77:1, below the 1.8:1 minimum,
 so the width is raised until the aspect is 1.8:1, and the channels share the
-extra width.
+extra width. The die area must lie between 34,800 and 35,600 um2.
+
 flow/floorplan.py makes this derivation from the synthesized netlist. For the
-frozen RTL it gives the figures in the following table.
+RTL after the DR-14 change (section 11) it gives the figures in the following
+table, from the netlist of run route-fifth.
 
 ==========================================  ==================
 Item                                        Value
 ==========================================  ==================
-Standard-cell area at synthesis             9,143.2 um2
-Growth from the scan swap (9,104 flops)     663.7 um2
-Tap and end-cap cells                       103.4 um2
+Standard-cell area at synthesis             8,746.9 um2
+Standard cells at synthesis                 66,227
+Growth from the scan swap (9,072 flops)     661.3 um2
+Tap and end-cap cells                       101.4 um2
 Macros (20 x 256x32, 2 x 128x64)            7,744.7 um2
-Core                                        247.428 x 137.430 um
+Core                                        244.458 x 135.810 um
 Aspect                                      1.80:1
-Utilization at the floorplan stage          51.9%
-Pin channel                                 8.023 um
-Die (2.16 um core margin on every side)     251.748 x 141.750 um
+Utilization at the floorplan stage          52.0%
+Pin channel                                 7.726 um
+Die (2.16 um core margin on every side)     248.778 x 140.130 um
+Die area                                    34,861 um2
 ==========================================  ==================
+
+By the same derivation the RTL at the freeze gave a die of 251.748 x 141.750
+um, and the RTL of run route-fourth, with the two earlier changes of section
+11, 251.316 x 141.480 um (35,556 um2) at 51.9% utilization.
 
 9. Sizes
 ========
@@ -483,6 +494,12 @@ first-rank tap error of 0.5 to 1% per T/H. The figure of merit is the total of
 the interleave images of a 1.30 GHz test tone at 400 codes, relative to the
 tone.
 
+Every adaptation run of this section uses the residual of section 7.1, whose
+error is the sample itself. The residual takes the sample rather than the
+second difference 2 y[t] - y[t - 1] - y[t + 1] of the frozen RTL because the
+second difference made the adaptation drift, as the run record "DR-14:
+adaptation runs on the model" shows.
+
 A pass takes about 20.7 us at the operating point: up to two blocks of wait,
 256 blocks of 64 ns, and 256 steps of four clk_div4 cycles. The following table
 gives the images in dBc against passes, from the run
@@ -517,6 +534,13 @@ Before adaptation                    -39.6     -34.1     -30.2     -27.1
 Least-squares words, four tones      -53.5     -46.1     -48.1     -30.8
 ===================================  ========  ========  ========  ========
 
+The skew regressor takes the neighbouring samples y[t - 1] and y[t + 1], which
+belong to other paths. To first order a path's skew residual therefore still
+depends on the gain difference of its two neighbours, and the part of the
+residuals that the mean subtraction removes is common to all paths only on
+average over a pass. The planted case converges regardless, to within 1.5 dB
+of the least-squares words.
+
 On an ideal converter the adaptation must leave the words near their defaults.
 The following table gives the largest excursion of the words over 60 passes at
 MU 16 and the images in dBc of the 1.30 GHz tone, from the run
@@ -530,27 +554,30 @@ Free-running tones             -75.1    -68.3     gain 1, skew 1, taps 2
 One 512-sample block repeated  -75.1    -28.5     gain 56, skew 50, taps 66
 =============================  =======  ========  ==================================
 
-The frozen RTL took the second difference 2 y[t] - y[t - 1] - y[t + 1] as the
-error. Through the neighbouring samples, that error couples each path's gain
-and skew residuals to its neighbours' words, and the adaptation drifts. The
-following table gives its images in dBc on the same input, from the same run
-made with the residual of the model at commit 973d294.
+Over a long run the words must stay bounded as well. The following table gives
+the images in dBc of the 1.30 GHz tone on an ideal converter under the
+free-running tones, and the largest excursion of the words over the whole run,
+from the run ``study_adaptation.py --only convergence --ideal --long 3000``.
 
-==================================  =======  =======  =======  =======  =======
-Passes                              0        100      300      1,000    3,000
-==================================  =======  =======  =======  =======  =======
-STEP 0x1010 (MU 16, 16)             -34.1    -35.5    -37.0    -38.6    -38.2
-STEP 0x4040 (MU 64, 64)             -34.1    -37.2    -38.3    -37.7    -34.2
-==================================  =======  =======  =======  =======  =======
+=======================  =====  =====  =====  =====  =====  =================================
+Passes                   0      100    300    1,000  3,000  Largest excursion (LSB)
+=======================  =====  =====  =====  =====  =====  =================================
+STEP 0x1010 (MU 16, 16)  -75.1  -65.1  -61.8  -61.4  -59.3  offset 1, gain 1, skew 4, taps 10
+STEP 0x4040 (MU 64, 64)  -75.1  -56.7  -55.7  -54.6  -55.2  offset 1, gain 3, skew 12, taps 15
+=======================  =====  =====  =====  =====  =====  =================================
+
+At STEP 0x4040 the images settle near -55 dBc within 100 passes and hold there
+to 3,000 passes, about 10 dB below the planted case. At STEP 0x1010 they were
+still rising slowly at 3,000 passes (-61.4 dBc at 1,000), so this run does not
+show where they settle.
 
 11. Design freeze
 =================
 
 The RTL is frozen at commit 0fc5af4. The layout runs of the first full pass
-were made from the files under rtl/ at that commit, and the outline of section
-8.3 is derived from its synthesized netlist. Any later RTL change needs a reason
-from a report, a review finding or a failing test, and is listed with that
-reason in the following table.
+were made from the files under rtl/ at that commit. Any later RTL change needs
+a reason from a report, a review finding or a failing test, and is listed with
+that reason in the following table.
 
 ===============================  ==================================================
 Change                           Reason
@@ -593,6 +620,7 @@ sample itself (DR-14)            difference made the adaptation drift on planted
                                  (synth -flatten, clock gate as a behavioural
                                  stub) gives 4,223 cells and 1,018 flops against
                                  6,034 and 1,050 at the frozen RTL. The outline
-                                 of section 8.3 and the layout runs still come
-                                 from the frozen RTL.
+                                 of section 8.3 and the layout of run
+                                 route-fifth come from the RTL after this
+                                 change.
 ===============================  ==================================================

@@ -208,13 +208,16 @@ def study_modes(long_passes, seed):
 CONVERGENCE_CHECKPOINTS = (100, 300, 1000, 3000, 10000)
 
 
-def convergence(passes, mu_inner=64, mu_fir=64, seed=2002):
-    """Total images of the 1.30 GHz test tone over a planted run on the four tones."""
-    mismatch = vectors.planted_mismatch(np.random.default_rng(seed))
+def convergence_run(mismatch, passes, mu_inner, mu_fir):
+    """Live sets and total images of the 1.30 GHz test tone over a run on the four tones."""
     checkpoints = [p for p in CONVERGENCE_CHECKPOINTS if p < passes] + [passes]
-    _, measures = run(calibration_source(mismatch), passes, mu_inner, mu_fir,
-                      measure=lambda c: image_level(c, mismatch)[0], checkpoints=checkpoints)
-    return measures
+    return run(calibration_source(mismatch), passes, mu_inner, mu_fir,
+               measure=lambda c: image_level(c, mismatch)[0], checkpoints=checkpoints)
+
+
+def convergence(passes, mu_inner=64, mu_fir=64, seed=2002):
+    mismatch = vectors.planted_mismatch(np.random.default_rng(seed))
+    return convergence_run(mismatch, passes, mu_inner, mu_fir)[1]
 
 
 def best_fit(mismatch, signal, count=65536, start=12345):
@@ -239,15 +242,24 @@ def best_fit(mismatch, signal, count=65536, start=12345):
     return words
 
 
-def study_convergence(long_passes, seed):
-    print_title(f"DR-14. Planted errors (seed {seed}), free-running four tones, images against passes")
+def study_convergence(long_passes, seed, ideal):
+    if ideal:
+        mismatch = vectors.Mismatch()
+        print_title("DR-14. Ideal converter, free-running four tones, images against passes")
+    else:
+        mismatch = vectors.planted_mismatch(np.random.default_rng(seed))
+        print_title(f"DR-14. Planted errors (seed {seed}), free-running four tones, images against passes")
     print("  Total images of a 1.30 GHz tone in dBc after each number of passes")
     checkpoints = [p for p in CONVERGENCE_CHECKPOINTS if p < long_passes] + [long_passes]
     print(f"  {'MU':>7s}  " + "  ".join(f"{p:>7d}" for p in [0] + checkpoints))
     for mu in (16, 64):
-        measures = convergence(long_passes, mu, mu, seed)
+        history, measures = convergence_run(mismatch, long_passes, mu, mu)
         print(f"  {mu:3d}/{mu:<3d}  " + "  ".join(f"{measures[p]:7.1f}" for p in [0] + checkpoints), flush=True)
-    mismatch = vectors.planted_mismatch(np.random.default_rng(seed))
+        if ideal:
+            print_bands(f"largest |W - default|, MU {mu}/{mu}", history)
+    if ideal:
+        return
+
     words = best_fit(mismatch, vectors.tones(FREE_TONES, AMPLITUDES, PHASES))
     print("  Least-squares words on the four tones: images " + ", ".join(
         f"{b * 8000 / TEST_LENGTH:.0f} MHz {level:.1f}" for b, level in zip(TEST_BINS, band_images(words, mismatch))))
@@ -349,6 +361,7 @@ def main():
     parser.add_argument("--long", type=int, default=1200, help="passes of the long runs")
     parser.add_argument("--low-band", action="store_true", help="planted runs on the two-tone input")
     parser.add_argument("--seed", type=int, default=2002)
+    parser.add_argument("--ideal", action="store_true", help="convergence runs on an ideal converter")
     parser.add_argument("--steps", default="16/16,16/255,32/255,8/128",
                         help="MU_INNER/MU_FIR pairs of the convergence runs")
     parser.add_argument("--only", default="ideal,planted,convergence,modes,bench,restore,tone,fraction,range")
@@ -362,7 +375,7 @@ def main():
     if "planted" in chosen:
         study_planted(arguments.long, arguments.seed, steps, arguments.low_band)
     if "convergence" in chosen:
-        study_convergence(arguments.long, arguments.seed)
+        study_convergence(arguments.long, arguments.seed, arguments.ideal)
     if "modes" in chosen:
         study_modes(arguments.long, arguments.seed)
     if "bench" in chosen:
