@@ -31,6 +31,15 @@ name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
 # --------------------------------------------------------------------------
+# Bench runs beyond the twelve that design.json may list
+# --------------------------------------------------------------------------
+[[extra_bench]]
+top       = "tieq_tb"
+files     = ["tb/tieq_port_checks.sv", "tb/tieq_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=late_ack", "+test=step_write", "+test=load_write"]
+
+# --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------
 [[mode]]

@@ -2139,6 +2139,130 @@ module tieq_tb;
     wait_dsp(200);
   endtask
 
+  // reg_rst_n just after reg_ack rose, with clk_dsp slowed so far that the
+  // div4 side still holds the old acknowledge when the 16-cycle wait ends.
+  // The acknowledged access must be done once, and the first access after
+  // the release, STATUS included, must wait for the old acknowledge to fall
+  // and then be served.
+  task automatic test_late_ack();
+    logic [31:0] inner [32];
+    logic [31:0] data;
+    logic [31:0] cut_data;
+    logic [31:0] fraction;
+    logic [15:0] cut_address;
+    logic [15:0] first_address;
+    realtime     old_ack_time;
+    realtime     earliest;
+    realtime     release_time;
+    realtime     first_ack_time;
+    int          outcome;
+    int          first_limit;
+    int          first_cycles;
+    int          first_longest;
+    int          first_shortest;
+    int          target;
+    bit          cut_write;
+    bit          first_status;
+    string       cut_kind;
+    load_case("default");
+    power_up(4);
+    expect_mode = EXPECT_DEFAULT;
+
+    // The first access after a release also waits out the reset
+    // synchronizer, 16 cycles and the old acknowledge
+    access_max = access_bound();
+    first_limit = 2 + 16 + int'($ceil(12.0 * dsp_period_ns / reg_period_ns)) + 3 + access_max;
+    access_limit = 2 * first_limit;
+    first_longest = 0;
+    first_shortest = NEVER;
+
+    for (int p = 0; p < 32; p++) begin
+      inner[p] = random_inner_word();
+      reg_write(INNER + 16'(p), inner[p]);
+    end
+
+    for (int k = 0; k < 12; k++) begin
+      cut_write = k % 2 == 0;
+      first_status = k % 4 >= 2;
+      cut_kind = "read";
+      if (cut_write)
+        cut_kind = "write";
+      target = cut_write ? k : 16 + k;
+      cut_address = INNER + 16'(target);
+      if (cut_write)
+        inner[target] = random_inner_word();
+
+      // Cut access, reset from 0.2 to 1.7 clk_reg cycles after reg_ack rose
+      fork
+        port_access(cut_write, cut_address, inner[target], cut_data, outcome);
+        begin
+          @(posedge reg_ack);
+          old_ack_time = $realtime;
+          #(reg_period_ns * (0.2 + 0.5 * (k % 4)));
+          reg_reset_pulse(2 + k % 3);
+          release_time = $realtime;
+        end
+      join
+      if (!cut_write && cut_data !== inner[target])
+        fail($sformatf("read of INNER %0d cut by reg_rst_n after reg_ack returned %08h, %08h expected",
+                       target, cut_data, inner[target]));
+
+      // First access, requested in the first clk_reg cycle after the release
+      fraction = random_word() & 32'h3fff_ffff;
+      if (first_status)
+        first_address = STATUS;
+      else
+        first_address = cut_write ? INNER_FRAC + 16'(target) : INNER + 16'(20 + k);
+      access_waits = 1'b1;
+      port_access(cut_write && !first_status, first_address, fraction, data, outcome);
+      access_waits = 1'b0;
+      first_ack_time = acknowledge_time;
+      if (outcome != ACCESS_DONE)
+        fail($sformatf("first access after reg_rst_n to %04h: %s", first_address, outcome_text(outcome)));
+      if (request_time - release_time > reg_period_ns + HOST_NS + 0.1)
+        fail("first access after reg_rst_n was not requested in the first clk_reg cycle");
+      if (first_status && data[2:0] !== 3'b010)
+        fail($sformatf("STATUS read first after reg_rst_n returned %08h", data));
+      else if (!first_status && !cut_write && data !== inner[20 + k])
+        fail($sformatf("first read after reg_rst_n returned %08h, INNER %0d holds %08h (the cut read returned %08h)",
+                       data, 20 + k, inner[20 + k], cut_data));
+
+      // The old request fell two clk_reg cycles before reg_ack rose at the
+      // earliest. The div4 side sees it fall through two clk_div4 stages, and
+      // only then lowers the old acknowledge, which the front end sees
+      // through two clk_reg stages. A forwarded access then crosses both ways
+      // once more.
+      if (first_status)
+        earliest = old_ack_time - reg_period_ns + 4.0 * dsp_period_ns;
+      else
+        earliest = old_ack_time + 8.0 * dsp_period_ns;
+      if (first_ack_time < earliest)
+        fail($sformatf("first access to %04h after reg_rst_n answered %0.1f ns after the old reg_ack rose, %0.1f ns at the earliest",
+                       first_address, first_ack_time - old_ack_time, earliest - old_ack_time));
+      first_cycles = int'($ceil((first_ack_time - request_time) / reg_period_ns));
+      if (first_cycles > first_limit)
+        fail($sformatf("first access after reg_rst_n took %0d clk_reg cycles, %0d at most", first_cycles, first_limit));
+      if (first_cycles > first_longest)
+        first_longest = first_cycles;
+      if (first_cycles < first_shortest)
+        first_shortest = first_cycles;
+
+      // Each access done exactly once
+      reg_expect(INNER + 16'(target), inner[target], 32'hffff_ffff,
+                 cut_write ? "INNER written by an access cut after reg_ack" : "INNER read by an access cut after reg_ack");
+      if (cut_write && !first_status)
+        reg_expect(INNER_FRAC + 16'(target), {{2{fraction[29]}}, fraction[29:0]}, 32'hffff_ffff,
+                   "INNER_FRAC written by the first access after reg_rst_n");
+      note($sformatf("cut %0d: %s of INNER %0d, reg_rst_n %0.1f ns after reg_ack, first access to %04h %0d cycles, answered %0.1f ns after the old reg_ack",
+                     k, cut_kind, target, reg_period_ns * (0.2 + 0.5 * (k % 4)), first_address,
+                     first_cycles, first_ack_time - old_ack_time));
+    end
+    note($sformatf("first accesses after reg_rst_n took %0d to %0d clk_reg cycles, %0d at most",
+                   first_shortest, first_longest, first_limit));
+    access_limit = 100;
+    check_status(3'b010, "after the port resets");
+  endtask
+
   // Missing and misplaced adc_frame
   task automatic test_frame();
     logic [31:0] data;
@@ -2875,14 +2999,17 @@ module tieq_tb;
     expect_mode = EXPECT_NONE;
   endtask
 
-  task automatic test_collide();
+  // Two clk_reg cycles in, a third while the previous acknowledge is still high
+  // (it falls within three clk_div4 cycles, sampled four clk_reg cycles on), eight
+  // clk_div4 cycles, three clk_reg cycles back, and the falling-edge sample of reg_ack
+  function automatic int access_bound();
     int previous_wait;
-
-    // Two clk_reg cycles in, a third while the previous acknowledge is still high
-    // (it falls within three clk_div4 cycles, sampled four clk_reg cycles on), eight
-    // clk_div4 cycles, three clk_reg cycles back, and the falling-edge sample of reg_ack
     previous_wait = 12.0 * dsp_period_ns > 4.0 * reg_period_ns ? 1 : 0;
-    access_max = 1 + previous_wait + int'($floor((32.0 * dsp_period_ns + 5.0 * reg_period_ns) / reg_period_ns));
+    return 1 + previous_wait + int'($floor((32.0 * dsp_period_ns + 5.0 * reg_period_ns) / reg_period_ns));
+  endfunction
+
+  task automatic test_collide();
+    access_max = access_bound();
     collide_shadow();
     reset_edge_checks();
     collide_residuals();
@@ -2890,6 +3017,380 @@ module tieq_tb;
                    region_longest[0], region_longest[1], region_longest[2], region_longest[3], access_max));
     note($sformatf("accesses over %0d cycles: registers %0d, RESIDUAL %0d, INNER_SET %0d, FIR_SET %0d",
                    access_max, region_slow[0], region_slow[1], region_slow[2], region_slow[3]));
+  endtask
+
+  // ==========================================================================
+  // Port writes against LMS steps
+  // ==========================================================================
+  // Pass 1 of the planted case steps the offset of every path by MU_INNER 32
+  // per index from a fraction of 400. Its residuals are those of the model,
+  // because the shadow bank changes only after they are collected.
+  localparam int STEP_MU     = 32;
+  localparam int STEP_START  = 400;
+  localparam int STEP_WRITES = 16;
+
+  function automatic int fraction_field(input logic [9:0] field);
+    return int'($signed(field));
+  endfunction
+
+  // Steps made on a path that steps down, from the offset fraction read now
+  // and the count at the previous read. The fraction moves by 32 a step and
+  // wraps every 32 steps, fewer than pass between two reads.
+  function automatic int steps_made(input logic [9:0] field, input int previous);
+    int moved;
+    moved = ((STEP_START - STEP_MU * previous - fraction_field(field)) % 1024 + 1024) % 1024;
+    return moved % STEP_MU == 0 ? previous + moved / STEP_MU : -1;
+  endfunction
+
+  // INNER words written while their offsets step, four of each T/H, each
+  // after a different delay, so that some writes meet a step of the word
+  // they write however the steps of one index are spread over the T/Hs.
+  // A write must be kept, with its fraction cleared, and only later steps
+  // made on it. Reads of a reference path before and after each write bound
+  // the steps made before the write, to within one for paths that step in
+  // another cycle of the same index.
+  task automatic test_step_write();
+    logic [31:0] word;
+    logic [31:0] data;
+    logic [31:0] written [STEP_WRITES];
+    bit          found;
+    bit          agreed;
+    int          residual [32];
+    int          step [32];
+    int          is_written [32];
+    int          path [STEP_WRITES];
+    int          seen_before [STEP_WRITES];
+    int          seen_after [STEP_WRITES];
+    int          correction;
+    int          lowest;
+    int          highest;
+    int          total;
+    int          tally;
+    int          reference;
+    int          count;
+    int          made;
+    int          value;
+    int          remainder;
+    int          later;
+
+    load_case("planted");
+    source = SOURCE_PERIODIC;
+    power_up(64);
+    expect_mode = EXPECT_DEFAULT;
+    access_max = access_bound();
+
+    // Steps of pass 1 from the model's residuals
+    load_readback("tests/cases/planted/residual_pass1.hex", found);
+    if (!found || readback_lines != 16)
+      fail("planted residual_pass1.hex does not hold 16 words");
+    for (int i = 0; i < readback_lines; i++) begin
+      word = readback_data[i];
+      residual[2 * (int'(readback_addr[i] - RESIDUAL) / 256 % 16)] = int'($signed(word[15:0]));
+      residual[2 * (int'(readback_addr[i] - RESIDUAL) / 256 % 16) + 1] = int'($signed(word[31:16]));
+    end
+    total = 0;
+    for (int p = 0; p < 32; p++)
+      total += residual[p];
+    tally = 0;
+    for (int p = 0; p < 32; p++) begin
+      step[p] = 32 * residual[p] > total ? 1 : 32 * residual[p] < total ? -1 : 0;
+      tally += 256 * step[p];
+      is_written[p] = 0;
+    end
+
+    // Reference path stepping down, and four stepping paths of each T/H
+    reference = -1;
+    for (int p = 0; p < 32 && reference < 0; p++)
+      if (step[p] == 1)
+        reference = p;
+    for (int r = 0; r < 4; r++) begin
+      count = 0;
+      for (int p = 8 * r; p < 8 * r + 8 && count < 4; p++)
+        if (step[p] != 0 && p != reference) begin
+          path[4 * count + r] = p;
+          is_written[p] = 1;
+          count++;
+        end
+      if (reference < 0 || count != 4)
+        fail($sformatf("pass 1 of the planted case steps too few paths of T/H %0d", r));
+    end
+
+    // MU_INNER and the starting fractions, then pass 1
+    reg_write(STEP, 32'(16'h8000 + STEP_MU));
+    for (int p = 0; p < 32; p++)
+      reg_write(INNER_FRAC + 16'(p), 32'(STEP_START));
+    reg_write(CTRL, 32'h1);
+    wait_pass_bit(0, STEPPING, word);
+    expect_until = next_edge();
+
+    // Writes among the steps, each read back at once
+    made = 0;
+    for (int i = 0; i < STEP_WRITES; i++) begin
+      reg_read(INNER_FRAC + 16'(reference), data);
+      made = steps_made(data[9:0], made);
+      seen_before[i] = made;
+      wait_dsp(4 * (i / 4));
+      written[i] = random_inner_word();
+      written[i][9:0] = 10'(i % 2 == 0 ? 150 + 5 * i : -150 - 5 * i);
+      reg_write(INNER + 16'(path[i]), written[i]);
+      reg_expect(INNER + 16'(path[i]), written[i], 32'hffff_ffff, "INNER written while its offset steps");
+      reg_read(INNER_FRAC + 16'(reference), data);
+      made = steps_made(data[9:0], made);
+      seen_after[i] = made;
+      if (seen_before[i] < 0 || seen_after[i] <= seen_before[i] || seen_after[i] > 254)
+        fail($sformatf("write %0d: the reference path shows %0d steps before and %0d after it, so it was not among the steps",
+                       i, seen_before[i], seen_after[i]));
+    end
+    expect_stepping(0, "INNER writes and their reads");
+    wait_pass_count(1, word);
+    reg_write(CTRL, 32'h0);
+
+    // Whether the tally of the average restore counts a lost step is not
+    // specified. Every path that was not written must show one restore, the
+    // tally's own or one less the steps of some written paths.
+    lowest = tally;
+    highest = tally;
+    for (int i = 0; i < STEP_WRITES; i++)
+      if (step[path[i]] > 0)
+        lowest -= 1;
+      else
+        highest += 1;
+    agreed = 1'b1;
+    correction = NEVER;
+    for (int p = 0; p < 32; p++) begin
+      reg_read(INNER + 16'(p), data);
+      reg_read(INNER_FRAC + 16'(p), word);
+      value = 1024 * int'($signed(data[9:0])) + fraction_field(word[9:0]);
+      if (word[29:10] !== 20'h0)
+        fail($sformatf("INNER_FRAC %0d reads %08h after pass 1, gain and skew fractions 0 expected", p, word));
+      if (is_written[p] == 0) begin
+        if (data[31:10] !== 22'h0)
+          fail($sformatf("INNER %0d reads %08h after pass 1, gain and skew 0 expected", p, data));
+        if (correction == NEVER)
+          correction = value - STEP_START + 256 * STEP_MU * step[p];
+        else if (value != STEP_START - 256 * STEP_MU * step[p] + correction) begin
+          if (agreed)
+            fail($sformatf("path %0d has offset %0d after pass 1, %0d with the restore of the other paths", p, value,
+                           STEP_START - 256 * STEP_MU * step[p] + correction));
+          agreed = 1'b0;
+        end
+      end
+    end
+    if (correction < (STEP_MU * lowest + 16) >>> 5 || correction > (STEP_MU * highest + 16) >>> 5)
+      fail($sformatf("restore %0d after pass 1, %0d to %0d expected", correction,
+                     (STEP_MU * lowest + 16) >>> 5, (STEP_MU * highest + 16) >>> 5));
+
+    // A written path holds its word with a cleared fraction, less the steps
+    // after the write, plus the restore
+    for (int i = 0; i < STEP_WRITES; i++) begin
+      reg_read(INNER + 16'(path[i]), data);
+      reg_read(INNER_FRAC + 16'(path[i]), word);
+      if (data[31:10] !== written[i][31:10])
+        fail($sformatf("INNER %0d reads %08h after pass 1, gain and skew of the written %08h expected",
+                       path[i], data, written[i]));
+      value = 1024 * int'($signed(data[9:0])) + fraction_field(word[9:0]);
+      remainder = step[path[i]] * (1024 * int'($signed(written[i][9:0])) + correction - value);
+      later = remainder / STEP_MU;
+      if (remainder % STEP_MU != 0)
+        fail($sformatf("path %0d: offset %0d after pass 1 is not the written word less whole steps", path[i], value));
+      else if (later < 255 - seen_after[i] || later > 257 - seen_before[i])
+        fail($sformatf("path %0d: offset %0d after pass 1 means %0d steps after its write, %0d to %0d expected",
+                       path[i], value, later, 255 - seen_after[i], 257 - seen_before[i]));
+      note($sformatf("write %0d to INNER %0d between %0d and %0d steps of the reference path, %0d steps after it",
+                     i, path[i], seen_before[i], seen_after[i], later));
+    end
+    note($sformatf("restore %0d after pass 1, %0d from the tally of every step computed", correction,
+                   correction - ((STEP_MU * tally + 16) >>> 5)));
+    load_readback("tests/cases/planted/residual_pass1.hex", found);
+    compare_readback("planted residuals of pass 1");
+  endtask
+
+  // ==========================================================================
+  // Port writes against a load
+  // ==========================================================================
+  // clk_div4 is exactly four clk_reg periods in the load_write run, and each
+  // timed write is requested at the same clk_reg edge after a clk_div4 edge,
+  // so all timed writes take equally long unless a load holds one. Each
+  // starts well after the previous acknowledge has fallen, because a request
+  // that meets it still high takes a second clk_reg cycle.
+  localparam int LOAD_PASSES = 4;
+  localparam int LOAD_LEAD   = 4;
+
+  // Requests a shadow write at the first clk_reg rising edge that follows a
+  // falling edge after E(edge_index)
+  task automatic timed_write(input int edge_index, input logic [15:0] address, input logic [31:0] data,
+                             output int cycles);
+    logic [31:0] unused;
+    int          outcome;
+    bit          changed;
+    if (dsp_edge >= edge_index)
+      fail($sformatf("timed write to %04h for edge %0d issued at edge %0d", address, edge_index, dsp_edge));
+    wait_until_edge(edge_index);
+    changed = mirror_write(address, data);
+    idle_edge = -1;
+    port_access(1'b1, address, data, unused, outcome);
+    if (outcome != ACCESS_DONE)
+      fail($sformatf("timed write %08h to %04h: %s", data, address, outcome_text(outcome)));
+    if (changed)
+      add_set(request_edge, acknowledge_edge);
+    cycles = int'($floor((acknowledge_time - request_time) / reg_period_ns + 0.5));
+  endtask
+
+  // Frames are classified only around a load, which saves most of the run time
+  task automatic track_resume();
+    frame_start = -1;
+    frame_before_start = -1;
+    tracking = 1'b1;
+  endtask
+
+  task automatic wait_steps(input int count);
+    logic [31:0] word;
+    int          limit;
+    limit = dsp_edge + 2 * RESTART_EDGES;
+    do begin
+      wait_dsp(256);
+      reg_read(PASS, word);
+    end while (!word[STEPPING] && int'(word[15:0]) < count && dsp_edge < limit);
+    if (!word[STEPPING] || int'(word[15:0]) != count - 1)
+      fail($sformatf("PASS reads %08h while the bench waits for the steps of pass %0d", word, count));
+  endtask
+
+  task automatic wait_load(input int count);
+    logic [31:0] word;
+    int          limit;
+    limit = dsp_edge + 2 * RESTART_EDGES;
+    do begin
+      wait_dsp(64);
+      reg_read(PASS, word);
+    end while (int'(word[15:0]) < count && dsp_edge < limit);
+    if (int'(word[15:0]) != count)
+      fail($sformatf("PASS shows %0d completed passes, %0d expected", word[15:0], count));
+    wait_until_edge(next_edge() + LATENCY + 24);
+    tracking = 1'b0;
+  endtask
+
+  // Passes that step by zero load what the port wrote. Each pass gets an
+  // early write, so that its load shows at the outputs. Passes 3 and 4 get
+  // a timed write just before their predicted load and one just after it.
+  // The load must take the early ones and leave the later ones, and of the
+  // first two writes that it leaves, the one that met the cycle after the
+  // load takes one clk_div4 cycle longer than the others.
+  task automatic test_load_write();
+    logic [31:0] value;
+    int          load_edge [LOAD_PASSES + 1];
+    int          requested [4];
+    int          lead [4];
+    int          cycles [4];
+    int          written_set [4];
+    bit          taken [4];
+    int          calibration;
+    int          length;
+    int          anchor_set;
+    int          predicted;
+    int          target;
+    int          switches;
+    int          last_taken;
+    int          distance;
+    int          held;
+    int          hold_cycles;
+    bit          next_seen;
+    string       outcome_name;
+    string       pattern;
+    load_case("workload");
+    power_up(4);
+    start_stream(0);
+    mirror_defaults();
+    track_start();
+    tracking = 1'b0;
+    access_max = access_bound();
+    hold_cycles = int'(4.0 * dsp_period_ns / reg_period_ns);
+    reg_write(STEP, 32'h0);
+
+    // Length of a timed write with no load near
+    for (int k = 0; k < 3; k++) begin
+      timed_write(round_up4(next_edge() + 8), INNER + 16'(k), random_inner_word(), length);
+      if (k == 0)
+        calibration = length;
+      else if (length != calibration)
+        fail($sformatf("timed writes away from a load took %0d and %0d clk_reg cycles", calibration, length));
+    end
+
+    reg_write(CTRL, 32'h1);
+    for (int n = 1; n <= LOAD_PASSES; n++) begin
+      switches = set_switches;
+      value = random_inner_word();
+      if (mirror_write(INNER + 16'(3 + n), value)) begin
+        reg_write(INNER + 16'(3 + n), value);
+        add_set(request_edge, acknowledge_edge);
+      end
+      anchor_set = set_count - 1;
+      if (n <= 2) begin
+        wait_steps(n);
+        track_resume();
+      end else begin
+        predicted = 2 * load_edge[n - 1] - load_edge[n - 2];
+        wait_until_edge(predicted - 4 * LOAD_LEAD - 64);
+        track_resume();
+        for (int w = 0; w < 2; w++) begin
+          target = w == 0 ? predicted - 4 * (LOAD_LEAD + 3 - n) : predicted + 4 * (n + 3);
+          timed_write(target, INNER + 16'(12 + 2 * n + w), random_inner_word(), cycles[2 * (n - 3) + w]);
+          requested[2 * (n - 3) + w] = target;
+          written_set[2 * (n - 3) + w] = set_count - 1;
+        end
+      end
+      wait_load(n);
+      load_edge[n] = set_switch_edge;
+      if (set_switches != switches + 1)
+        fail($sformatf("pass %0d: the outputs changed set %0d times at its load, once expected",
+                       n, set_switches - switches));
+      if (set_live < anchor_set)
+        fail($sformatf("pass %0d loaded set %0d without its early write, set %0d", n, set_live, anchor_set));
+      if (n > 2)
+        for (int w = 2 * (n - 3); w < 2 * (n - 2); w++) begin
+          lead[w] = (load_edge[n] - requested[w]) / 4;
+          taken[w] = set_live >= written_set[w];
+        end
+      note($sformatf("pass %0d: load at edge %0d", n, load_edge[n]));
+    end
+    reg_write(CTRL, 32'h0);
+
+    // Outcome of the timed writes, counted from the latest one taken
+    last_taken = NEVER;
+    for (int k = 0; k < 4; k++)
+      if (taken[k] && lead[k] < last_taken)
+        last_taken = lead[k];
+    held = 0;
+    next_seen = 1'b0;
+    pattern = "";
+    for (int k = 0; k < 4; k++) begin
+      distance = last_taken - lead[k];
+      outcome_name = "left";
+      if (taken[k])
+        outcome_name = "taken";
+      if (!taken[k] && lead[k] > last_taken)
+        fail($sformatf("a load left a write requested %0d cycles before it, but took one requested %0d cycles before",
+                       lead[k], last_taken));
+      if (!taken[k] && distance == 1)
+        next_seen = 1'b1;
+      if (!taken[k] && (distance == 1 || distance == 2) && cycles[k] == calibration + hold_cycles)
+        held++;
+      else if (cycles[k] != calibration)
+        fail($sformatf("timed write %0d cycles before a load, %s, took %0d clk_reg cycles, %0d expected",
+                       lead[k], outcome_name, cycles[k], calibration));
+      pattern = {pattern, $sformatf(" %0d %s %0d,", lead[k], outcome_name, cycles[k])};
+    end
+    if (last_taken == NEVER || !next_seen)
+      fail("no timed write was left by a load one cycle after one that a load took, so none met the cycle after a load");
+    else if (held != 1)
+      fail($sformatf("%0d timed writes after a load were held one clk_div4 cycle, one expected", held));
+    note($sformatf("timed writes (cycles before the load, outcome, clk_reg cycles against %0d usual):%s",
+                   calibration, pattern.substr(0, pattern.len() - 2)));
+
+    // Nothing lost: the shadow bank and one more load
+    expect_mirror("after the timed writes");
+    track_resume();
+    command(CMD_LOAD, -1);
+    check_live(set_count - 1, set_count - 1, "LOAD after the timed writes");
   endtask
 
   // ==========================================================================
@@ -2951,6 +3452,8 @@ module tieq_tb;
     case (test_name)
       "memories": watchdog_us = 4000.0;
       "collide": watchdog_us = 1000.0;
+      "late_ack": watchdog_us = 1000.0;
+      "load_write": watchdog_us = 2000.0;
       "ideal", "planted", "fullscale": watchdog_us = 400.0;
       default: watchdog_us = 300.0;
     endcase
@@ -2958,12 +3461,19 @@ module tieq_tb;
     // Clock periods of each test are set before the clocks start. The memory
     // test runs clk_dsp at a quarter of its rate: its accesses are then set by
     // clk_reg and the crossing, and it simulates far fewer clk_dsp cycles. The
-    // collide test does the same so that port accesses follow each other
-    // within fewer clk_div4 cycles and meet short events such as a load.
-    if (test_name == "memories" || test_name == "collide")
+    // collide and step_write tests do the same so that port accesses follow
+    // each other within fewer clk_div4 cycles and meet short events such as a
+    // load or a step. The late_ack test slows clk_dsp until an old
+    // acknowledge outlasts the port's wait after reg_rst_n, and the
+    // load_write test until clk_div4 is exactly four clk_reg periods.
+    if (test_name == "memories" || test_name == "collide" || test_name == "step_write")
       dsp_period_ns = 4.0 * dsp_period_ns;
+    if (test_name == "late_ack")
+      dsp_period_ns = 128.0 * dsp_period_ns;
+    if (test_name == "load_write")
+      dsp_period_ns = 10.0 * dsp_period_ns;
     case (test_name)
-      "dsp_reset", "reg_reset", "frame", "load", "collide": reg_period_ns = 10.03;
+      "dsp_reset", "reg_reset", "frame", "load", "collide", "late_ack", "step_write": reg_period_ns = 10.03;
       default: reg_period_ns = 10.0;
     endcase
 
@@ -2978,12 +3488,12 @@ module tieq_tb;
     join_none
 
     case (test_name)
-      "workload":  test_workload();
-      "default":   test_default();
-      "memories":  test_memories();
-      "ideal":     test_case("ideal", 6);
-      "planted":   test_case("planted", 6);
-      "fullscale": test_case("fullscale", 3);
+      "workload":   test_workload();
+      "default":    test_default();
+      "memories":   test_memories();
+      "ideal":      test_case("ideal", 6);
+      "planted":    test_case("planted", 6);
+      "fullscale":  test_case("fullscale", 3);
       "cases": begin
         test_case("tone1g", 1);
         next_case("ties", 1);
@@ -2991,12 +3501,15 @@ module tieq_tb;
         next_case("digits1", 0);
         next_case("digits2", 0);
       end
-      "dsp_reset": test_dsp_reset();
-      "reg_reset": test_reg_reset();
-      "frame":     test_frame();
-      "load":      test_load();
-      "collide":   test_collide();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "dsp_reset":  test_dsp_reset();
+      "reg_reset":  test_reg_reset();
+      "frame":      test_frame();
+      "load":       test_load();
+      "collide":    test_collide();
+      "late_ack":   test_late_ack();
+      "step_write": test_step_write();
+      "load_write": test_load_write();
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
