@@ -152,5 +152,5 @@ run has reached, and has not run from a clean checkout.
 | flow/ | ORFS configuration, Tcl hooks and the Python floorplan |
 | scripts/ | own checks |
 | signoff/ | sign-off configuration, locked limits and pending items |
-| doc/ | specification, interface, design review record |
+| doc/ | specification, interface, chip integration notes, release note, design review record |
 | runs/ | run table, run records, layout pictures and report excerpts |
