@@ -297,6 +297,16 @@ $(FLOW_BUILD)/reports/place_global.png: $(FLOW_CHECKS)/place_global.json $(TIEQ_
 	mkdir -p $(dir $@)
 	$(FLOW_PYTHON) $(TIEQ_ROOT)/flow/layout_picture.py $< $(FLOW_CHECKS)/place_global.cells.tsv $@
 
+# Cells of the final database coloured by unit, macros outlined, no wiring
+$(FLOW_CHECKS)/final.json: $(FLOW_BUILD)/final.odb $(TIEQ_ROOT)/flow/flow_checks.tcl
+	rm -f $@
+	mkdir -p $(FLOW_CHECKS)
+	FLOW_ODB=$< FLOW_JSON=$@ $(ORFS) run \
+	    RUN_SCRIPT=$(TIEQ_ROOT)/flow/flow_checks.tcl RUN_LOG_NAME_STEM=final_checks > /dev/null
+	test -s $@ || (tail -30 $(FLOW_LOGS)/final_checks.log; exit 1)
+$(FLOW_BUILD)/reports/tieq_final.png: $(FLOW_CHECKS)/final.json $(TIEQ_ROOT)/flow/layout_picture.py
+	mkdir -p $(dir $@)
+	$(FLOW_PYTHON) $(TIEQ_ROOT)/flow/layout_picture.py $< $(FLOW_CHECKS)/final.cells.tsv $@
 $(FLOW_BUILD)/reports/tieq_routed.png: $(FLOW_BUILD)/final.gds $(TIEQ_ROOT)/flow/route_picture.py
 	mkdir -p $(dir $@)
 	$(PYTHON_EXE) $(TIEQ_ROOT)/flow/route_picture.py $< \
@@ -306,7 +316,7 @@ $(FLOW_BUILD)/reports/tieq_routed.png: $(FLOW_BUILD)/final.gds $(TIEQ_ROOT)/flow
 # Targets
 #------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place place-detail cts hold grt route route-from-pass route-resume eco gds place-timing route-trial layer-trial ir-trial place-picture route-picture ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place place-detail cts hold grt route route-from-pass route-resume eco gds place-timing route-trial layer-trial ir-trial place-picture route-picture final-picture ci-flow check-floorplan check-floorplan-bad
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -324,6 +334,7 @@ layer-trial: $(FLOW_BUILD)/reports/layer_trial.txt
 ir-trial: $(FLOW_BUILD)/reports/ir_trial.txt
 place-picture: $(FLOW_BUILD)/reports/place_global.png
 route-picture: $(FLOW_BUILD)/reports/tieq_routed.png
+final-picture: $(FLOW_BUILD)/reports/tieq_final.png
 
 check-floorplan: $(FLOW_CHECKS)/place_global.json
 	$(FLOW_PYTHON) $(TIEQ_ROOT)/scripts/check_floorplan.py $<

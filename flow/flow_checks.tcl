@@ -248,7 +248,14 @@ foreach inst [$block getInsts] {
     if {$module eq "u_adapt" && [llength $parts] > 2} {
         set module [join [lrange $parts 0 1] /]
     }
-    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set kind macro
+    } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+        set kind filler
+    } else {
+        set kind cell
+    }
     puts $cells_file "$kind\t[um [$box xMin]]\t[um [$box yMin]]\t[um [$box xMax]]\t[um [$box yMax]]\t$module"
 }
 close $cells_file

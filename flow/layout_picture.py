@@ -48,8 +48,13 @@ def main():
         for line in handle:
             kind, x0, y0, x1, y1, module = line.rstrip("\n").split("\t")
             box = [float(x0), float(y0), float(x1), float(y1)]
+            if kind == "filler":
+                continue
             if kind == "macro":
-                fill(box, (90, 90, 90))
+                fill(box, (200, 200, 200))
+                for x0, y0, x1, y1 in ([box[0], box[1], box[2], box[1]], [box[0], box[3], box[2], box[3]],
+                                       [box[0], box[1], box[0], box[3]], [box[2], box[1], box[2], box[3]]):
+                    fill([x0, y0, x1, y1], (60, 60, 60))
             else:
                 colour = colours.setdefault(module, PALETTE[len(colours) % len(PALETTE)])
                 fill(box, colour)
