@@ -43,8 +43,19 @@ include flow/flow.mk
 # --------------------------------------------------------------------------
 FUNCTION_CI ?= lock,design,bench,coverage,mutants
 
+# The function checks and the flow through global placement run side by
+# side, the flow on eight threads and the checks on the cores left over.
+CI_FLOW_THREADS    ?= 8
+CI_FUNCTION_JOBS   ?= $(shell echo $$(( $(JOBS) > $(CI_FLOW_THREADS) + 2 ? $(JOBS) - $(CI_FLOW_THREADS) : 2 )))
+
 ci: model-test
-	$(MAKE) function FUNCTION_CHECKS=$(FUNCTION_CI)
+	mkdir -p build
+	$(MAKE) function FUNCTION_CHECKS=$(FUNCTION_CI) JOBS=$(CI_FUNCTION_JOBS) \
+	    > build/ci_function.log 2>&1 & function_pid=$$!; \
+	flow=0; $(MAKE) place FLOW_THREADS=$(CI_FLOW_THREADS) || flow=1; \
+	function=0; wait $$function_pid || function=1; \
+	cat build/ci_function.log; \
+	test $$function = 0 -a $$flow = 0
 	$(MAKE) ci-flow
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early build/flow/place_global.odb --out build/signoff/early
 
