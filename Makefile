@@ -67,7 +67,7 @@ signoff:
 	$(MAKE) gds route-picture
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/tieq || status=1; \
-	$(MAKE) -k xprop reset-phase own-layout-checks \
+	$(MAKE) -k xprop reset-phase reset-phase-netlist own-layout-checks \
 	    SPEF=build/signoff/tieq/parasitics/CORNER.spef || status=1; \
 	exit $$status
 

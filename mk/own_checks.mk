@@ -20,7 +20,11 @@ DB ?= build/flow/final.odb
 SPEF ?=
 SPEF_OPTION = $(if $(SPEF),-spef $(SPEF))
 
-.PHONY: scan-shift clock-report slvt crossing-report power-sources own-layout-checks
+.PHONY: reset-phase-netlist scan-shift clock-report slvt crossing-report power-sources own-layout-checks
+
+# The reset-phase bench on the netlist of the database, about ten minutes in Icarus
+reset-phase-netlist:
+	scripts/netlist_sim.sh reset_phase_tb tests/reset_phase_tb.sv "RESET PHASE PASS" $(DB)
 
 scan-shift:
 	scripts/scan_shift.sh $(DB)

@@ -39,3 +39,11 @@ build   = "openroad -exit -no_splash tests/faults/slvt_swap.tcl"
 command = "python3 scripts/slvt_share.py build/flow/final.odb"
 says    = "SLVT FAIL"
 needs   = ["build/flow/final.odb"]
+
+# 100 resets on the netlist: the frame capture register fed from dsp_rst_n
+[[fault]]
+name    = "lock_on_release"
+build   = "openroad -exit -no_splash tests/faults/lock_on_release.tcl"
+command = "make -f mk/own_checks.mk reset-phase-netlist"
+says    = "RESET PHASE FAIL"
+needs   = ["build/flow/final.odb"]

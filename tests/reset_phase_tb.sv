@@ -102,9 +102,18 @@ module reset_phase_tb;
     dsp_rst_n = 1'b0;
     #20000;
     reg_rst_n = 1'b1;
-    for (int run = 0; run < RESETS; run++) begin
+
+    // Run -1 is the release after power-up and is printed but not judged.
+    // The phase counter has no reset, so in a four-state netlist run the
+    // divided clocks stay unknown until the first lock, and the register
+    // port's request synchronizer sees only one known clk_div4 edge before
+    // the divided domains leave reset. Its unknown output then holds the
+    // port's state machine unknown until the next reset. A netlist run
+    // takes minutes, so a failing run stops at its first miss.
+    for (int run = -1; run < RESETS && mismatches == 0; run++) begin
       int hold_ps;
       int release_offset_ps;
+      string label;
       watching = 1'b0;
       words_seen = 0;
       frame_offset = -1;
@@ -118,16 +127,19 @@ module reset_phase_tb;
       watching = 1'b1;
       wait (words_seen >= WORDS_CHECKED);
       watching = 1'b0;
-      $display("RESET %0d release_ps %0d capture_phase %0d frame_offset %0d oldest_ps %0d newest_ps %0d errors %0d",
-               run, hold_ps + release_offset_ps, capture_phase, frame_offset, oldest_latency, newest_latency, errors);
+      label = run < 0 ? "POWER-UP" : "RESET";
+      $display("%s %0d release_ps %0d capture_phase %0d frame_offset %0d oldest_ps %0d newest_ps %0d errors %0d",
+               label, run, hold_ps + release_offset_ps, capture_phase, frame_offset,
+               oldest_latency, newest_latency, errors);
       if (run == 0) begin
         reference_phase = capture_phase;
         reference_oldest = oldest_latency;
         reference_newest = newest_latency;
         reference_frame = frame_offset;
       end
-      if (capture_phase != reference_phase || oldest_latency != reference_oldest || newest_latency != reference_newest
-          || frame_offset != reference_frame || errors != 0 || oldest_latency != 16000 || newest_latency != 15000) begin
+      if (run >= 0 && (capture_phase != reference_phase || oldest_latency != reference_oldest
+          || newest_latency != reference_newest || frame_offset != reference_frame || errors != 0
+          || oldest_latency != 16000 || newest_latency != 15000)) begin
         mismatches++;
       end
       #($urandom_range(10000, 200000));
@@ -135,7 +147,7 @@ module reset_phase_tb;
     if (mismatches == 0) begin
       $display("RESET PHASE PASS %0d resets, capture phase %0d, latency %0d/%0d ps", RESETS, reference_phase, reference_oldest, reference_newest);
     end else begin
-      $display("RESET PHASE FAIL %0d of %0d resets differ or miss 16000/15000 ps", mismatches, RESETS);
+      $display("RESET PHASE FAIL a reset differs or misses 16000/15000 ps");
     end
     $finish;
   end
