@@ -18,6 +18,9 @@ read_db $::env(TIMING_DB)
 
 # The SDC is sourced rather than read, so that each command keeps its line
 set ::SIGNOFF_MODE func
+if {[info exists ::env(TIMING_MODE)]} {
+  set ::SIGNOFF_MODE $::env(TIMING_MODE)
+}
 set ::clock_tree_built 1
 source [file join [file dirname [file dirname [file normalize [info script]]]] constraints tieq.sdc]
 

@@ -47,3 +47,19 @@ build   = "openroad -exit -no_splash tests/faults/lock_on_release.tcl"
 command = "make -f mk/own_checks.mk reset-phase-netlist"
 says    = "RESET PHASE FAIL"
 needs   = ["build/flow/final.odb"]
+
+# Crossing report: an exception of mode shift without its written reason
+[[fault]]
+name    = "shift_reason_removed"
+patch   = "tests/faults/shift_reason_removed.patch"
+command = "tclsh scripts/crossing_report.tcl build/flow/final.odb build/scripts/crossing_fault.txt -work build/scripts/crossing_fault"
+says    = "has no written reason"
+needs   = ["build/flow/final.odb"]
+
+# Crossing report: a multicycle path with no proof or assertion named
+[[fault]]
+name    = "multicycle_unproven"
+patch   = "tests/faults/multicycle_unproven.patch"
+command = "tclsh scripts/crossing_report.tcl build/flow/final.odb build/scripts/crossing_fault.txt -work build/scripts/crossing_fault"
+says    = "no proof or assertion named"
+needs   = ["build/flow/final.odb"]
