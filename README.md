@@ -78,7 +78,8 @@ run route-fourth. A target with no figure has not been measured.
 | Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | bench `test=workload`, 10599ad |
 | Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | bench `test=workload`, 10599ad |
 | Requests that meet (interface 5) | every row as documented | every row passes; longest access 18 clk_reg cycles against 19 at clk_dsp 4 ns | bench `test=collide`, sign-off function checks, 3ce3f99 |
-| Divider phase over 100 resets | identical | identical, 16,000 / 15,000 ps each time | `make reset-phase`, 10599ad |
+| Divider phase over 100 resets | identical | identical, 16,000 / 15,000 ps each time | `make reset-phase`, 65db8df |
+| Divider phase over 100 resets, netlist | identical | identical, 16,000 / 15,000 ps each time | `make reset-phase-netlist` on the global-route netlist of route-sixth, 65db8df |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off function checks, 3ce3f99 |
 | Coverage, lines and branches | 90% | 98.18% of lines, 95.14% of branches | sign-off function checks, 3ce3f99 |
 | Outline | 1.8:1 to 2.2:1, 52% at floorplan | 251.316 x 141.480 um die, 1.80:1, 51.9% | route-fourth (synthesis of the current RTL), b69f71b |
@@ -119,9 +120,10 @@ missed. Synthesis through global placement takes most of it.
 whole sign-off and then the project's own scripts: scan shift, clock report,
 SLVT share and crossing report on the final database (clock and crossing
 reports on sign-off's extraction), and the four-state and 100-reset
-simulations. In run route-fourth the stages ran as follows at eight threads:
-synthesis 7 minutes, floorplan and placement 17, the tree 45, the hold stage
-with its leaf split 6 and global routing with its repair 25; then the router's
+simulations, the latter on the RTL and on the final netlist. In run
+route-fourth the stages ran as follows at eight threads: synthesis 7 minutes,
+floorplan and placement 17, the tree 45, the hold stage with its leaf split 6
+and global routing with its repair 25; then the router's
 first two passes 57 and 76 minutes at twelve threads, and the ECO stage, final
 and GDS 18 minutes at four. The whole sign-off run took 74 minutes at six jobs
 beside the router. The run was made stage by stage, with the same targets that
@@ -136,7 +138,7 @@ run has reached, and has not run from a clean checkout.
 | `signoff` (installed command) | the project's sign-off; only SIGNOFF PASS is signed off |
 | OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with read_slang | synthesis to GDS |
 | Verilator | testbench (through `signoff`) |
-| Icarus Verilog | four-state, 100-reset and scan simulations |
+| Icarus Verilog | four-state, 100-reset (RTL and netlist) and scan simulations |
 | Python 3 with numpy and pytest | reference model, vectors, floorplan and checks |
 | KLayout | layout pictures |
 
