@@ -93,6 +93,17 @@ module reset_phase_tb;
   int reference_newest;
   int reference_frame;
   int mismatches = 0;
+  int power_up_phase;
+  int power_up_oldest;
+  int power_up_newest;
+  int power_up_frame;
+  int power_up_errors;
+
+`ifdef NETLIST_RUN
+  localparam bit JUDGE_POWER_UP = 1'b0;
+`else
+  localparam bit JUDGE_POWER_UP = 1'b1;
+`endif
 
   int seed = 20261220;
 
@@ -103,13 +114,13 @@ module reset_phase_tb;
     #20000;
     reg_rst_n = 1'b1;
 
-    // Run -1 is the release after power-up and is printed but not judged.
-    // The phase counter has no reset, so in a four-state netlist run the
-    // divided clocks stay unknown until the first lock, and the register
-    // port's request synchronizer sees only one known clk_div4 edge before
-    // the divided domains leave reset. Its unknown output then holds the
-    // port's state machine unknown until the next reset. A netlist run
-    // takes minutes, so a failing run stops at its first miss.
+    // Run -1 is the release after power-up, judged against run 0 on the
+    // RTL. On the netlist it is printed but not judged: the phase counter has no reset, so in a four-state
+    // netlist run the divided clocks stay unknown until the first lock, and
+    // the register port's request synchronizer sees only one known clk_div4
+    // edge before the divided domains leave reset. Its unknown output then
+    // holds the port's state machine unknown until the next reset. A
+    // netlist run takes minutes, so a failing run stops at its first miss.
     for (int run = -1; run < RESETS && mismatches == 0; run++) begin
       int hold_ps;
       int release_offset_ps;
@@ -131,6 +142,13 @@ module reset_phase_tb;
       $display("%s %0d release_ps %0d capture_phase %0d frame_offset %0d oldest_ps %0d newest_ps %0d errors %0d",
                label, run, hold_ps + release_offset_ps, capture_phase, frame_offset,
                oldest_latency, newest_latency, errors);
+      if (run < 0) begin
+        power_up_phase = capture_phase;
+        power_up_oldest = oldest_latency;
+        power_up_newest = newest_latency;
+        power_up_frame = frame_offset;
+        power_up_errors = errors;
+      end
       if (run == 0) begin
         reference_phase = capture_phase;
         reference_oldest = oldest_latency;
@@ -143,6 +161,10 @@ module reset_phase_tb;
         mismatches++;
       end
       #($urandom_range(10000, 200000));
+    end
+    if (JUDGE_POWER_UP && (power_up_phase != reference_phase || power_up_oldest != 16000
+        || power_up_newest != 15000 || power_up_frame != reference_frame || power_up_errors != 0)) begin
+      mismatches++;
     end
     if (mismatches == 0) begin
       $display("RESET PHASE PASS %0d resets, capture phase %0d, latency %0d/%0d ps", RESETS, reference_phase, reference_oldest, reference_newest);
