@@ -73,9 +73,14 @@ The RTL run does not show this, because an ``if`` on an unknown request takes
 its else branch there. In the circuit the counter holds some value from
 power-up, the divided clocks run through reset, and the synchronizer holds
 the real request long before the release. The testbench therefore now
-starts with one release after power-up that is printed but not judged (run
--1), and judges the 100 resets after it. A failing run stops at its first
-miss.
+starts with one release after power-up (run -1) and judges the 100 resets
+after it. The RTL run judges run -1 too, against run 0 and the 16,000 /
+15,000 ps latency; the netlist run (compiled with NETLIST_RUN) prints it
+without judging it. A failing run stops at its first miss. The four-state
+netlist run of tests/xprop_tb.sv, which has only the release after
+power-up, fails in the same way (unknown data with acq_valid high, and no
+reg_ack for the status read); it is listed as a miss and is not part of
+make signoff.
 
 4. Results
 ==========
