@@ -100,8 +100,9 @@ DR-14   Planted gain, offset, skew and tap errors improve     high      Fixed af
                                                                         on that input (spec 10). The host sets STEP to
                                                                         0x4040 for calibration (spec 7.3)
 DR-15   With an input whose period divides a block, an        medium    The host adapts only on a calibration input     model study; the bench's ``test=ideal``
-        ideal converter's gain and skew words drift by 47               that is not locked to the sample clock          case records the drift
-        and 50 LSB in 60 passes                                         (spec 7.5)
+        ideal converter's gain and skew words drift by 56               that is not locked to the sample clock          case records the drift
+        and 50 LSB in 60 passes (spec section 10, after                 (spec 7.5)
+        the DR-14 change)
 ======  ====================================================  ========  ==============================================  ======================================
 
 4. Findings from the bench

@@ -25,10 +25,19 @@ route-second-grt            94dba38  global route     +18.8     0           -8.2
 layer-trial                 e7cbedd  global route     n/a       n/a         n/a       0         n/a        n/a
 route-third                 0c1abe7  GDS, sign-off    -170.0    -3.617      -66.5     0         20,585     10,827
 route-fourth                b69f71b  GDS, sign-off    +19.1     0           -77.6     0         2,578      11,060
+route-fifth                 87448f4  detailed route   +50.4     0           -88.6     0         20,512     n/a
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
-route_second_pass.rst, route_third_pass.rst, route_fourth_pass.rst. The
+route_second_pass.rst, route_third_pass.rst, route_fourth_pass.rst,
+clock_tree_fifth.rst, route_fifth.rst, adaptation_dr14.rst,
+reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst.
+
+Run route-fifth was stopped with its machine in the router's second pass; its
+figures are those after global routing (hold from one session with both
+corners, which reads the fast corner with the slow corner's latency up to the
+divided clocks' root gate), and its DRC column is the router's count after
+its first pass. The
 figures of route-fourth are sign-off's as well; its DRC column is the
 router's count after its second pass (pass 1), at which the layout was cut. The figures of route-third are
 sign-off's, on its extraction, from the whole run on its GDS; its DRC column
