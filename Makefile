@@ -17,6 +17,8 @@ help:
 	@echo "make function    sign-off function checks (lock, design, bench, mutants)"
 	@echo "make place       flow through global placement"
 	@echo "make signoff     full rebuild to GDS and the whole sign-off run"
+	@echo "make views       hand-off views of the final database (DB=, SPEF=)"
+	@echo "make views-check read the views back and compare them with the database"
 
 # --------------------------------------------------------------------------
 # Reference model and vectors
@@ -37,6 +39,7 @@ function:
 
 include mk/own_checks.mk
 include flow/flow.mk
+include mk/views.mk
 
 # --------------------------------------------------------------------------
 # Continuous integration
