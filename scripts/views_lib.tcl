@@ -13,6 +13,17 @@ set out $::env(VIEWS_OUT)
 # arcs of the clk_dsp port. Paths inside the block are not part of a model.
 delete_generated_clock [get_clocks {clk_div2 clk_div4}]
 
+# The model sets the output loads of the constraints aside, but estimated
+# parasitics keep the load that they were made with, and every
+# clock-to-output arc then counted the 10 fF twice (12 ps at FF). The loads
+# are taken off and the parasitics made again before the model.
+set_load 0 [all_outputs]
+if {$::env(VIEWS_SPEF) ne ""} {
+  read_spef $::env(VIEWS_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
 write_timing_model -library_name tieq_$corner -cell_name tieq $out
 
 # --------------------------------------------------------------------------
