@@ -16,7 +16,8 @@ help:
 	@echo "make vectors     regenerate tests/cases from the reference model"
 	@echo "make function    sign-off function checks (lock, design, bench, mutants)"
 	@echo "make place       flow through global placement"
-	@echo "make signoff     full rebuild to GDS and the whole sign-off run"
+	@echo "make signoff     full rebuild to GDS, the whole sign-off run, own checks and views"
+	@echo "make views       hand-off views of the final database (SPEF=... for sign-off's)"
 	@echo "make views       hand-off views of the final database (DB=, SPEF=)"
 	@echo "make views-check read the views back and compare them with the database"
 
@@ -67,10 +68,10 @@ ci: model-test
 # --------------------------------------------------------------------------
 # The own checks run whatever the verdict, and a failure of either fails
 signoff:
-	$(MAKE) gds route-picture
+	$(MAKE) gds final-picture
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/tieq || status=1; \
-	$(MAKE) -k xprop reset-phase reset-phase-netlist own-layout-checks \
+	$(MAKE) -k xprop reset-phase reset-phase-netlist own-layout-checks views views-check \
 	    SPEF=build/signoff/tieq/parasitics/CORNER.spef || status=1; \
 	exit $$status
 
