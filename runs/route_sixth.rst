@@ -71,4 +71,57 @@ left to the next run.
 4. Detailed routing
 ===================
 
-(to follow)
+The router ran at twelve threads from the global-route database, as in
+route-fifth, and repeated route-fifth's first pass exactly. The following
+table gives its count after each complete pass (runs/droute_sixth_excerpt.txt
+has the tool's tables).
+
+====  ==========  ============  =========  =====================================
+Pass  Violations  Time (min)    Peak (GB)  Largest classes
+====  ==========  ============  =========  =====================================
+0     20,512      47            29.2       M2 eolKeepOut 4,740, M2 recheck 3,586
+1     2,235       65            33.9       M2 eolKeepOut 600, M3 spacing 292
+2     1,326       44            33.9       M2 eolKeepOut 393, M3 spacing 185
+====  ==========  ============  =========  =====================================
+
+Pass 3 stood at 20% after 6 minutes when the router was stopped for time, at
+2 h 43 min into the stage, so that sign-off could run within the session.
+The layout takes pass 2 as it stands (make route-from-pass DROUTE_PASS=2),
+and the ECO stage runs without its hold cells (TIEQ_ECO_REPAIR=0), because
+its detailed route would start on every violation left. The count fell by
+89% and then by 41% a pass. Whether the router ends at zero, and when, is
+not measured: no run has gone past its fourth pass.
+Compared with route-fourth's second pass (2,578), the same pass here left
+2,235.
+
+5. Hold on the extracted route
+==============================
+
+The ECO stage's sessions, one corner each on its own extraction of the pass-2
+wiring, read setup +84.3 ps and hold -50.0 ps at SS, and setup +354.7 ps and
+hold -69.5 ps at FF. With TIEQ_ECO_REPAIR=0 they placed no cells. A session
+at FF on the same extraction (scripts/corner_session.tcl) finds 463 failing
+hold endpoints. 371 of them lie inside the shadow bank (skew_fraction 84,
+gain 71, gain_fraction 67, skew 64, offset 43, offset_fraction 42), 43 in
+the extractor's early_sum and late_sum, and the rest are single paths. All
+but a few are scan hops (QN to SI) between registers behind different clock
+gates. The worst, -13.1 ps in that session, runs from late_sum[11] to
+early_sum[11] of the extractor: the clk_early leaf buffer that clocks the
+capturing register takes 63.8 ps after extraction against 33.3 ps for the
+clk_late leaf of the launching register.
+
+At global routing, on placement parasitics, the same corner read -9.7 ps
+(section 2), so the hold stage's margin of 8 ps does not cover the step to
+extracted clock wiring on these hops. Hold cells for them belong before the
+route, with a larger margin on scan-input endpoints, or in the ECO stage
+once the route is clean.
+
+The worst hold endpoint is not a shadow-bank hop: at FF the scan input of
+residual_store ce[6] misses by 69.5 ps (ce[2] by 68.2, read_pending[3] and
+[5] by 64.3, we[6] by 63.0). Its capturing clock arrives at 289.5 ps against
+181.3 ps for the launching register behind the bank's read gate. Of the
+difference, 70 ps is wire at the input of clkbuf_leaf_16_clk_div4_regs (slew
+210 ps at FF): the tree builder's delaybuf_0_clk_dsp drives six loads spread
+over 66 um, and the leaf itself serves 16 registers spread over 57 um. This
+is the same late clk_div4_regs subtree that sets the clk_div4 skew (section
+3), so one tree change covers both classes.
