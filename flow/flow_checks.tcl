@@ -243,7 +243,9 @@ dict set facts grid_errors [json_list $grid_errors]
 set cells_file [open [file rootname $::env(FLOW_JSON)].cells.tsv w]
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    set parts [split [$inst getName] /]
+    # Tree buffers named after a hierarchical net carry an escaped slash
+    regsub -all {\\/} [$inst getName] {.} name
+    set parts [split $name /]
     set module [expr {[llength $parts] > 1 ? [lindex $parts 0] : "top"}]
     if {$module eq "u_adapt" && [llength $parts] > 2} {
         set module [join [lrange $parts 0 1] /]

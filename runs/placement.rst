@@ -63,6 +63,7 @@ static-drop trial (its generic feed, 106.4 mW) read a worst drop of 15.8% on
 VDD, far over the 3% limit. Sign-off's ir check with the bump sources of
 signoff/power_sources.toml has not run yet.
 
-The picture runs/tieq_placed.png shows the macro row in ten pairs along the
+The placement picture of this run (make place-picture; no longer committed,
+since runs/tieq_final.png shows the final database) showed the macro row in ten pairs along the
 north edge, the 128x64 stack on the west edge, the input register in the
 south-west and the datapath flowing east.
