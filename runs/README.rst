@@ -26,6 +26,7 @@ layer-trial                 e7cbedd  global route     n/a       n/a         n/a 
 route-third                 0c1abe7  GDS, sign-off    -170.0    -3.617      -66.5     0         20,585     10,827
 route-fourth                b69f71b  GDS, sign-off    +19.1     0           -77.6     0         2,578      11,060
 route-fifth                 87448f4  detailed route   +50.4     0           -88.6     0         20,512     n/a
+route-sixth                 d6470cd  GDS, sign-off    +84.3     0           -69.5     0         1,326      10,374
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
@@ -37,7 +38,10 @@ Run route-fifth was stopped with its machine in the router's second pass; its
 figures are those after global routing (hold from one session with both
 corners, which reads the fast corner with the slow corner's latency up to the
 divided clocks' root gate), and its DRC column is the router's count after
-its first pass. The
+its first pass. The figures of route-sixth are sign-off's (setup at SS, hold
+at FF, cell area without macros); its DRC column is the router's count after
+its third pass (pass 2), at which the layout was cut, where sign-off reads
+1,032 routing violations, 49 DRC markers and 47 shorts. The
 figures of route-fourth are sign-off's as well; its DRC column is the
 router's count after its second pass (pass 1), at which the layout was cut. The figures of route-third are
 sign-off's, on its extraction, from the whole run on its GDS; its DRC column
