@@ -17,13 +17,16 @@ corrected samples of 12 bits to acquisition memory, 16 ns after the oldest
 sample came in. Both buses sit on the south edge. A register port on the west
 edge, clocked by the chip's control clock clk_reg, reaches every coefficient
 and memory. The block holds 22 SRAM macros and about 75,000 standard cells
-(75,323 instances without taps or fill at global routing in run route-fifth).
+(75,301 placed cells by sign-off's count in run route-sixth).
 
-Every figure below names the run that made it. Run route-fourth is the last
-layout taken to a GDS and a whole sign-off run. It was made from the RTL before
-the DR-14 change, which touches only the residual extractor (specification,
-section 11). Run route-fifth is the first layout of the current RTL and
-stopped in the router's second pass. tieq is not signed off (section 11).
+Every figure below names the run that made it. Run route-sixth made the final
+database from the current RTL, which includes the DR-14 change to the residual
+extractor (specification, section 11). Its layout takes the router's third
+pass (pass 2) as it stands, because the router was stopped for time, and a
+whole sign-off run in both modes measured it. Run route-sixth measured every
+item that run route-fourth, the last layout of the RTL before that change,
+had measured, so no figure of route-fourth remains. tieq is not signed off
+(section 11).
 
 2. Outline and floorplan
 ========================
@@ -32,23 +35,29 @@ stopped in the router's second pass. tieq is not signed off (section 11).
 -----------
 
 The outline follows from the macro row and 52% utilization at the floorplan
-stage (specification, section 8.3). The following table gives it for the
-netlist of run route-fifth, as the floorplan script derives it, and for the
-routed database of run route-fourth, whose die and core area sign-off
-measured. The channel of run route-fourth is derived from its core width.
-Coordinates are in um from the lower left corner of the die.
+stage (specification, section 8.3). The following table gives it for run
+route-sixth. Sign-off measured the die, the core and the final utilization on
+the final database. The utilization at the floorplan stage is that of the
+floorplan script (section 2.2), and the channel is derived from the core
+width. Coordinates are in um from the lower left corner of the die.
 
-==================================  ====================  ====================
-Item                                Run route-fifth       Run route-fourth
-==================================  ====================  ====================
-Die                                 248.778 x 140.130     251.316 x 141.480
-Die area (um2)                      34,861                35,556
-Core                                244.458 x 135.810     246.996 x 137.160
-Core origin                         2.16, 2.16            2.16, 2.16
-Aspect of the core                  1.80:1                1.80:1
-Utilization at the floorplan stage  52.0%                 51.9%
-Pin channel of the macro row        7.726                 7.980
-==================================  ====================  ====================
+==================================  ====================
+Item                                Run route-sixth
+==================================  ====================
+Die                                 248.778 x 140.130
+Die area (um2)                      34,861
+Core                                244.458 x 135.810
+Core area (um2)                     33,200
+Core origin                         2.16, 2.16
+Aspect of the core                  1.80:1
+Utilization at the floorplan stage  52.0%
+Utilization of the final database   54.8%
+Pin channel of the macro row        7.726
+==================================  ====================
+
+The final database places 10,373.9 um2 of standard cells and 7,744.7 um2 of
+macros. Its utilization is higher than at the floorplan stage because of the
+tree, hold and repair cells added after the floorplan.
 
 The die area must lie between 34,800 and 35,600 um2, with the long side south
 and an aspect between 1.8:1 and 2.2:1.
@@ -58,16 +67,17 @@ and an aspect between 1.8:1 and 2.2:1.
 
 The macro row sets the width. Ten pairs of 256x32 macros, 8.36 um wide each,
 with a pin channel of at least 7.5 um per pair need 10 x (2 x 8.36 + 7.5) =
-242.2 um. The netlist of run route-fifth places 8,746.9 um2 of cells, 661.3
-um2 of growth from the scan swap, 101.4 um2 of tap cells and 7,744.7 um2 of
-macros, 17,254.3 um2 in all. At 52% over 242.2 um the core would be 17,254.3 /
-(0.52 x 242.2) = 137.0 um high, which is 1.77:1 and below the range. The width
-is therefore raised to the square root of 1.8 x 17,254.3 / 0.52, which is
-244.39 um and rounds up to 244.458 um on the 0.054 um site. The height is then
-17,254.3 / (0.52 x 244.458) = 135.73 um, which rounds up to 135.810 um on the
-0.270 um row. The ten channels share the extra width, 244.458 / 10 - 2 x 8.36 =
-7.726 um each. A margin of 2.16 um on every side, for the pins and their first
-buffers, gives the die of 248.778 x 140.130 um.
+242.2 um. The netlist of run route-sixth is that of run route-fifth (66,227
+cells at synthesis in both). The floorplan script counts 8,746.9 um2 of cells
+in it, 661.3 um2 of growth from the scan swap, 101.4 um2 of tap cells and
+7,744.7 um2 of macros, 17,254.3 um2 in all. At 52% over 242.2 um the core
+would be 17,254.3 / (0.52 x 242.2) = 137.0 um high, which is 1.77:1 and below
+the range. The width is therefore raised to the square root of 1.8 x 17,254.3
+/ 0.52, which is 244.39 um and rounds up to 244.458 um on the 0.054 um site.
+The height is then 17,254.3 / (0.52 x 244.458) = 135.73 um, which rounds up to
+135.810 um on the 0.270 um row. The ten channels share the extra width,
+244.458 / 10 - 2 x 8.36 = 7.726 um each. A margin of 2.16 um on every side,
+for the pins and their first buffers, gives the die of 248.778 x 140.130 um.
 
 That die is 61 um2 above the lower limit of its area, so a netlist about 0.2%
 smaller in placed area would give a die below the range.
@@ -80,8 +90,8 @@ each pair the west macro is mirrored (MY) and the east macro is not (R0), so
 that both face their pins into the channel between them, and the back of each
 pair abuts the next. The two 128x64 macros are stacked on the west edge under
 the row, mirrored so that their pins face east, with a gap of 4.32 um below the
-row for the first channel's escape. The following table gives the slots that
-the floorplan script's rules give for the outline of run route-fifth.
+row for the first channel's escape. The following table gives the slots in
+which the macro placement of run route-sixth put them, as its log reports.
 
 ==============  ===============================  ==================  ==================
 Slot            Macros, west to east             x (um)              y (um)
@@ -115,8 +125,9 @@ fifths of their tracks over the whole core.
 
 Every port sits on the south, west or east edge, as the following table gives.
 South pins are on M5, west and east pins on M4, each centred on a track of its
-layer. The positions are those of the floorplan script's rules for the outline
-of run route-fifth. The LEF view of the final run gives the placed pins.
+layer. The positions are those of the LEF view of run route-sixth, which
+agrees with the floorplan script's rules at the pins checked for this table
+(the ends of each group and the scan pins).
 
 ========  ======  ===============================================  =================================
 Edge      Layer   Ports, in order                                  Pin centres (um)
@@ -196,9 +207,15 @@ Sample m  Pins                     Input cycle     Latency     x (um)
 ========  =======================  ==============  ==========  ===================
 
 The testbench measured these latencies in the workload run of the sign-off of
-run route-fourth (16,000 ps for the oldest sample and 15,000 ps for the
-newest). The 100-reset simulation of the same run, which checks them after
-every reset, passed.
+run route-sixth (16,000 ps for the oldest sample and 15,000 ps for the
+newest). The 100-reset simulation, which checks them after every reset, passed
+in run route-sixth on the RTL and on the netlist of the final database, with
+the same capture phase and 16,000 / 15,000 ps after each of the 100 resets.
+The netlist run prints the release after power-up without judging it, and in
+that run it showed 20 errors, because the phase counter and the register
+port's request synchronizer have no reset and stay unknown in a four-state
+simulation until the first lock (run record "100-reset simulation on the
+netlist", section 3).
 
 4. Clocks
 =========
@@ -228,25 +245,28 @@ of each period and hold uncertainty 8 ps.
 
 The following table gives the latest arrival of the rising edge at any sink
 and the spread of arrivals in each domain, SRAM clock pins included, from the
-project's clock report on sign-off's extraction of run route-fourth (derates
+project's clock report on sign-off's extraction of run route-sixth (derates
 off).
 
 ===========  ===============  ===============  ============  ============
 Clock        Insertion SS     Insertion FF     Skew SS       Skew FF
 ===========  ===============  ===============  ============  ============
-clk_dsp      484.4 ps         297.3 ps         99.9 ps       77.9 ps
-clk_div2     442.0 ps         267.2 ps         75.5 ps       64.8 ps
-clk_div4     527.6 ps         330.9 ps         178.3 ps      122.7 ps
-clk_reg      140.1 ps         83.8 ps          6.9 ps        6.7 ps
+clk_dsp      340.2 ps         236.3 ps         75.4 ps       64.5 ps
+clk_div2     333.5 ps         220.0 ps         59.4 ps       53.2 ps
+clk_div4     391.2 ps         283.3 ps         149.4 ps      121.2 ps
+clk_reg      112.1 ps         69.9 ps          13.4 ps       8.6 ps
 ===========  ===============  ===============  ============  ============
 
 The limits are 350 ps of insertion for clk_dsp, 420 ps for the divided clocks
-and 80 ps of skew. Run route-fourth misses every insertion limit at SS, and the
-skew limit in clk_dsp at SS and in clk_div4 at both corners (section 11). The
-tree of run route-fifth, at the hold stage on placement parasitics, gave 336,
-363 and 386 ps of insertion for clk_dsp, clk_div2 and clk_div4 at SS (241, 263
-and 299 ps at FF), and 43, 63 and 107 ps of skew (38, 67 and 99 ps at FF). No
-figure of that tree after routing exists.
+and 80 ps of skew. Run route-sixth meets every insertion limit at both
+corners. It misses the skew limit in clk_div4 alone, at both corners, where
+the spread runs from the clock pin of the first-rank tap-set SRAM g_fir[1] to
+residual_store we[7] at SS and to a shadow-bank register at FF. The skew
+between clk_dsp and clk_div4 at the crossing flops is 105.1 ps at SS and 95.5
+ps at FF against 80 ps, and that between clk_dsp and clk_div2 is 26.0 ps and
+21.0 ps. On placement parasitics at global routing the same tree gave 336,
+363 and 386 ps of insertion and 43, 63 and 107 ps of skew at SS for clk_dsp,
+clk_div2 and clk_div4 (run record "Run route-sixth", section 3).
 
 4.3 What the neighbours must allow for
 --------------------------------------
@@ -258,16 +278,31 @@ that mean arrival.
 A converter back-end clocked earlier than it loses hold margin at the block's
 input registers, and an acquisition register clocked later than it loses hold
 margin on the block's outputs, by the difference. Sign-off's clock check holds
-the registers of every port path close to their mean arrival, and in run
-route-fourth that check failed on clock slew alone.
+the registers of every port path close to their mean arrival. In run
+route-sixth that check failed on clock slew alone, and the spread of the port
+registers stayed within its bars (clk_dsp 17.0 ps against 50 ps, clk_div2 20.6
+ps against 100 ps and clk_reg 7.7 ps against 500 ps, at SS in mode func).
 
-No run has measured the mean arrival at the port registers itself. The latest
-arrivals of section 4.2 bound it from above. Between SS and FF the latest
-clk_dsp arrival moves by 484.4 - 297.3 = 187 ps, clk_div2 by 175 ps and
-clk_reg by 56 ps. A chip tree that does not follow the block's across corners
-must take that difference out of the neighbour's share of the budget. The
-Liberty views count their arcs from the clock pins, so a chip timing run with
-them sees the insertion delay of its corner.
+The following table gives the mean clock arrival at the port registers in mode
+func, as sign-off measured it on its extraction of run route-sixth. clk_div4
+has no port, and its row is the mean that sign-off reports for the clock.
+
+==========  ==========  ==========  ==========
+Clock       SS          TT          FF
+==========  ==========  ==========  ==========
+clk_dsp     286.3 ps    223.5 ps    191.0 ps
+clk_div2    290.3 ps    221.5 ps    186.3 ps
+clk_div4    308.6 ps    241.3 ps    206.6 ps
+clk_reg     103.6 ps    78.3 ps     65.5 ps
+==========  ==========  ==========  ==========
+
+Between SS and FF the mean arrival moves by 95.3 ps for clk_dsp, 104.0 ps for
+clk_div2 and 38.1 ps for clk_reg. A chip tree that does not follow the block's
+across corners must take that difference out of the neighbour's share of the
+budget. In shift mode the mean clk_dsp arrival is 297.1 ps at SS and 197.6 ps
+at FF, over 291 port registers in place of 82. The Liberty views count their
+arcs from the clock pins, so a chip timing run with them sees the insertion
+delay of its corner.
 
 The constraints drive every input, clock ports included, as a
 BUFx4_ASAP7_75t_R does. A weaker driver on clk_dsp or clk_reg gives a slower
@@ -324,8 +359,12 @@ every port in shift                 5,000     2,000     150          2,850
 ==================================  ========  ========  ===========  ==========
 
 Setup was met on every path in both modes at SS and FF in the sign-off of run
-route-fourth, with a worst slack of +19.1 ps (clk_dsp to clk_dsp at SS). The
-slacks of the port paths alone are not recorded.
+route-sixth, with a worst slack of +84.3 ps (func at SS, from u_clocks.rst_div
+to the enable of a shadow-bank clock gate). Sign-off reports the output ports
+apart from the other paths. Their worst setup slack in mode func is +358.0 ps
+at SS (acq_phase), and their worst hold slack +50.9 ps at FF (reg_rdata[30]).
+The input port paths are not reported apart from the rest. Hold is missed
+inside the block (section 11).
 
 6. Power
 ========
@@ -350,9 +389,9 @@ VSS     10.52, 60.52, 110.52, 160.52, 210.52      34.16, 84.16, 134.16    15
 ======  ========================================  ======================  =====
 
 The grid starts from the core origin, which every outline keeps at 2.16 um, so
-the straps under the sites do not move with the outline. In the outline of run
-route-fifth the stack spans y = 48.432 to 91.632 um, under the VDD site at
-59.16 um and the VSS site at 84.16 um.
+the straps under the sites do not move with the outline. In run route-sixth
+the stack spans y = 48.432 to 91.632 um, under the VDD site at 59.16 um and
+the VSS site at 84.16 um.
 
 6.2 Static drop
 ---------------
@@ -362,21 +401,25 @@ the bump sites to every cell and macro pin. Sign-off computes it at the typical
 corner (0.70 V), where 3% is 21 mV. The drop from the chip's supply to the bump
 sites (package, bumps and redistribution) is outside the block's figure, so the
 chip's own budget must hold it in addition. The following table gives the
-block's figures from the sign-off of run route-fourth.
+block's figures from the sign-off of run route-sixth. On both rails the worst
+point lies at the residual macro g_bank[15], at the east end of the row.
 
 ========  ===============  ===============
 Rail      Limit            Measured
 ========  ===============  ===============
-VDD       3% (21 mV)       0.76% (5.3 mV)
-VSS       3% (21 mV)       0.90% (6.3 mV)
+VDD       3% (21 mV)       0.72% (5.0 mV)
+VSS       3% (21 mV)       0.94% (6.6 mV)
 ========  ===============  ===============
 
 The drop analysis of that run rests on the workload run of the testbench, for
-which sign-off reports 68.7 mW, and on 1.2 mW for each 256x32 macro and 1.8 mW
-for each 128x64 macro. At 0.70 V, 68.7 mW is 98 mA on each rail, or about 6.5
-mA per site if the 15 sites of a rail share it evenly. The run's records do
-not say whether the 68.7 mW holds the 27.6 mW of the macros, and no run has
-reported the current of single sites.
+which sign-off reports 69.05 mW, and on 1.2 mW for each 256x32 macro and 1.8
+mW for each 128x64 macro. Sign-off counts 45.24 mW of the total in the macros,
+which is more than the 27.6 mW of those per-macro figures. The run's records
+do not show how sign-off arrived at that share. At 0.70 V, 69.05 mW is 99 mA
+on each rail, or about 6.6 mA per site if the 15 sites of a rail share it
+evenly. No run has reported the current of single sites. Sign-off notes that
+power and drop are estimates, because the macro power rests on the kit's
+placeholder models and the configured figures.
 
 7. Resets
 =========
@@ -489,31 +532,33 @@ Scan is inserted after synthesis, so sign-off compares the netlist with the
 RTL with scan_en and test_mode held at 0. An equivalence check of the chip
 must hold them the same way.
 
-The following table gives the chains. No run has recorded the length of each
-chain. The lengths given are derived from run route-fourth, which stitched
-9,104 flops. Its clock report counts 152 clk_reg sinks, one of them a first
-synchronizer stage, which leaves 151 flops for chain 8 and 8,953 for the eight
-clk_dsp chains, split evenly by the stitch.
+The following table gives the chains as the scan chain report of run
+route-sixth lists them, 9,072 flops in all. Chain 7 is the only chain of even
+length, so it is the only one that delivers its input at scan_out without
+inversion.
 
 =======  ===========  ===========  ========  ================
 Chain    Input        Output       Clock     Flops
 =======  ===========  ===========  ========  ================
-0 to 7   scan_in[c]   scan_out[c]  clk_dsp   1,119 or 1,120
+0 to 6   scan_in[c]   scan_out[c]  clk_dsp   1,115
+7        scan_in[7]   scan_out[7]  clk_dsp   1,116
 8        scan_in[8]   scan_out[8]  clk_reg   151
 =======  ===========  ===========  ========  ================
 
-A full load of the longest chain takes 1,120 x 5 ns = 5.6 us. The shift
-simulation of run route-fourth passed on all nine chains of the final
-database. Only the shift mode is constrained. Capture cycles, with test_mode
-high and scan_en low, are not a mode of the constraints and have not been
-timed.
+A full load of the longest chain takes 1,116 x 5 ns = 5.58 us. The shift
+simulation of run route-sixth passed on all nine chains of the final
+database, with every flop of each chain shifted in the listed order and the
+inversion of each chain as the table implies, in 1,276 shift cycles. Only the
+shift mode is constrained. Capture cycles, with test_mode high and scan_en
+low, are not a mode of the constraints and have not been timed.
 
 10. Hand-off views
 ==================
 
 ``make views`` writes the hand-off views from the final database into
-build/views/. No recorded run has written them yet. The following table
-gives what each view contains and how the chip reads it.
+build/views/, and run route-sixth wrote them from its final database with the
+parasitics of its sign-off run. The following table gives what each view
+contains and how the chip reads it.
 
 ==============  ===========================================  ===========================================
 View            Content                                      Use
@@ -549,41 +594,82 @@ corner, the SRAM Liberty and the SDC of one mode. The Liberty views are enough
 where only the ports matter. They leave out the block's internal paths, which
 section 11 lists where they miss.
 
+``make views-check`` reads the views back and compares them with the database
+and the RTL. In run route-sixth it passed on the LEF (die size, 383 signal
+pins with their directions, shapes and sides, the south pin order, and the
+VDD and VSS straps on M8 and M9), on the pins of both Liberty views, the ports
+of the netlist, the clocks of both SDC views and their exact read-back, the
+annotation and header of both SPEF views and the top cell and extent of the
+GDS. It failed on the timing of the Liberty views. Of 42 sampled figures at
+each corner, setup and hold of the inputs match the block within 0.1 ps, and
+clock to output of most outputs within 2.3 ps, against a tolerance of 5 ps.
+Four figures at each corner are off, as the following table gives, and in
+each the model is faster than the block. The output buffers of these two
+ports sit 35 and 99 um from their pins, and the timing model that the
+Liberty views are written from leaves that port wire out.
+
+===========================  ==============  ==============  ==============  ==============
+Output, clock to output      Model SS        Block SS        Model FF        Block FF
+===========================  ==============  ==============  ==============  ==============
+acq_data[191], rise          444.6 ps        460.5 ps        261.1 ps        269.7 ps
+acq_data[191], fall          437.9 ps        450.2 ps        261.5 ps        269.6 ps
+acq_valid, rise              459.7 ps        496.5 ps        273.4 ps        300.3 ps
+acq_valid, fall              445.9 ps        477.7 ps        273.6 ps        299.8 ps
+===========================  ==============  ==============  ==============  ==============
+
+A chip timing run with the Liberty views therefore sees acq_valid up to 36.8
+ps and acq_data[191] up to 15.9 ps earlier than the block delivers them at
+SS. The read-back samples 14 of the ports, and the others have not been
+compared. The netlist with its SPEF gives the block's own figures.
+
 11. Not signed off
 ==================
 
-tieq is not signed off. The sign-off pending list holds every open item of
-the whole sign-off run of route-fourth, as the following table gives.
+tieq is not signed off. The whole sign-off run of route-sixth ended in
+SIGNOFF FAIL. The sign-off pending list holds every open item of that run and
+the misses of the project's clock report and of the read-back of the hand-off
+views, as the following table gives.
 
 ===================  ========================================================================
 Item                 Figure
 ===================  ========================================================================
-routing              7,966 corner-spacing misses on M1 to M6 (M3 4,761, M4 2,408, M2 479,
-                     M5 301), 133 cut-spacing misses on V3 to V6 and 2 cut shorts, in the
-                     router's pass 1 (2,578 violations by its own count)
-drc                  27,179 V1 enclosures by M2, 1,502 M3 and 168 M2 corner spacings, M4
-                     bends and spacing, and 16 shapes of the database missing from the GDS
-lvs                  64 shorts and 16 missing shapes
-hold                 -68.5 ps at SS, -73.4 ps at TT and -77.6 ps at FF (253, 450 and 1,209
-                     endpoints) in both modes, between shadow-bank registers behind different
-                     clock gates
-clock slew           3 of 9,106 clock pins over 60 ps at TT, 81.5 ps worst
-slew                 7 pins at SS (0.3227 ns) and 17 at FF (0.3258 ns) over 0.32 ns
+routing              1,032 router violations by sign-off's count (M2 end-of-line keep-out
+                     393, M2 end-of-line 76, M4 keep-out 78, cut spacing tables on V3 to
+                     V5 84) in the router's pass 2 (1,326 by its own count)
+drc                  49 markers in 8 rules (M4 spacing 18, M4 bends 14, V4 spacing 11, M3
+                     width 2, V5 spacing 2, V3 spacing 2)
+lvs                  47 shorts
+hold                 -50.0 ps at SS, -59.3 ps at TT and -69.5 ps at FF (88, 239 and 463
+                     endpoints) in both modes, worst at the scan inputs of residual_store
+                     registers behind one late clk_div4 leaf, and mostly on scan hops
+                     between shadow-bank registers behind different clock gates
+clock slew           488 of 9,074 clock pins over 60 ps at TT, 179.4 ps worst, on the
+                     shadow bank's gated leaves
 SRAM clock fault     the planted SRAM clock delay cannot be told apart, because the clock
                      report already fails on the clean database
+clock report         clk_div4 skew of 149.4 ps at SS and 121.2 ps at FF, and clk_dsp to
+                     clk_div4 skew at the crossing flops of 105.1 and 95.5 ps, against 80
+                     ps (section 4.2)
+views                clock to output of acq_valid and acq_data[191] in both Liberty views
+                     faster than the block by more than 5 ps, up to 36.8 ps at SS
+                     (section 10)
 ===================  ========================================================================
 
-The pending list traces the routing and most of the DRC misses to router
-patches that the ECO stage's extraction dropped before the final database was
-written, which the flow now avoids. The 16 missing shapes are not traced. The
-ECO stage placed no hold cells, because its detailed route would have started
-on every violation of the pass-1 wiring.
+The routing, DRC and LVS misses all lie at the router's open violations,
+because the router was stopped for time in its fourth pass and the layout
+takes its third. The ECO stage placed no hold cells, because its detailed
+route would have started on every violation of that wiring. The run's only
+failed check, electrical, failed on a pending row under which nothing failed,
+and that row has been removed. Every slew and capacitance item passed.
 
-The project's clock report fails on the same database, with the insertion and
-skew figures of section 4.2 and a clk_dsp to clk_div4 skew at the crossing
-flops of 130.8 ps at SS and 102.9 ps at FF against 80 ps.
+The clock report's misses come from the ungated clk_div4_regs subtree, which
+ends late (70 ps of wire at the input of clkbuf_leaf_16), and from the
+first-rank tap-set SRAMs on clkbuf_sram_8, which are clocked 41 ps ahead of
+the other SRAMs. The late subtree also sets the worst hold endpoints. The
+crossing report of run route-sixth covers every pair of the related clocks in
+mode func, but its table of mode shift leaves out the paths of 6,513
+registers, which its sessions see unclocked behind clock gates whose test
+enable the mode holds at 1.
 
-Beyond these items, the following has not run on this design: the router to
-its end, the ECO stage's hold cells, ``make signoff`` from a clean checkout,
-any layout of the current RTL past the router's first pass, and the hand-off
-views.
+The following has not run on this design: the router to its end, the ECO
+stage's hold cells and ``make signoff`` from a clean checkout.

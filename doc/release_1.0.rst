@@ -26,17 +26,21 @@ describe it.
 
 tieq is not signed off. The sign-off pending list is not empty, and no run
 has given SIGNOFF PASS. The release is made from the best routed database,
-that of run route-fourth, and its figures come from that run unless a row
-names another.
+that of run route-sixth, and its figures come from that run unless a row
+names another. The release run itself, one ``make signoff`` from a clean
+checkout at the release commit, has not been made, because the router has
+not yet reached its end within a session; so no v1.0 tag is set yet, and
+this note stands as the draft of release 1.0.
 
-Run route-fourth took the RTL before the DR-14 change of the specification,
-section 11, to a GDS at the router's second pass (pass 1), because the router
-did not finish in its session. Its whole sign-off run in both modes ended in
-SIGNOFF FAIL. Two of its failed checks, gatesim and rtl, failed only on
-pending rows under which nothing failed any more, and so did one item of
-slack. Those rows have been removed since. Every other miss stands in the
-pending list (section 4). Run route-fifth, the first layout of the current
-RTL, stopped in the router's second pass and has no sign-off figures.
+Run route-sixth took the current RTL, which includes the DR-14 change of the
+specification, section 11, to a GDS at the router's third pass (pass 2),
+because the router was stopped for time with pass 3 at 20%. Its whole
+sign-off run in both modes ended in SIGNOFF FAIL. The one failed check,
+electrical, failed only on the pending row tieq:electrical, under which
+nothing failed any more. That row has been removed since. Routing, drc, lvs,
+slack, clocks and faults stayed open on pending rows. The pending list holds
+those misses and those of two of the project's own scripts, the clock report
+and the read-back of the hand-off views (section 4).
 
 3. Targets
 ==========
@@ -51,25 +55,26 @@ parentheses.
 =====================================  ======================  ===========================  ====  ====================
 Target                                 Limit                   Measured                     Met   Run
 =====================================  ======================  ===========================  ====  ====================
-Cells at synthesis (cells)             at most 100,000         69,371                       yes   route-fourth
-Static drop per rail (ir_drop_pct)     at most 3.0%            0.76% VDD, 0.90% VSS         yes   route-fourth
-Clock periods and uncertainties        as the specification    as the specification         yes   route-fourth
+Cells at synthesis (cells)             at most 100,000         66,227                       yes   route-sixth
+Static drop per rail (ir_drop_pct)     at most 3.0%            0.72% VDD, 0.94% VSS         yes   route-sixth
+Clock periods and uncertainties        as the specification    as the specification         yes   route-sixth
 (timing.clock)
-Port budgets (timing.port)             as the specification    as the specification         yes   route-fourth
-Longest bound (max_delay_ns)           at most 4.0 ns          4.0 ns in the constraints    yes   route-fourth
-Top signal and supply layers           M7, M9                  not recorded                 -     -
-(routing)
-Throughput                             at least 8,000          8,000 per 1,000 clk_dsp      yes   route-fourth
+Port budgets (timing.port)             as the specification    as the specification         yes   route-sixth
+Longest bound (max_delay_ns)           at most 4.0 ns          4.0 ns in the constraints    yes   route-sixth
+Top signal and supply layers           M7, M9                  no net above M7, none        yes   route-sixth
+(routing)                                                      above M9
+Throughput                             at least 8,000          8,000 per 1,000 clk_dsp      yes   route-sixth
 (bench_samples_per_kcycle)                                     cycles
-Latency of the oldest sample           exactly 16,000 ps       16,000 ps (newest 15,000)    yes   route-fourth
+Latency of the oldest sample           exactly 16,000 ps       16,000 ps (newest 15,000)    yes   route-sixth
 (bench_latency_ps)
-Die area (die_area_um2)                34,800 to 35,600 um2    35,556 um2                   yes   route-fourth
+Die area (die_area_um2)                34,800 to 35,600 um2    34,861 um2                   yes   route-sixth
 =====================================  ======================  ===========================  ====  ====================
 
 The clock, port and bound rows are held by sign-off's sdc check, which passed.
-The top layers are held by its routing check, which stayed open in run
-route-fourth, and the result of its layer items is not recorded. The flow
-routes signals on M2 to M7 and puts only the grid on M8 and M9.
+The top layers are held by items of its routing check. That check stayed open
+in run route-sixth on the router's open violations (section 4), but both layer
+items passed. The flow routes signals on M2 to M7 and puts only the grid on M8
+and M9.
 
 3.2 Targets of the specification
 --------------------------------
@@ -82,30 +87,36 @@ given at SS with FF in parentheses.
 =====================================  ==================  ====================================  ====  ==========================
 Target                                 Limit               Measured                              Met   Run
 =====================================  ==================  ====================================  ====  ==========================
-Setup, both modes, SS and FF, 5% OCV   met                 met, worst +19.1 ps (func, SS)        yes   route-fourth, sign-off
-Hold, both modes, SS and FF, 5% OCV    met                 -68.5 ps at SS, -77.6 ps at FF        no    route-fourth, sign-off
-Insertion delay clk_dsp                at most 350 ps      484.4 ps (297.3 ps)                   no    route-fourth, clock report
-Insertion delay clk_div2, clk_div4     at most 420 ps      442.0, 527.6 ps (267.2, 330.9 ps)     no    route-fourth, clock report
-Skew within clk_dsp, clk_div2,         at most 80 ps       99.9, 75.5, 178.3 ps                  no    route-fourth, clock report
-clk_div4, SRAM pins included                               (77.9, 64.8, 122.7 ps)
-Skew clk_dsp to clk_div2 and           at most 80 ps       40.7, 130.8 ps (28.7, 102.9 ps)       no    route-fourth, clock report
+Setup, both modes, SS and FF, 5% OCV   met                 met, worst +84.3 ps (func, SS)        yes   route-sixth, sign-off
+Hold, both modes, SS and FF, 5% OCV    met                 -50.0 ps at SS, -69.5 ps at FF        no    route-sixth, sign-off
+Insertion delay clk_dsp                at most 350 ps      340.2 ps (236.3 ps)                   yes   route-sixth, clock report
+Insertion delay clk_div2, clk_div4     at most 420 ps      333.5, 391.2 ps (220.0, 283.3 ps)     yes   route-sixth, clock report
+Skew within clk_dsp, clk_div2,         at most 80 ps       75.4, 59.4, 149.4 ps                  no    route-sixth, clock report
+clk_div4, SRAM pins included                               (64.5, 53.2, 121.2 ps)
+Skew clk_dsp to clk_div2 and           at most 80 ps       26.0, 105.1 ps (21.0, 95.5 ps)        no    route-sixth, clock report
 clk_div4 at crossing flops
-SLVT share of instances                at most 35%         0.27%                                 yes   route-fourth, own script
-Outline aspect and utilization         1.8:1 to 2.2:1,     1.80:1, 51.9%                         yes   route-fourth
+SLVT share of instances                at most 35%         1.67% (1.90% without tap and fill)    yes   route-sixth, own script
+Outline aspect and utilization         1.8:1 to 2.2:1,     1.80:1, 52.0%                         yes   route-sixth
                                        52% at floorplan
-Divider phase over 100 resets          identical           identical, simulation passed          yes   route-fourth
-No control output unknown after reset  none                none, simulation passed               yes   route-fourth
-Scan shift through every chain         every chain         9 chains, 9,104 flops, passed         yes   route-fourth
-Crossing report                        every related pair  9 pairs at SS and FF, 11              yes   route-fourth
-                                       with its slack and  exceptions of mode func with their
-                                       reasons             reasons
+Divider phase over 100 resets          identical           identical on the RTL and on the       yes   route-sixth
+                                                           final netlist, simulation passed
+No control output unknown after reset  none                none on the RTL, simulation passed    yes   route-sixth
+Scan shift through every chain         every chain         9 chains, 9,072 flops, passed         yes   route-sixth
+Crossing report                        every related pair  9 pairs of mode func at SS and FF,    yes   route-sixth
+                                       with its slack and  11 exceptions of func and 10 of
+                                       reasons             shift with their reasons. The
+                                                           divided clocks exist in mode func
+                                                           only; the report's own shift-mode
+                                                           table leaves out 6,513 registers
+                                                           behind clock gates, which sign-off
+                                                           times
 =====================================  ==================  ====================================  ====  ==========================
 
 3.3 Checks of the sign-off command
 ----------------------------------
 
 The following table gives the checks whose bars are the sign-off command's
-own, from the whole sign-off run of route-fourth.
+own, from the whole sign-off run of route-sixth.
 
 =====================================  ====================================================  ====
 Check                                  Result                                                Met
@@ -115,65 +126,97 @@ placement, grid, equiv, parasitics,
 corners, crossings, macros,
 constrained, exceptions, sdc, power,
 ir, goals
-bench                                  16 of 16 items                                        yes
-coverage                               98.18% of lines, 95.14% of branches                   yes
+bench                                  16 of 16 items, 12 runs                               yes
+coverage                               98.18% of lines, 95.49% of branches (98.2% and        yes
+                                       95.1% by the testbench alone)
 mutants                                30 of 30 and 20 of 20 caught                          yes
-gatesim, rtl                           every item passed, and the check failed on pending    yes
-                                       rows under which nothing failed (rows since removed)
+gatesim                                12 tests on the synthesized and on the final          yes
+                                       netlist, each passing from the four starts seed1,
+                                       seed2, seed3 and ones
+rtl                                    passed, with 48 of 28,502 compare points resting on   yes
+                                       64 random runs of 20,000 cycles, not on a proof
+electrical                             every slew and capacitance item passed (worst slew    yes
+                                       0.2884 ns at SS against 0.32 ns). The check failed
+                                       only on the pending row tieq:electrical, under which
+                                       nothing failed (row since removed)
 slack                                  setup met, hold missed (section 4)                    no
-clocks                                 3 clock pins over 60 ps at TT                         no
-electrical                             7 pins at SS and 17 at FF over 0.32 ns of slew        no
-routing, drc, lvs                      pass-1 wiring (section 4)                             no
-faults                                 SRAM clock fault not shown (section 4)                no
+clocks                                 488 of 9,074 clock pins over 60 ps at TT, port        no
+                                       skew within its bars
+routing, drc, lvs                      pass-2 wiring (section 4)                             no
+faults                                 7 of 8 planted faults caught, SRAM clock fault not    no
+                                       shown (section 4)
+frozen, antenna, rebuilt, levels,      not applicable (no frozen design, no antenna rules    -
+record                                 in the kit, no rebuilt view, one level, figures
+                                       recorded without comparison)
 =====================================  ====================================================  ====
 
 4. Listed misses
 ================
 
 The following table gives every row of the sign-off pending list with its
-figure, all from run route-fourth.
+figure and cause, all from run route-sixth.
 
 =========================  ==============================================================================
 Pending row                Figure and cause
 =========================  ==============================================================================
-tieq:routing               7,966 corner-spacing misses on M1 to M6 (M3 4,761, M4 2,408, M2 479, M5 301),
-                           133 cut-spacing misses on V3 to V6 and 2 cut shorts, on the router's pass 1
-                           (2,578 violations by its own count). Traced to the 140,256 router patches that
-                           the ECO stage's extraction dropped, which the flow now avoids.
-tieq:drc                   27,179 V1 enclosures by M2, 1,502 M3 and 168 M2 corner spacings, M4 bends and
-                           spacing, and 16 shapes of the database missing from the GDS. The enclosures and
-                           corner spacings have the same cause as tieq:routing. The 16 shapes are not
-                           traced.
-tieq:lvs                   64 shorts and 16 shapes missing from the GDS, in the pass-1 wiring.
-tieq:slack:hold/\*         -68.5 ps at SS (253 endpoints), -73.4 ps at TT (450) and -77.6 ps at FF
-                           (1,209), both modes, worst on scan paths between shadow-bank registers behind
-                           different clock gates. The ECO stage placed no hold cells, because its
-                           detailed route would have started on every violation of the pass-1 wiring.
-tieq:clocks:slew/\*        3 of 9,106 clock pins over 60 ps at TT (81.5 ps worst), behind the shadow
-                           bank's clock gates.
-tieq:electrical            Slew over 0.32 ns on 7 pins at SS (0.3227 ns worst) and 17 at FF (0.3258 ns),
-                           the scan enable pins of extractor registers.
-tieq:faults:               The clock report already fails on the clean final database, so it cannot show
-sram_clock_delay           the planted SRAM clock delay apart from those misses.
+tieq:routing               1,032 router violations by sign-off's count (M2 end-of-line keep-out 393, M2
+                           end-of-line 76, M4 keep-out 78, cut spacing tables on V3 to V5 84), on the
+                           router's pass 2 (1,326 violations by its own count, after 20,512 and 2,235).
+                           The router was stopped for time with pass 3 at 20%, and has not been run to
+                           its end.
+tieq:drc                   49 markers in 8 rules (M4 spacing 18, M4 bends 14, V4 spacing 11, M3 width 2,
+                           V5 spacing 2, V3 spacing 2), all at the router's open violations. The V1
+                           enclosure and corner-spacing classes of route-fourth are gone, because the
+                           final database now keeps the router's 129,513 patches.
+tieq:lvs                   47 shorts in the pass-2 wiring, at the router's open violations.
+tieq:slack:hold/\*         -50.0 ps at SS (88 endpoints), -59.3 ps at TT (239) and -69.5 ps at FF (463),
+                           both modes. The worst endpoints are the scan inputs of residual_store ce, we
+                           and read_pending behind clkbuf_leaf_16_clk_div4_regs, whose input net adds 70
+                           ps of wire. 371 of the 463 at FF are scan hops inside the shadow bank between
+                           registers behind different clock gates. The ECO stage placed no hold cells,
+                           because its detailed route would have started on every violation of the
+                           pass-2 wiring.
+tieq:clocks:slew/\*        488 of 9,074 clock pins over 60 ps at TT (179.4 ps worst), on the shadow
+                           bank's gated leaves, which serve registers spread over up to 56 x 33 um. The
+                           leaf split of route-fourth was dropped with the SLVT trees.
+tieq:faults:               The clock report already fails on the clean final database (clk_div4 skew), so
+sram_clock_delay           it cannot show the planted SRAM clock delay apart from that miss.
+clock_report               On the project's clock report, clk_div4 skew of 149.4 ps at SS and 121.2 ps at
+                           FF, and clk_dsp to clk_div4 skew at the crossing flops of 105.1 and 95.5 ps,
+                           against 80 ps. The late end is the ungated clk_div4_regs subtree
+                           (clkbuf_leaf_16, 70 ps of wire at its input), the early end the first-rank
+                           tap-set SRAMs on clkbuf_sram_8, 41 ps ahead of the other SRAMs.
+views                      The read-back of the hand-off views finds the Liberty models' clock to output
+                           of acq_data[191] (444.6 ps against the block's 460.5 ps at SS) and acq_valid
+                           (459.7 against 496.5 ps at SS, 273.4 against 300.3 ps at FF) low by more than
+                           the 5 ps tolerance. The output buffers of those ports sit 35 and 99 um from
+                           their pins, and the timing model leaves that port wire out. The other 38 of
+                           42 figures agree.
 =========================  ==============================================================================
-
-The clock targets of section 3.2 are missed as well, on the project's own
-clock report.
 
 5. Known limitations
 ====================
 
 The release has the following known limitations:
 
-- The layout and every figure of run route-fourth come from the RTL before the
-  DR-14 change, which took the sample itself as the extractor's error in place
-  of its second difference. The current RTL has been laid out only to the
-  router's second pass (run route-fifth).
-- No route has reached the router's end, the ECO stage's hold cells have not
-  been placed, and ``make signoff`` has not run from a clean checkout.
+- No route has reached the router's end. The layout of run route-sixth takes
+  the router's pass 2 with 1,326 violations open by its own count, and whether
+  the router ends at zero is not measured.
+- The ECO stage's hold cells have not been placed, and ``make signoff`` has
+  not run from a clean checkout.
 - The SRAM macros are the kit's placeholders. Their Liberty files are typical
   only, so every timing figure that rests on them is an estimate, and the GDS
   holds them as empty cells.
+- The read-back of the hand-off views fails on the Liberty timing. In both
+  Liberty views the clock-to-output arcs of acq_valid and acq_data[191] are
+  faster than the block, by up to 36.8 ps and 15.9 ps at SS, because the
+  timing model leaves out the wire from their output buffers to the pins
+  (chip integration datasheet, section 10).
+- The 100-reset simulation on the netlist does not judge the release after
+  power-up, which showed 20 errors in run route-sixth, because the phase
+  counter and the register port's request synchronizer stay unknown in a
+  four-state netlist simulation until the first lock. The four-state check of
+  control outputs ran on the RTL only.
 - Capture cycles in test (test_mode high, scan_en low) are not a mode of the
   constraints and have not been timed.
 - The wait of 16 clk_reg cycles after reg_rst_n covers the longest register

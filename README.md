@@ -9,8 +9,8 @@ memory, 16 ns after the oldest sample came in. A sign-sign LMS engine adapts
 both stages from decimated residuals held in sixteen SRAM macros, and a
 register port on clk_reg reaches every coefficient and memory. The
 specification is doc/spec.rst, the ports and registers doc/interface.rst, the
-chip integration datasheet doc/integration.rst and the release note
-doc/release_1.0.rst.
+chip integration datasheet doc/integration.rst and the draft release note
+doc/release_1.0.rst (no release run has been made, so no v1.0 tag is set).
 
 ![tieq, final database of run route-sixth: cells coloured by unit, SRAM macros outlined](runs/tieq_final.png)
 
@@ -49,7 +49,7 @@ whole `signoff` run, whose verdict and open items follow the table.
 | Skew within each domain, SRAM pins included | 80 ps | clk_dsp 75.4, clk_div2 59.4, clk_div4 149.4 ps at SS (FF 64.5, 53.2, 121.2) | own clock report, route-sixth |
 | Skew clk_dsp to divided clocks at crossing flops | 80 ps | 26.0 ps (clk_div2), 105.1 ps (clk_div4) at SS; FF 21.0 and 95.5 ps | own clock report, route-sixth |
 | SLVT share | at most 35% of instances | 1.90% (no taps or fill) | `make slvt`, route-sixth |
-| Static IR drop | 3% per rail | 0.94% (6.6 mV) with the bump sources | sign-off, route-sixth |
+| Static IR drop | 3% per rail | 0.72% VDD, 0.94% VSS (6.6 mV) with the bump sources | sign-off, route-sixth |
 | Power at TT, workload | estimate only | 69.0 mW, 45.2 mW of it in the macros | sign-off, route-sixth |
 | CI time | 20 minutes | 18 min 16 s | clean clone, empty HOME, commit 8cb2814 |
 
