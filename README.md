@@ -51,7 +51,7 @@ whole `signoff` run, whose verdict and open items follow the table.
 | SLVT share | at most 35% of instances | 1.90% (no taps or fill) | `make slvt`, route-sixth |
 | Static IR drop | 3% per rail | 0.72% VDD, 0.94% VSS (6.6 mV) with the bump sources | sign-off, route-sixth |
 | Power at TT, workload | estimate only | 69.0 mW, 45.2 mW of it in the macros | sign-off, route-sixth |
-| CI time | 20 minutes | 18 min 16 s | clean clone, empty HOME, commit 8cb2814 |
+| CI time | 20 minutes | 16 min 42 s (18 min 16 s at 8cb2814 beside a sign-off run) | clean clone, empty HOME, commit 9d90e6b |
 
 ## Status
 
@@ -104,8 +104,10 @@ make ci
 checks (lock, design, bench, coverage, mutants) beside the flow through
 global placement; then the floorplan and scan check and the early sign-off
 run on the placed database. `.ci/run` installs what it needs and calls it.
-At commit 8cb2814 it passed in 18 min 16 s on a clean clone with an empty
-HOME, beside a twelve-job sign-off run (function checks 436 s of it).
+At commit 9d90e6b it passed in 16 min 42 s on a clean clone with an empty
+HOME on an otherwise idle machine (mutants 416 s of the function checks,
+which run beside the flow), and in 18 min 16 s at commit 8cb2814 beside a
+twelve-job sign-off run. Later commits change only the README.
 
 ## Sign-off, views and stage times
 
