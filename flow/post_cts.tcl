@@ -66,34 +66,12 @@ if {[dict size $srams] != [llength $::tieq_sram_clocks]} {
     error "post_cts.tcl: [dict size $srams] of [llength $::tieq_sram_clocks] SRAMs found"
 }
 
-# Facing pins of one channel, or the two stacked SRAMs: the nearest SRAM of
-# the same size within 40 um
-set groups {}
-set grouped {}
-dict for {name sram} $srams {
-    if {[dict exists $grouped $name]} {
-        continue
-    }
-    lassign $sram inst x y
-    dict set grouped $name 1
-    set mate ""
-    set distance 40000
-    dict for {other sram2} $srams {
-        lassign $sram2 inst2 x2 y2
-        set d [expr {abs($x2 - $x) + abs($y2 - $y)}]
-        if {![dict exists $grouped $other] && $d < $distance
-            && [[$inst2 getMaster] getName] eq [[$inst getMaster] getName]} {
-            set mate $other
-            set distance $d
-        }
-    }
-    if {$mate ne ""} {
-        dict set grouped $mate 1
-        lappend groups [list $name $mate]
-    } else {
-        lappend groups [list $name]
-    }
-}
+# One feed buffer for each SRAM. The row's clock pins sit at the top of the
+# macros, 45 um above the nearest row, and a buffer shared by two facing
+# SRAMs left 93 to 147 ps of slew at their pins (TT, route-sixth): 1.4 kohm
+# of channel wire into 50 fF. Each SRAM's pin now takes its own wire, routed
+# three tracks wide.
+set groups [lmap name [dict keys $srams] {list $name}]
 
 proc tieq_add_buffer {name master x y input} {
     set block [ord::get_db_block]
@@ -127,6 +105,7 @@ set trunk_x [expr {int($sum_x / [dict size $srams])}]
 set trunk_net [tieq_add_buffer clkbuf_sram_trunk BUFx12f_ASAP7_75t_SL \
     $trunk_x [expr {int($low_y) - 3000}] $root_net]
 
+set sram_feed_nets {}
 set index 0
 foreach group $groups {
     set gx 0
@@ -150,6 +129,7 @@ foreach group $groups {
     foreach name $group {
         [[lindex [dict get $srams $name] 0] findITerm clk] connect $net
     }
+    lappend sram_feed_nets $net
     utl::info FLW 912 "post_cts.tcl: clkbuf_sram_$index clocks [join $group {, }]"
     incr index
 }
@@ -176,6 +156,112 @@ foreach iterm [$trunk_net getITerms] {
 set trunk_buffers [tieq_bisect $trunk_net $trunk_sinks [expr {$trunk_limit * $dbu}] $trunk_cell clkbuf_sram_tree]
 
 utl::info FLW 932 "post_cts.tcl: SRAM trunk split by $trunk_buffers buffers"
+
+create_ndr -name sram_clock -width {M3:M7 *3} -spacing {M3:M7 *2}
+foreach net $sram_feed_nets {
+    assign_ndr -ndr sram_clock -net [$net getName]
+}
+global_connect
+detailed_placement
+
+#------------------------------------------------------------------------------
+# Wide tree nets
+#------------------------------------------------------------------------------
+
+# The tree builder left leaves spread over up to 57 x 33 um (shadow-bank
+# gates, a dozen registers each) and BUFx8 trunk buffers driving loads 156
+# um apart, which gave up to 180 ps of clock slew at TT once extracted
+# (route-sixth). A wide leaf gets a sibling buffer for each group of its
+# sinks, fed from the same net, so that no level is added. A weak buffer on
+# a wide trunk net is upsized.
+set leaf_span    [expr {45.0 * $dbu}]
+set trunk_span   [expr {60.0 * $dbu}]
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set strong_cells {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match *delaybuf_* [$inst getName]]} {
+        continue
+    }
+    if {[string match clkbuf_sram* [$inst getName]]} {
+        continue
+    }
+    lappend tree_buffers $inst
+}
+
+set split_leaves 0
+set siblings 0
+set upsized 0
+foreach inst $tree_buffers {
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$out getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 0
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} {
+        continue
+    }
+    lassign [tieq_span $sinks] dx dy
+
+    if {!$leaf} {
+        if {$dx + $dy > $trunk_span && [[$inst getMaster] getName] ni $strong_cells} {
+            $inst swapMaster $trunk_master
+            incr upsized
+        }
+
+        continue
+    }
+    if {$dx + $dy <= $leaf_span} {
+        continue
+    }
+
+    set groups [tieq_cluster $sinks $leaf_span 1000]
+    set input [[$inst findITerm A] getNet]
+    set index 0
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            incr sum_x [lindex $sink 1]
+            incr sum_y [lindex $sink 2]
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        if {$index == 0} {
+            $inst setLocation $x $y
+            incr index
+            continue
+        }
+        set sibling [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$index"]
+        set net [odb::dbNet_create $block "[$out getName]_split$index"]
+        $net setSigType CLOCK
+        foreach sink $group {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $net
+        }
+        [$sibling findITerm A] connect $input
+        [$sibling findITerm Y] connect $net
+        $sibling setLocation $x $y
+        $sibling setPlacementStatus PLACED
+        incr siblings
+        incr index
+    }
+    incr split_leaves
+}
+utl::info FLW 936 "post_cts.tcl: $split_leaves wide leaves split by $siblings buffers,\
+    $upsized trunk buffers upsized"
 global_connect
 detailed_placement
 
@@ -245,7 +331,7 @@ proc tieq_mean_arrival {clock} {
 # generated clock takes the slow corner's latency up to its gate at the fast
 # corner too, so delay ahead of a root gate would read as hold pessimism.
 set delay_cell BUFx4f_ASAP7_75t_L
-set delay_step 15.0
+set delay_step 24.0
 for {set pass 0} {$pass < 2} {incr pass} {
     set mean {}
     foreach clock {clk_dsp clk_div2 clk_div4} {
@@ -307,6 +393,47 @@ proc tieq_sram_arrival {} {
     return $latest
 }
 
+# Feed branches that arrive early get delay cells of their own first, so
+# that every SRAM is clocked with the latest one. The fir tap-set pair had
+# come 41 ps ahead of the others (route-sixth).
+proc tieq_sram_feeds {} {
+    sta::worst_slack_cmd max
+    set edge [[sta::find_clock clk_div4] time rise]
+    set feeds {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match fakeram7_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [sta::find_pin "[$inst getName]/clk"]
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        set feed [[tieq_driver [[$inst findITerm clk] getNet]] getInst]
+        dict set feeds [$feed getName] [sta::time_sta_ui [expr {[$path arrival] - $edge}]]
+    }
+    return $feeds
+}
+
+for {set pass 0} {$pass < 2} {incr pass} {
+    set feeds [tieq_sram_feeds]
+    set latest [tcl::mathfunc::max {*}[dict values $feeds]]
+    set added 0
+    dict for {feed arrival} $feeds {
+        set count [expr {round(($latest - $arrival) / $delay_step)}]
+        for {set i 0} {$i < $count} {incr i} {
+            set load [sta::find_pin $feed/A]
+            insert_buffer -buffer_cell $delay_cell -net [get_name [get_nets -of_objects $load]] \
+                -load_pins [list $load] -buffer_name sramdelay_branch -net_name sramdelaynet_branch
+            incr added
+        }
+    }
+    utl::info FLW 937 "post_cts.tcl: SRAM feeds [format %.1f [tcl::mathfunc::min {*}[dict values $feeds]]]\
+        to [format %.1f $latest] ps, $added branch delay cells"
+    if {!$added} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 set sram_lead 30.0
 for {set pass 0} {$pass < 2} {incr pass} {
     set target [expr {[tieq_mean_arrival clk_div4] - $sram_lead}]
@@ -324,6 +451,71 @@ for {set pass 0} {$pass < 2} {incr pass} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+#------------------------------------------------------------------------------
+# Early leaves
+#------------------------------------------------------------------------------
+
+# The tree builder balances gated subtrees against free ones coarsely: the
+# clk_div4 sinks spread over 92 to 107 ps on placement parasitics, the
+# shadow-bank gated leaves alone over 100 ps. Each leaf whose first sink is clocked more than the
+# skew goal before the clock's latest sink gets delay cells ahead of its
+# buffer, as many as keep its own latest sink from passing the latest.
+# Arrivals here take the platform's clock wire (51 ohm/um), not the M5
+# values that sized the tree: with M5 the latest clk_div4 sink read 356 ps
+# and no leaf stood out, while route-sixth's extraction gave 149 ps of
+# clk_div4 skew.
+set skew_goal 70.0
+set_wire_rc -clock -resistance 5.13971E-02 -capacitance 1.44549E-01
+estimate_parasitics -placement
+proc tieq_leaf_arrivals {clock} {
+    sta::worst_slack_cmd max
+    set edge [[sta::find_clock $clock] time rise]
+    set leaves {}
+    foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} {
+            continue
+        }
+        set arrival [sta::time_sta_ui [expr {[$path arrival] - $edge}]]
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+        dict lappend leaves [get_full_name $driver] $arrival
+    }
+    return $leaves
+}
+
+# The registers of clk_dsp include those of the divided clocks, so only
+# the divided clocks are padded here; clk_dsp had 40 ps of skew.
+foreach clock {clk_div2 clk_div4} {
+    set leaves [tieq_leaf_arrivals $clock]
+    set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+    set padded 0
+    set cells 0
+    dict for {leaf arrivals} $leaves {
+        if {![string match clkbuf_* $leaf] && ![string match *delaybuf_* $leaf]} {
+            continue
+        }
+        set early [tcl::mathfunc::min {*}$arrivals]
+        set late [tcl::mathfunc::max {*}$arrivals]
+        set count [expr {min(int(($latest - $skew_goal - $early) / $delay_step + 0.99),
+                             int(($latest - $late) / $delay_step))}]
+        if {$count <= 0} {
+            continue
+        }
+        for {set i 0} {$i < $count} {incr i} {
+            set load [get_pins $leaf/A]
+            insert_buffer -buffer_cell $delay_cell -net [get_name [get_nets -of_objects $load]] \
+                -load_pins [list $load] -buffer_name leafdelay -net_name leafdelaynet
+        }
+        incr padded
+        incr cells $count
+    }
+    utl::info FLW 938 "post_cts.tcl: $clock latest sink [format %.1f $latest] ps, $padded early leaves\
+        delayed by $cells cells"
+}
+set_wire_rc -clock -layer M5
+detailed_placement
+estimate_parasitics -placement
 
 set_dont_touch [get_cells u_clocks.u_dsp_root.u_cell]
 
