@@ -68,6 +68,33 @@ proc scan_clock_root {iterm} {
     return ""
 }
 
+# First clock gate above a flop's clock pin, or "" for an ungated flop
+proc scan_gate {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set iterm [scan_upstream $driver]
+        if {$iterm eq ""} {
+            return ""
+        }
+    }
+    return ""
+}
+
 # Flop behind a D pin, through buffers and inverters
 proc scan_data_source {iterm} {
     for {set depth 0} {$depth < 8} {incr depth} {
@@ -99,6 +126,7 @@ proc scan_data_source {iterm} {
 set flops {}
 set root_of {}
 set tree_of {}
+set gate_of {}
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
     if {![string match SDF* $cell]} {
@@ -113,6 +141,7 @@ foreach inst [$block getInsts] {
     }
     dict set root_of [$inst getName] $root
     dict set tree_of [$inst getName] $tree
+    dict set gate_of [$inst getName] [scan_gate [$inst findITerm CLK]]
     lappend flops $inst
 }
 
@@ -151,7 +180,13 @@ foreach inst $flops {
 # makes one such loop for each root tree (clk_dsp, clk_div2, clk_div4), so
 # that a chain crosses between trees at most twice: every crossing is a
 # shift path that depends on the skew between two trees.
-proc scan_order {insts} {
+#
+# Within a loop the flops of one clock gate stay together, in the order in
+# which the loop first meets them. A hop between two gates' registers is a
+# shift path across two leaves of the tree. In route-sixth such hops were
+# 80% of the hold misses on the extracted route, with gates met in turn
+# along the loop.
+proc scan_order {insts gate_of} {
     set placed {}
     foreach inst $insts {
         lassign [$inst getLocation] x y
@@ -161,7 +196,12 @@ proc scan_order {insts} {
     set half [expr {[llength $placed] / 2}]
     set lower [lsort -integer -increasing -index 1 [lrange $placed 0 [expr {$half - 1}]]]
     set upper [lsort -integer -decreasing -index 1 [lrange $placed $half end]]
-    return [lmap item [concat $upper $lower] {lindex $item 0}]
+    set by_gate {}
+    foreach item [concat $upper $lower] {
+        set inst [lindex $item 0]
+        dict lappend by_gate [dict get $gate_of [$inst getName]] $inst
+    }
+    return [concat {*}[dict values $by_gate]]
 }
 
 set dsp_flops {}
@@ -186,17 +226,18 @@ for {set chain 0} {$chain < $dsp_chains} {incr chain} {
     }
     set members {}
     foreach tree [lsort [dict keys $by_tree]] {
-        lappend members {*}[scan_order [dict get $by_tree $tree]]
+        lappend members {*}[scan_order [dict get $by_tree $tree] $gate_of]
     }
     lappend chains $members
 }
-lappend chains [scan_order $reg_flops]
+lappend chains [scan_order $reg_flops $gate_of]
 
 #------------------------------------------------------------------------------
 # Wiring
 #------------------------------------------------------------------------------
 
 set test_mode [scan_net_of $block test_mode]
+set gate_hops 0
 set and_master [$db findMaster AND2x2_ASAP7_75t_L]
 set report [open $::env(TIEQ_SCAN_REPORT) w]
 puts $report "# chain clock length inversions_mod_2 first last"
@@ -225,7 +266,12 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     # scan_in, then each QN into the next SI
     set net [scan_net_of $block "scan_in\[$chain\]"]
     set index 0
+    set last_gate ""
     foreach inst $members {
+        if {$index && [dict get $gate_of [$inst getName]] ne $last_gate} {
+            incr gate_hops
+        }
+        set last_gate [dict get $gate_of [$inst getName]]
         [$inst findITerm SI] connect $net
         set net [[$inst findITerm QN] getNet]
         if {$net eq "NULL"} {
@@ -280,4 +326,4 @@ foreach chain [lsort -integer [lsearch -all $chains *]] {
 }
 close $report
 utl::info FLW 905 "scan_stitch.tcl: [llength $flops] scan flops in [llength $chains] chains,\
-    [dict size $first_stage] synchronizer stages"
+    [dict size $first_stage] synchronizer stages, $gate_hops hops between clock gates"
