@@ -16,24 +16,13 @@ set budget_file $::env(RESULTS_DIR)/5_4_eco_setup.tsv
 set change_file $::env(RESULTS_DIR)/5_4_eco_changes.tsv
 set repair      [expr {![env_var_equals TIEQ_ECO_REPAIR 0]}]
 
-# Slacks and delays in ps
+source [file join [file dirname [info script]] hold_procs.tcl]
+
+# Slacks and delays in ps; on extracted wiring scan inputs need no margin
+# of their own
 set margin    $::env(HOLD_SLACK_MARGIN)
 set setup_fee 40
 set rounds    4
-if {$corner eq "slow"} {
-    set cells {{HB4xp67_ASAP7_75t_L 66 66} {HB2xp67_ASAP7_75t_L 42 42} {BUFx2_ASAP7_75t_L 35 35}}
-} else {
-    set cells {{HB4xp67_ASAP7_75t_L 38 66} {HB2xp67_ASAP7_75t_L 24 42} {BUFx2_ASAP7_75t_L 19 35}}
-}
-
-proc hold_cell {cells missing} {
-    foreach entry $cells {
-        if {$missing >= [lindex $entry 1] * 0.8} {
-            return $entry
-        }
-    }
-    return [lindex $cells end]
-}
 
 proc report_corner {corner label} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -87,11 +76,7 @@ report_corner $corner routed
 # it, the fast session charges its cells against it
 set budget [dict create]
 if {$corner ne "slow"} {
-    set stream [open $budget_file r]
-    while {[gets $stream line] >= 0} {
-        dict set budget [lindex $line 0] [expr {[lindex $line 1] - $setup_fee}]
-    }
-    close $stream
+    set budget [hold_read_budget $budget_file $setup_fee]
 }
 
 # The fast session keeps the routed database when neither corner fails
@@ -113,57 +98,12 @@ if {$corner ne "slow"} {
 set changes {}
 set added 0
 for {set round 1} {$repair && $round <= $rounds} {incr round} {
-    set endpoints {}
-    foreach path [find_timing_paths -path_delay min -slack_max $margin \
-                      -group_path_count 100000 -endpoint_path_count 1] {
-        lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
-    }
-    set loads [dict create]
-    set missing [dict create]
-    set skipped 0
-    foreach entry $endpoints {
-        lassign $entry pin slack
-        set name [get_full_name $pin]
-        if {[string first / $name] < 0} {
-            incr skipped
-            continue
-        }
-        set need [expr {$margin - $slack}]
-        if {$corner eq "slow"} {
-            set setup [get_property $pin slack_max]
-            set room [expr {$setup eq "INF" ? 1e9 : $setup - $setup_fee}]
-        } else {
-            set room [expr {[dict exists $budget $name] ? [dict get $budget $name] : 1e9}]
-        }
-        if {$room < [lindex [hold_cell $cells $need] 2]} {
-            incr skipped
-            continue
-        }
-        set net [get_name [get_nets -of_objects $pin]]
-        dict lappend loads $net $pin
-        if {![dict exists $missing $net] || [dict get $missing $net] < $need} {
-            dict set missing $net $need
-        }
-    }
-
-    set fixed 0
-    dict for {net pins} $loads {
-        set entry [hold_cell $cells [dict get $missing $net]]
-        set cell_name holdeco_${corner}_${round}_$fixed
-        insert_buffer -buffer_cell [lindex $entry 0] -net $net -load_pins $pins \
-            -buffer_name $cell_name -net_name holdeconet_${corner}_${round}_$fixed
-        lappend changes $cell_name
-        foreach pin $pins {
-            set name [get_full_name $pin]
-            if {[dict exists $budget $name]} {
-                dict set budget $name [expr {[dict get $budget $name] - [lindex $entry 2]}]
-            }
-        }
-        incr fixed
-    }
+    lassign [hold_round $corner $margin $margin $setup_fee budget holdeco_${corner}_$round] \
+        under fixed skipped_setup skipped_port names
+    lappend changes {*}$names
     incr added $fixed
-    utl::info FLW 930 "eco.tcl: $corner round $round, [llength $endpoints] endpoints under the margin,\
-        $fixed cells, $skipped skipped (port or setup)"
+    utl::info FLW 930 "eco.tcl: $corner round $round, $under endpoints under the margin,\
+        $fixed cells, [expr {$skipped_setup + $skipped_port}] skipped (port or setup)"
     if {!$fixed} {
         break
     }
@@ -180,12 +120,7 @@ if {$corner eq "slow"} {
         puts $stream $name
     }
     close $stream
-    set stream [open $budget_file w]
-    foreach path [find_timing_paths -path_delay max -slack_max 400 \
-                      -group_path_count 100000 -endpoint_path_count 1] {
-        puts $stream "[get_full_name [get_property $path endpoint]] [get_property $path slack]"
-    }
-    close $stream
+    hold_write_budget $budget_file
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco_slow.odb
     exit
 }

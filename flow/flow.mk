@@ -64,6 +64,7 @@ HOLD_INPUTS = $(FLOW_STAMPS)/cts.hash \
               $(TIEQ_ROOT)/flow/hold.mk \
               $(TIEQ_ROOT)/flow/post_tree.tcl \
               $(TIEQ_ROOT)/flow/tree_procs.tcl \
+              $(TIEQ_ROOT)/flow/hold_procs.tcl \
               $(TIEQ_ROOT)/flow/hold_fix.tcl
 
 ROUTE_INPUTS = $(FLOW_STAMPS)/hold.hash \
@@ -77,6 +78,7 @@ DROUTE_INPUTS = $(FLOW_STAMPS)/route.hash \
 
 ECO_INPUTS = $(FLOW_STAMPS)/droute.hash \
              $(TIEQ_ROOT)/flow/eco.mk \
+             $(TIEQ_ROOT)/flow/hold_procs.tcl \
              $(TIEQ_ROOT)/flow/eco.tcl
 
 .PHONY: FORCE
