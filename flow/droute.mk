@@ -10,6 +10,8 @@
 # left). Each pass leaves a database (flow/droute_snapshot.tcl), so that a
 # run stopped for time still has its last complete pass. ASAP7 has no
 # antenna diode, so the repair after routing is left out: it would only
-# start the router again.
+# start the router again. The router writes its markers after every pass,
+# so that a stopped run still has the map of its last pass.
 DROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL=$(TIEQ_ROOT)/flow/droute_snapshot.tcl \
-                  SKIP_ANTENNA_REPAIR_POST_DRT=1
+                  SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+                  DETAILED_ROUTE_ARGS='-droute_end_iter 64 -verbose 1 -drc_report_iter_step 1'
