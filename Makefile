@@ -71,7 +71,7 @@ signoff:
 	$(MAKE) gds final-picture
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/tieq || status=1; \
-	$(MAKE) -k xprop reset-phase reset-phase-netlist own-layout-checks views views-check \
+	$(MAKE) -k xprop xprop-netlist reset-phase reset-phase-netlist own-layout-checks views views-check \
 	    SPEF=build/signoff/tieq/parasitics/CORNER.spef || status=1; \
 	exit $$status
 

@@ -20,7 +20,10 @@ DB ?= build/flow/final.odb
 SPEF ?=
 SPEF_OPTION = $(if $(SPEF),-spef $(SPEF))
 
-.PHONY: reset-phase-netlist scan-shift clock-report slvt crossing-report power-sources own-layout-checks
+.PHONY: xprop-netlist reset-phase-netlist scan-shift clock-report slvt crossing-report power-sources own-layout-checks
+
+xprop-netlist:
+	scripts/netlist_sim.sh xprop_tb tests/xprop_tb.sv "XPROP PASS" $(DB)
 
 # The reset-phase bench on the netlist of the database, about ten minutes in Icarus
 reset-phase-netlist:

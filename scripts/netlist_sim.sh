@@ -27,7 +27,7 @@ python3 "$root/scripts/netlist_views.py" --netlist-dir "$out" --out "$out" "${mo
 
 # Kit cells from the kit's own models, read in place, and the macros from
 # the project's behavioural models
-iverilog -g2012 -DNETLIST_RUN -o "$out/sim.vvp" -s "$top" "$root/$bench" "$out/sim_netlist.v" "$out/sim_cells.v" \
+iverilog -g2012 -o "$out/sim.vvp" -s "$top" "$root/$bench" "$out/sim_netlist.v" "$out/sim_cells.v" \
   "${models[@]}" "$root"/tb/models/*.sv \
   > "$out/compile.log" 2>&1 || { grep -v "sorry:" "$out/compile.log" | head -20; echo "FAIL $top: compile"; exit 1; }
 

@@ -99,12 +99,6 @@ module reset_phase_tb;
   int power_up_frame;
   int power_up_errors;
 
-`ifdef NETLIST_RUN
-  localparam bit JUDGE_POWER_UP = 1'b0;
-`else
-  localparam bit JUDGE_POWER_UP = 1'b1;
-`endif
-
   int seed = 20261220;
 
   initial begin
@@ -114,13 +108,8 @@ module reset_phase_tb;
     #20000;
     reg_rst_n = 1'b1;
 
-    // Run -1 is the release after power-up, judged against run 0 on the
-    // RTL. On the netlist it is printed but not judged: the phase counter has no reset, so in a four-state
-    // netlist run the divided clocks stay unknown until the first lock, and
-    // the register port's request synchronizer sees only one known clk_div4
-    // edge before the divided domains leave reset. Its unknown output then
-    // holds the port's state machine unknown until the next reset. A
-    // netlist run takes minutes, so a failing run stops at its first miss.
+    // Run -1 is the release after power-up, judged against run 0. A netlist
+    // run takes minutes, so a failing run stops at its first miss.
     for (int run = -1; run < RESETS && mismatches == 0; run++) begin
       int hold_ps;
       int release_offset_ps;
@@ -154,6 +143,10 @@ module reset_phase_tb;
         reference_oldest = oldest_latency;
         reference_newest = newest_latency;
         reference_frame = frame_offset;
+        if (power_up_phase != reference_phase || power_up_oldest != 16000 || power_up_newest != 15000
+            || power_up_frame != reference_frame || power_up_errors != 0) begin
+          mismatches++;
+        end
       end
       if (run >= 0 && (capture_phase != reference_phase || oldest_latency != reference_oldest
           || newest_latency != reference_newest || frame_offset != reference_frame || errors != 0
@@ -161,10 +154,6 @@ module reset_phase_tb;
         mismatches++;
       end
       #($urandom_range(10000, 200000));
-    end
-    if (JUDGE_POWER_UP && (power_up_phase != reference_phase || power_up_oldest != 16000
-        || power_up_newest != 15000 || power_up_frame != reference_frame || power_up_errors != 0)) begin
-      mismatches++;
     end
     if (mismatches == 0) begin
       $display("RESET PHASE PASS %0d resets, capture phase %0d, latency %0d/%0d ps", RESETS, reference_phase, reference_oldest, reference_newest);
