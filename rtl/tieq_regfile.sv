@@ -65,14 +65,10 @@ module tieq_regfile (
   logic        command_write;
   logic [31:0] command_wdata;
 
-  // Cleared by the divided-domain reset. Only one clk_div4 edge in reset is
-  // certain after the lock, so an uncleared stage could still hold a
-  // power-up value when the state machine leaves reset.
-  tieq_sync_clear u_request_sync (
-    .clk   (clk_div4),
-    .clear (rst_div),
-    .d     (request),
-    .q     (request_sync)
+  tieq_sync u_request_sync (
+    .clk (clk_div4),
+    .d   (request),
+    .q   (request_sync)
   );
 
   // The held address, flag and data stay unchanged while the request is

@@ -29,11 +29,10 @@ reason = "STATUS bits 0 to 2 (divided domains in reset, locked, frame error) are
 # Register port: request into clk_div4, acknowledge back to clk_reg
 # --------------------------------------------------------------------------
 [[crossing]]
-scheme   = "synchroniser"
-from     = ["u_adapt.u_regport.request"]
-to       = ["u_adapt.u_regfile.u_request_sync.first_stage"]
-gated_by = ["u_clocks.rst_div"]
-reason   = "four-phase request level of the register port; the clk_div4 side acts on its two-stage synchronized copy, which the divided-domain reset clears"
+scheme = "synchroniser"
+from   = ["u_adapt.u_regport.request"]
+to     = ["u_adapt.u_regfile.u_request_sync.first_stage"]
+reason = "four-phase request level of the register port; the clk_div4 side acts on its two-stage synchronized copy"
 
 [[crossing]]
 scheme = "synchroniser"
