@@ -170,7 +170,8 @@ the cycle of a load both gate enables are forced low, so a load can only
 lengthen a divided period, never shorten it. While adc_frame keeps its period
 of four cycles the loads do not move the phase. adc_frame pulses less than four
 cycles apart in reset stop clk_div4 until the lock, and an adc_frame that
-stays high stops clk_div2 as well.
+stays high stops clk_div2 as well. A stopped domain then takes its reset only
+after the lock (section 5.2).
 
 In a four-state simulation the counter is unknown from power-up until the first
 captured adc_frame, and so are the divided clocks and every divided-domain

@@ -27,12 +27,19 @@ route-third                 0c1abe7  GDS, sign-off    -170.0    -3.617      -66.
 route-fourth                b69f71b  GDS, sign-off    +19.1     0           -77.6     0         2,578      11,060
 route-fifth                 87448f4  detailed route   +50.4     0           -88.6     0         20,512     n/a
 route-sixth                 d6470cd  GDS, sign-off    +84.3     0           -69.5     0         1,326      10,374
+floorplan-sync-clear        7bffd44  floorplan        n/a       n/a         n/a       n/a       n/a        n/a
+floorplan-phase-load        8d26039  floorplan        n/a       n/a         n/a       n/a       n/a        n/a
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
 route_second_pass.rst, route_third_pass.rst, route_fourth_pass.rst,
 clock_tree_fifth.rst, route_fifth.rst, adaptation_dr14.rst,
 reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst.
+
+Runs floorplan-sync-clear and floorplan-phase-load took the RTL with the
+cleared request synchronizer, and then with the phase counter loaded in
+reset, to the floorplan stage only, for the netlist simulations of
+reset_phase_netlist.rst.
 
 Run route-fifth was stopped with its machine in the router's second pass; its
 figures are those after global routing (hold from one session with both

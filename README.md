@@ -33,9 +33,10 @@ whole `signoff` run, whose verdict and open items follow the table.
 | Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | sign-off bench, route-sixth, 8cb2814 |
 | Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | sign-off bench, route-sixth, 8cb2814 |
 | Requests that meet (interface 5) | every row as documented | every row passes | sign-off bench (`test=collide` and the directed runs), route-sixth |
-| Divider phase over 100 resets | identical, 16,000 / 15,000 ps | identical, 16,000 / 15,000 ps every time, on the RTL and on the final netlist | `make reset-phase`, `make reset-phase-netlist`, route-sixth |
-| Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | sign-off, route-sixth, 8cb2814 |
-| Coverage, lines and branches | 90% | 98.18% of lines, 95.49% of branches | sign-off, route-sixth, 8cb2814 |
+| Divider phase over 100 resets | identical, 16,000 / 15,000 ps | identical, 16,000 / 15,000 ps every time and at the release after power-up, on the RTL and on the floorplan-stage netlist | `make reset-phase`, `make reset-phase-netlist`, commit 8d26039 |
+| Control outputs after reset, four-state | none unknown | none on the RTL and on the floorplan-stage netlist; route-sixth's final netlist fails (RTL of ea90549) | `make xprop`, `make xprop-netlist`, commit 8d26039 |
+| Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | sign-off, route-sixth, 8cb2814; `make function`, 8d26039 |
+| Coverage, lines and branches | 90% | 98.18% of lines, 95.49% of branches | sign-off, route-sixth, 8cb2814; `make function`, 8d26039 |
 | Die area (goal) | 34,800 to 35,600 um2 | 34,861 um2 (248.778 x 140.130 um, core 1.80:1) | sign-off, route-sixth |
 | Setup at SS, routed | met | +84.3 ps (func), +671.8 ps (shift) | sign-off, route-sixth |
 | Hold at SS / TT / FF, routed | met | -50.0 / -59.3 / -69.5 ps, 88 / 239 / 463 endpoints | sign-off, route-sixth |
@@ -85,9 +86,14 @@ cause in signoff/pending or runs/route_sixth.rst:
   acq_valid and acq_data[191] is 12 to 37 ps below the block's own timing,
   because the model leaves out the wire from an output buffer to a distant
   pin (99 and 35 um).
-- The four-state simulation on the netlist (not part of `make signoff`)
-  leaves the output data unknown after the first release from power-up,
-  because the phase counter has no reset (runs/reset_phase_netlist.rst).
+- The RTL has changed since route-sixth. Its netlist failed the four-state
+  and 100-reset simulations at the first release after power-up, because the
+  phase counter stayed unknown until the lock and the register port's request
+  synchronizer on clk_div4 saw only one known edge in reset. The counter is
+  now loaded by every captured adc_frame until the lock, in reset too
+  (specification, sections 5.1 and 11). Both simulations pass on the
+  floorplan-stage netlist of the new RTL, but no final database of it exists
+  yet (run record "100-reset simulation on the netlist").
 
 Closed since route-fourth: the slew of the scan-enable pins (a designed
 scan_en tree), the insertion delay of all three trees, the clk_dsp skew,
@@ -107,15 +113,16 @@ run on the placed database. `.ci/run` installs what it needs and calls it.
 At commit 9d90e6b it passed in 16 min 42 s on a clean clone with an empty
 HOME on an otherwise idle machine (mutants 416 s of the function checks,
 which run beside the flow), and in 18 min 16 s at commit 8cb2814 beside a
-twelve-job sign-off run. Later commits change only the README.
+twelve-job sign-off run. The commits after it up to 6e753fa change only the
+README. CI has not been timed with the RTL change of 8d26039.
 
 ## Sign-off, views and stage times
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
 whole sign-off (`signoff run signoff/tieq.toml`), then the project's own
-scripts (four-state and 100-reset simulations on the RTL, the 100-reset
-simulation on the final netlist, scan shift, clock report, SLVT share and
-crossing report on the final database with sign-off's extraction), and
+scripts (four-state and 100-reset simulations on the RTL and on the final
+netlist, scan shift, clock report, SLVT share and crossing report on the
+final database with sign-off's extraction), and
 writes the hand-off views into build/views/ with their read-back (`make
 views views-check`; doc/integration.rst, section 10). `make route-from-pass
 DROUTE_PASS=N` takes a stopped router's last complete pass.
