@@ -211,13 +211,11 @@ run route-sixth (16,000 ps for the oldest sample and 15,000 ps for the
 newest). The 100-reset simulation, which checks them after every reset, passed
 in run route-sixth on the RTL and on the netlist of the final database, with
 the same capture phase and 16,000 / 15,000 ps after each of the 100 resets.
-That netlist run left the release after power-up unjudged, and it showed 20
-errors there, because the phase counter stayed unknown until the lock in a
-four-state simulation. The counter is now loaded by every captured adc_frame
-until the lock, in reset too (specification, sections 5.1 and 11). On the
-floorplan-stage netlist of the changed RTL the release after power-up is
-judged and passes, but no final database of it exists yet (run record
-"100-reset simulation on the netlist", section 5).
+The netlist run prints the release after power-up without judging it, and in
+that run it showed 20 errors, because the phase counter and the register
+port's request synchronizer have no reset and stay unknown in a four-state
+simulation until the first lock (run record "100-reset simulation on the
+netlist", section 3).
 
 4. Clocks
 =========
@@ -484,7 +482,7 @@ adaptation pass (specification, section 6.1). A write cut by reg_rst_n is done
 whole or not at all, and a request cut by dsp_rst_n is done again after the
 divided domains leave reset (interface datasheet, section 6). In a four-state
 simulation of the chip, acq_phase, acq_frame and acq_data are unknown from
-power-up until the first captured adc_frame, because the divider has no reset.
+power-up until the first lock, because the divider has no reset.
 
 8. Register port
 ================

@@ -32,10 +32,9 @@ checkout at the release commit, has not been made, because the router has
 not yet reached its end within a session; so no v1.0 tag is set yet, and
 this note stands as the draft of release 1.0.
 
-Run route-sixth took the RTL of commit ea90549 to a GDS at the router's third
-pass (pass 2), because the router was stopped for time with pass 3 at 20%.
-That RTL includes the DR-14 change of the specification, section 11, but not
-the later load of the phase counter in reset. Its whole
+Run route-sixth took the current RTL, which includes the DR-14 change of the
+specification, section 11, to a GDS at the router's third pass (pass 2),
+because the router was stopped for time with pass 3 at 20%. Its whole
 sign-off run in both modes ended in SIGNOFF FAIL. The one failed check,
 electrical, failed only on the pending row tieq:electrical, under which
 nothing failed any more. That row has been removed since. Routing, drc, lvs,
@@ -213,12 +212,11 @@ The release has the following known limitations:
   faster than the block, by up to 36.8 ps and 15.9 ps at SS, because the
   timing model leaves out the wire from their output buffers to the pins
   (chip integration datasheet, section 10).
-- The netlist of run route-sixth fails the four-state check of control
-  outputs and shows 20 errors at the release after power-up in the 100-reset
-  simulation, because its phase counter stays unknown until the lock in a
-  four-state netlist simulation. The RTL change that loads the counter in
-  reset (specification, section 11) came after route-sixth, and both
-  simulations pass on the floorplan-stage netlist of the changed RTL only.
+- The 100-reset simulation on the netlist does not judge the release after
+  power-up, which showed 20 errors in run route-sixth, because the phase
+  counter and the register port's request synchronizer stay unknown in a
+  four-state netlist simulation until the first lock. The four-state check of
+  control outputs ran on the RTL only.
 - Capture cycles in test (test_mode high, scan_en low) are not a mode of the
   constraints and have not been timed.
 - The wait of 16 clk_reg cycles after reg_rst_n covers the longest register

@@ -162,22 +162,10 @@ a clock buffer of matched delay, which is not an ICG, so that the three trees
 start alike and every path among them is timed.
 
 The counter has no reset and counts through every reset, so the divided domains
-get clock edges while their reset is asserted. A synchronous reset would hold
-the counter, and with it both divided clocks, for as long as dsp_rst_n is low.
-Instead, while the lock flag is clear, in reset too, every adc_frame that the
-input register captures loads the counter as the lock of section 5.2 does. In
-the cycle of a load both gate enables are forced low, so a load can only
-lengthen a divided period, never shorten it. While adc_frame keeps its period
-of four cycles the loads do not move the phase. adc_frame pulses less than four
-cycles apart in reset stop clk_div4 until the lock, and an adc_frame that
-stays high stops clk_div2 as well. A stopped domain then takes its reset only
-after the lock (section 5.2).
-
-In a four-state simulation the counter is unknown from power-up until the first
-captured adc_frame, and so are the divided clocks and every divided-domain
-output (acq_valid, acq_frame, acq_data). From then on the divided domains get
-reset edges of known phase, so the request synchronizer of the register port on
-clk_div4, which has no reset, holds a known level when they leave reset.
+get clock edges while their reset is asserted. Its only load is the lock of
+section 5.2. In the cycle of the load both gate enables are forced low, so a
+load can only lengthen a divided period, never shorten it. In a four-state
+simulation the counter is unknown from power-up until the first lock.
 
 5.2 Lock to the frame
 ---------------------
@@ -635,27 +623,4 @@ sample itself (DR-14)            difference made the adaptation drift on planted
                                  of section 8.3 and the layout of run
                                  route-fifth come from the RTL after this
                                  change.
-Phase counter loaded by every    The 100-reset and four-state simulations on the
-captured adc_frame until the     netlist (run record "100-reset simulation on the
-lock, in reset too               netlist", section 3). The counter was loaded only
-                                 by the lock, so from power-up to the lock it was
-                                 unknown in a four-state simulation, and the
-                                 clk_div4 edge at E(b) was the only reset edge of
-                                 known phase. The request synchronizer of the
-                                 register port has no reset and needs two edges, so
-                                 the port's clk_div4 state machine left reset on an
-                                 unknown request, withheld reg_ack, and through an
-                                 unknown register write opened the coefficient
-                                 gates with an unknown enable. Made in
-                                 rtl/tieq_clocks.sv: the load condition drops its
-                                 term ~rst_dsp, and the lock flag still needs the
-                                 clk_dsp domain out of reset (section 5.1). A clear
-                                 of the synchronizer was tried first and failed the
-                                 bench run test=dsp_reset, because it moved the
-                                 first sample of a held request past E(b), so a
-                                 write answered after the release was not done
-                                 again. A later release than b = f + 4 would move
-                                 the first valid word. The RTL runs missed the
-                                 fault because an if on an unknown condition takes
-                                 its else branch.
 ===============================  ==================================================

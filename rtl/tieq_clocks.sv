@@ -59,18 +59,16 @@ module tieq_clocks (
   // Phase counter and lock
   // --------------------------------------------------------------------------
 
-  logic phase_load;
+  logic lock_load;
 
-  assign phase_load = frame_captured & ~locked;
+  assign lock_load = frame_captured & ~locked & ~rst_dsp;
 
   // The counter has no reset, so the divided clocks keep running through
-  // every reset and their domains see their synchronous reset. Until the
-  // lock, in reset too, each captured frame loads 1 at the edge after the
-  // frame start, which makes cnt the cycle number modulo 4 from then on.
-  // Loading in reset gives the divided clocks a known phase well before the
-  // release, so the request synchronizer on clk_div4 is flushed in reset.
+  // every reset and their domains see their synchronous reset. The lock
+  // loads 1 at the edge after the frame start, which makes cnt the cycle
+  // number modulo 4 from then on.
   always_ff @(posedge clk_dsp_root) begin
-    if (phase_load) begin
+    if (lock_load) begin
       cnt <= 2'd1;
     end else begin
       cnt <= cnt + 2'd1;
@@ -80,7 +78,7 @@ module tieq_clocks (
   always_ff @(posedge clk_dsp_root) begin
     if (rst_dsp) begin
       locked <= 1'b0;
-    end else if (phase_load) begin
+    end else if (lock_load) begin
       locked <= 1'b1;
     end
   end
@@ -93,10 +91,10 @@ module tieq_clocks (
     end
   end
 
-  // Both gates stay closed in the cycle of a load, so a load can only
+  // Both gates stay closed in the cycle of the load, so the load can only
   // lengthen a divided period.
-  assign div2_enable = cnt[0] & ~phase_load;
-  assign div4_enable = (cnt == 2'd3) & ~phase_load;
+  assign div2_enable = cnt[0] & ~lock_load;
+  assign div4_enable = (cnt == 2'd3) & ~lock_load;
 
   // --------------------------------------------------------------------------
   // Divided-domain reset and acquisition phase
