@@ -13,6 +13,7 @@ PYTHON_EXE   ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 
 include $(TIEQ_ROOT)/flow/dont_use.mk
+include $(TIEQ_ROOT)/flow/detail.mk
 include $(TIEQ_ROOT)/flow/cts.mk
 include $(TIEQ_ROOT)/flow/hold.mk
 include $(TIEQ_ROOT)/flow/route.mk
@@ -52,7 +53,9 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.hash \
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.hash \
                $(TIEQ_ROOT)/flow/scan_stitch.tcl
 
-DETAIL_INPUTS = $(FLOW_STAMPS)/place.hash
+DETAIL_INPUTS = $(FLOW_STAMPS)/place.hash \
+                $(TIEQ_ROOT)/flow/detail.mk \
+                $(TIEQ_ROOT)/flow/port_drivers.tcl
 
 CTS_INPUTS = $(FLOW_STAMPS)/detail.hash \
              $(TIEQ_ROOT)/flow/cts.mk \
@@ -141,11 +144,11 @@ $(FLOW_BUILD)/place_global.odb: $(FLOW_STAMPS)/place.hash $(FLOW_BUILD)/floorpla
 	cp $(FLOW_RESULTS)/3_3_place_gp.odb $@
 
 #------------------------------------------------------------------------------
-# Repair and detailed placement
+# Repair, port cells at their pins and detailed placement
 #------------------------------------------------------------------------------
 
 $(FLOW_BUILD)/place.odb: $(FLOW_STAMPS)/detail.hash $(FLOW_BUILD)/place_global.odb
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) $(DETAIL_SETTINGS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
 #------------------------------------------------------------------------------
