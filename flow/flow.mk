@@ -274,6 +274,13 @@ $(FLOW_BUILD)/reports/place_timing.txt: $(FLOW_BUILD)/place.odb $(TIEQ_ROOT)/flo
 	    RUN_SCRIPT=$(TIEQ_ROOT)/flow/place_timing.tcl RUN_LOG_NAME_STEM=place_timing > /dev/null
 	grep -q "^Cells:" $@ || (tail -30 $(FLOW_LOGS)/place_timing.log; exit 1)
 
+$(FLOW_BUILD)/reports/port_drivers.txt: $(FLOW_BUILD)/place.odb $(TIEQ_ROOT)/flow/port_report.tcl
+	rm -f $@
+	mkdir -p $(dir $@)
+	FLOW_ODB=$< FLOW_REPORT=$@ $(ORFS) run \
+	    RUN_SCRIPT=$(TIEQ_ROOT)/flow/port_report.tcl RUN_LOG_NAME_STEM=port_report > /dev/null
+	grep -q "^Output wire:" $@ || (tail -30 $(FLOW_LOGS)/port_report.log; exit 1)
+
 $(FLOW_BUILD)/reports/route_trial.txt: $(FLOW_BUILD)/place.odb $(TIEQ_ROOT)/flow/route_trial.tcl
 	rm -f $@
 	mkdir -p $(dir $@)
@@ -319,7 +326,7 @@ $(FLOW_BUILD)/reports/tieq_routed.png: $(FLOW_BUILD)/final.gds $(TIEQ_ROOT)/flow
 # Targets
 #------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place place-detail cts hold grt route route-from-pass route-resume eco gds place-timing route-trial layer-trial ir-trial place-picture route-picture final-picture ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place place-detail cts hold grt route route-from-pass route-resume eco gds place-timing port-report route-trial layer-trial ir-trial place-picture route-picture final-picture ci-flow check-floorplan check-floorplan-bad
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -332,6 +339,7 @@ route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
 gds: $(FLOW_BUILD)/final.gds
 place-timing: $(FLOW_BUILD)/reports/place_timing.txt
+port-report: $(FLOW_BUILD)/reports/port_drivers.txt
 route-trial: $(FLOW_BUILD)/reports/route_trial.txt
 layer-trial: $(FLOW_BUILD)/reports/layer_trial.txt
 ir-trial: $(FLOW_BUILD)/reports/ir_trial.txt
