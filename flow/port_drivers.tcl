@@ -68,13 +68,20 @@ foreach entry $port_cells {
     $inst setPlacementStatus PLACED
 }
 
+# The resizer can still size a FIRM cell in place, and one grown into a
+# FIRM neighbour or a row-end cell would stop every later legalization
+# (DPL-0033). Four free sites on the right leave room for a BUFx5.
+set names {}
+foreach entry $port_cells {
+    lappend names [[[lindex $entry 1] getInst] getName]
+}
+set_placement_padding -instances [get_cells $names] -right 4
 detailed_placement
 
 # FIRM holds them through every later legalization, the tree, hold and ECO
-# stages included. The resizer can still size them in place, and a cell
-# grown into a FIRM neighbour would stop the next legalization (DPL-0033).
-# They are not made dont_touch, because flow/post_tree.tcl takes out the
-# scan_en buffer and rewires the scan output gates (ODB-0362, ODB-0370).
+# stages included. They are not made dont_touch, because flow/post_tree.tcl
+# takes out the scan_en buffer and rewires the scan output gates (ODB-0362,
+# ODB-0370).
 foreach entry $port_cells {
     [[lindex $entry 1] getInst] setPlacementStatus FIRM
 }
