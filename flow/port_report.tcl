@@ -67,7 +67,10 @@ foreach port [all_outputs] {
     }
     set distance [pin_distance $driver $bterm $dbu]
     lappend outputs [list $name $distance $wire]
-    set shown [expr {$wire eq "" ? "untimed" : [format %.2f $wire]}]
+    set shown untimed
+    if {$wire ne ""} {
+        set shown [format %.2f $wire]
+    }
     puts $report [format "%-6s %-16s %-28s %-24s %9.2f %9s" out $name [$inst getName] \
         [[$inst getMaster] getName] $distance $shown]
 }
