@@ -13,6 +13,7 @@ PYTHON_EXE   ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 
 include $(TIEQ_ROOT)/flow/dont_use.mk
+include $(TIEQ_ROOT)/flow/detail.mk
 include $(TIEQ_ROOT)/flow/cts.mk
 include $(TIEQ_ROOT)/flow/hold.mk
 include $(TIEQ_ROOT)/flow/route.mk
@@ -52,7 +53,9 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.hash \
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.hash \
                $(TIEQ_ROOT)/flow/scan_stitch.tcl
 
-DETAIL_INPUTS = $(FLOW_STAMPS)/place.hash
+DETAIL_INPUTS = $(FLOW_STAMPS)/place.hash \
+                $(TIEQ_ROOT)/flow/detail.mk \
+                $(TIEQ_ROOT)/flow/port_drivers.tcl
 
 CTS_INPUTS = $(FLOW_STAMPS)/detail.hash \
              $(TIEQ_ROOT)/flow/cts.mk \
@@ -143,11 +146,11 @@ $(FLOW_BUILD)/place_global.odb: $(FLOW_STAMPS)/place.hash $(FLOW_BUILD)/floorpla
 	cp $(FLOW_RESULTS)/3_3_place_gp.odb $@
 
 #------------------------------------------------------------------------------
-# Repair and detailed placement
+# Repair, port cells at their pins and detailed placement
 #------------------------------------------------------------------------------
 
 $(FLOW_BUILD)/place.odb: $(FLOW_STAMPS)/detail.hash $(FLOW_BUILD)/place_global.odb
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) $(DETAIL_SETTINGS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
 #------------------------------------------------------------------------------
@@ -273,6 +276,13 @@ $(FLOW_BUILD)/reports/place_timing.txt: $(FLOW_BUILD)/place.odb $(TIEQ_ROOT)/flo
 	    RUN_SCRIPT=$(TIEQ_ROOT)/flow/place_timing.tcl RUN_LOG_NAME_STEM=place_timing > /dev/null
 	grep -q "^Cells:" $@ || (tail -30 $(FLOW_LOGS)/place_timing.log; exit 1)
 
+$(FLOW_BUILD)/reports/port_drivers.txt: $(FLOW_BUILD)/place.odb $(TIEQ_ROOT)/flow/port_report.tcl
+	rm -f $@
+	mkdir -p $(dir $@)
+	FLOW_ODB=$< FLOW_REPORT=$@ $(ORFS) run \
+	    RUN_SCRIPT=$(TIEQ_ROOT)/flow/port_report.tcl RUN_LOG_NAME_STEM=port_report > /dev/null
+	grep -q "^Output wire:" $@ || (tail -30 $(FLOW_LOGS)/port_report.log; exit 1)
+
 $(FLOW_BUILD)/reports/route_trial.txt: $(FLOW_BUILD)/place.odb $(TIEQ_ROOT)/flow/route_trial.tcl
 	rm -f $@
 	mkdir -p $(dir $@)
@@ -318,7 +328,7 @@ $(FLOW_BUILD)/reports/tieq_routed.png: $(FLOW_BUILD)/final.gds $(TIEQ_ROOT)/flow
 # Targets
 #------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place place-detail cts hold grt route route-from-pass route-resume eco gds place-timing route-trial layer-trial ir-trial place-picture route-picture final-picture ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place place-detail cts hold grt route route-from-pass route-resume eco gds place-timing port-report route-trial layer-trial ir-trial place-picture route-picture final-picture ci-flow check-floorplan check-floorplan-bad
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -331,6 +341,7 @@ route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
 gds: $(FLOW_BUILD)/final.gds
 place-timing: $(FLOW_BUILD)/reports/place_timing.txt
+port-report: $(FLOW_BUILD)/reports/port_drivers.txt
 route-trial: $(FLOW_BUILD)/reports/route_trial.txt
 layer-trial: $(FLOW_BUILD)/reports/layer_trial.txt
 ir-trial: $(FLOW_BUILD)/reports/ir_trial.txt
