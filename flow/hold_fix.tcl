@@ -18,10 +18,10 @@ estimate_parasitics -placement
 # session charges each buffer's slow delay to that slack.
 source [file join [file dirname [info script]] hold_procs.tcl]
 
-# Slacks and delays in ps. Scan inputs take a margin of their own: in
-# route-sixth the shadow-bank scan hops read -9.7 ps at FF here and up to
-# -30 ps more on the extracted route, where clock wires to gated leaves
-# grew most.
+# Slacks and delays in ps. Scan hops between two clock nets take a margin
+# of their own: in route-sixth the shadow-bank hops between gated leaves
+# read -9.7 ps at FF here and up to 30 ps less on the extracted route. A
+# 25 ps margin on every scan input took 9,391 cells at FF against 4,020.
 set margin      $::env(HOLD_SLACK_MARGIN)
 set scan_margin $::env(TIEQ_SCAN_HOLD_MARGIN)
 set setup_fee   60

@@ -40,8 +40,8 @@ proc hold_write_budget {file} {
     close $stream
 }
 
-# One round of hold cells. Scan inputs (SI) take their own margin. An
-# endpoint is skipped when the cell would take more than its setup slack
+# One round of hold cells. A scan input (SI) whose launching register hangs
+# on another clock net takes its own margin. An endpoint is skipped when the cell would take more than its setup slack
 # less the fee: measured here at the slow corner, read from the budget at
 # the fast one. The failing loads of one net share their cell. Returns the
 # endpoints under the margin, the cells added, the endpoints skipped for
@@ -54,7 +54,8 @@ proc hold_round {corner margin scan_margin setup_fee budget_name prefix} {
     set endpoints {}
     foreach path [find_timing_paths -path_delay min -slack_max [expr {max($margin, $scan_margin)}] \
                       -group_path_count 100000 -endpoint_path_count 1] {
-        lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
+        lappend endpoints [list [get_property $path endpoint] [get_property $path slack] \
+                               [get_property $path startpoint]]
     }
 
     set loads [dict create]
@@ -63,9 +64,16 @@ proc hold_round {corner margin scan_margin setup_fee budget_name prefix} {
     set skipped_port 0
     set under 0
     foreach entry $endpoints {
-        lassign $entry pin slack
+        lassign $entry pin slack start
         set name [get_full_name $pin]
-        set need [expr {([string match */SI $name] ? $scan_margin : $margin) - $slack}]
+        set endpoint_margin $margin
+        if {[string match */SI $name]} {
+            set capture [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+            if {[llength $capture] && [get_name [get_nets -of_objects $capture]] ne [get_name [get_nets -of_objects $start]]} {
+                set endpoint_margin $scan_margin
+            }
+        }
+        set need [expr {$endpoint_margin - $slack}]
         if {$need <= 0} {
             continue
         }
