@@ -102,40 +102,29 @@ after a pre-reset acknowledge, is then answered after the release without
 being done again. This follows from the RTL, and the two failing accesses
 were not traced on a waveform. The clear was taken out.
 
-The fix that stands loads the phase counter at every captured adc_frame
-while the lock flag is clear, in reset too (rtl/tieq_clocks.sv). Only the
-lock flag still waits for the clk_dsp domain to leave reset. With adc_frame
-running during reset the counter is known from the first captured frame, so
-the divided domains get many reset edges of known phase and the synchronizer
-holds a known level at E(b). The synchronizer and its sampling are unchanged.
-With frames of period four the loads do not move the phase, so every waveform
-after a mid-traffic reset is as before. The specification, section 5.1, gives
-the rule and its limit: frames less than four cycles apart during reset stop
-clk_div4 until the lock, and a frame held high stops clk_div2 as well. The
-change is listed in the specification, section 11. A reset of the counter was
-set aside, because it would hold the counter, and both divided clocks, for as
-long as dsp_rst_n is low. A later release of the divided domains was set aside
-as well, because it would move the first valid word, which the specification
-fixes at b = f + 4.
+The second fix (commit 8d26039) loaded the phase counter at every captured
+adc_frame while the lock flag was clear, in reset too. It passed every run in
+the table below. The independent review of the change, which read only the
+requirements, the plan, the specification and the change, found three faults
+of medium severity in it, each with its failing case:
 
-The counter is clocked by clk_dsp_root, the buffered input clock, and
-frame_captured is an input register of the same clock, so the load needs no
-divided clock. Sign-off's crossings check passed 8 of 8 on the new floorplan
-netlist with the crossing entries unchanged. Synthesis gave plain flops as
-before, and scan_replace.tcl swapped 9,072 flops for scan flops and kept only
-the two asynchronous first stages of the reset synchronizers.
+- An adc_frame held high, or frames less than four cycles apart, during a
+  mid-traffic reset load the counter every cycle and stop both divided
+  clocks. The gearbox then never sees its reset, and acq_valid stays high
+  with a frozen word until the lock.
+- With clk_div4 stopped in reset, the request synchronizer gets one edge
+  before the release, so a write whose acknowledge was in flight at the
+  reset is done again after it.
+- With no adc_frame during reset at power-up the counter stays unknown, and
+  the miss of section 3 remains.
 
-The two RTL faults of signoff/faults.toml that patch the lock are rewritten
-for the new load condition. Run on copies of the tree, both still fail their
-checks. lock_without_reset gives ``XPROP FAIL 355 samples with an unknown
-control output``, and lock_ignores_frame stops after run 0 with the power-up
-release at capture phase 2 against 0. The netlist fault lock_on_release, run
-by hand on a copy of the new floorplan database, stops after run 0 as well,
-with the power-up release at capture phase 2 and 20 errors, since its frame
-register captures no frame during reset.
+The change was taken out again (commit 2181e51), so the RTL is as frozen and
+the power-up release stays a listed miss on the netlist. A third fix, which
+must meet the review's cases, is open. The reasoning that follows and the
+fault rewrites belonged to the second fix.
 
 The reset-phase testbench now judges the power-up release (run -1) on the
-netlist as on the RTL, against run 0 and the 16,000 / 15,000 ps latency. It
+netlist as on the RTL (commit 4da4ec6, kept), against run 0 and the 16,000 / 15,000 ps latency. It
 is judged as soon as run 0 ends, so a netlist that misses it stops within a
 minute.
 
@@ -196,13 +185,9 @@ follows the reset release. The run stopped after reset 1 with capture phase
 6. Not checked
 ==============
 
-No database past the floorplan stage exists for the current RTL, so neither
-target has run on a placed, clock-tree or final netlist, and the layout of
-route-sixth no longer matches the RTL. Sign-off's gatesim, equiv, rtl and
-faults checks were not run on the new RTL. The simulation has no cell or wire
-delays, so it says nothing about timing. In a four-state simulation the
-divided clocks and the divided-domain outputs stay unknown from power-up to
-the first captured adc_frame (specification, section 5.1). Without adc_frame
-during reset the fault of section 3 comes back in such a simulation. The
-four-state testbench drives adc_frame from the first cycle and judges from
-60 ns after the release.
+The RTL in the repository is the frozen one, so ``make xprop-netlist`` and
+``make reset-phase-netlist`` fail on every netlist of it, as the first rows
+of the table show. The runs of the two fixes were made on floorplan-stage
+netlists only. Sign-off's gatesim, equiv, rtl and faults checks were not run
+on either fix. The simulation has no cell or wire delays, so it says nothing
+about timing.
