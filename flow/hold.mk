@@ -6,4 +6,4 @@
 # was largest on scan hops between gated leaves
 HOLD_SETTINGS = TIEQ_SDC=$(TIEQ_ROOT)/constraints/tieq.sdc \
                 HOLD_SLACK_MARGIN=8 \
-                TIEQ_SCAN_HOLD_MARGIN=25
+                TIEQ_SCAN_HOLD_MARGIN=15

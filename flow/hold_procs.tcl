@@ -41,9 +41,9 @@ proc hold_write_budget {file} {
 }
 
 # One round of hold cells. A scan input (SI) whose launching register hangs
-# on another clock net takes its own margin. An endpoint is skipped when the cell would take more than its setup slack
-# less the fee: measured here at the slow corner, read from the budget at
-# the fast one. The failing loads of one net share their cell. Returns the
+# on another clock net takes its own margin. An endpoint is skipped when the
+# cell would take more than its setup slack less the fee: measured here at
+# the slow corner, read from the budget at the fast one. The failing loads of one net share their cell. Returns the
 # endpoints under the margin, the cells added, the endpoints skipped for
 # setup and for being ports, and the names of the new cells.
 proc hold_round {corner margin scan_margin setup_fee budget_name prefix} {
@@ -54,8 +54,11 @@ proc hold_round {corner margin scan_margin setup_fee budget_name prefix} {
     set endpoints {}
     foreach path [find_timing_paths -path_delay min -slack_max [expr {max($margin, $scan_margin)}] \
                       -group_path_count 100000 -endpoint_path_count 1] {
-        lappend endpoints [list [get_property $path endpoint] [get_property $path slack] \
-                               [get_property $path startpoint]]
+        set start [get_property $path startpoint]
+        set start [expr {$start eq "NULL" ? "NULL" : [sta::sta_to_db_pin $start]}]
+        set start_clock [expr {$start eq "NULL" ? "NULL" : [[$start getInst] findITerm CLK]}]
+        set start_net [expr {$start_clock eq "NULL" ? "" : [[$start_clock getNet] getName]}]
+        lappend endpoints [list [get_property $path endpoint] [get_property $path slack] $start_net]
     }
 
     set loads [dict create]
@@ -64,12 +67,12 @@ proc hold_round {corner margin scan_margin setup_fee budget_name prefix} {
     set skipped_port 0
     set under 0
     foreach entry $endpoints {
-        lassign $entry pin slack start
+        lassign $entry pin slack start_net
         set name [get_full_name $pin]
         set endpoint_margin $margin
         if {[string match */SI $name]} {
-            set capture [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
-            if {[llength $capture] && [get_name [get_nets -of_objects $capture]] ne [get_name [get_nets -of_objects $start]]} {
+            set capture [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]
+            if {$capture ne "NULL" && [[$capture getNet] getName] ne $start_net} {
                 set endpoint_margin $scan_margin
             }
         }
