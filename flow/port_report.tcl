@@ -109,6 +109,10 @@ foreach port [all_inputs -no_clocks] {
 #------------------------------------------------------------------------------
 
 foreach {label ports} [list Outputs $outputs "Input buffers" $inputs "Other inputs" $other_inputs] {
+    if {![llength $ports]} {
+        puts $report "\n$label: none"
+        continue
+    }
     set total 0.0
     foreach entry $ports {
         set total [expr {$total + [lindex $entry 1]}]
