@@ -117,7 +117,8 @@ if {$farthest > $distance_limit} {
 #------------------------------------------------------------------------------
 
 # An output buffer at its pin leaves a long net back to its register (99 um
-# for acq_valid, 383 ps of slew at SS from an INVx1), so the resizer repairs
-# those nets here. The stage's detailed placement then legalizes its cells.
+# for acq_valid, 382 ps of slew at SS behind an INVx1), so the resizer
+# repairs those nets here. The stage's detailed placement then legalizes
+# its cells.
 estimate_parasitics -placement
 repair_design_helper
