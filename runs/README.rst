@@ -27,12 +27,20 @@ route-third                 0c1abe7  GDS, sign-off    -170.0    -3.617      -66.
 route-fourth                b69f71b  GDS, sign-off    +19.1     0           -77.6     0         2,578      11,060
 route-fifth                 87448f4  detailed route   +50.4     0           -88.6     0         20,512     n/a
 route-sixth                 d6470cd  GDS, sign-off    +84.3     0           -69.5     0         1,326      10,374
+port-drivers-grt            0cb931f  global route     +13.8     0           -102.7    0         n/a        n/a
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
 route_second_pass.rst, route_third_pass.rst, route_fourth_pass.rst,
 clock_tree_fifth.rst, route_fifth.rst, adaptation_dr14.rst,
-reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst.
+reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst,
+port_drivers.rst.
+
+Run port-drivers-grt took route-sixth's global placement through global
+routing at four threads with the port cells held at their pins. Its figures
+are the flow's own after the repair at global routing, with both corners in
+one session, and its clock report misses the clk_dsp insertion delay
+(port_drivers.rst, section 4).
 
 Run route-fifth was stopped with its machine in the router's second pass; its
 figures are those after global routing (hold from one session with both
