@@ -52,7 +52,7 @@ utl::info FLW 940 "port_drivers.tcl: inputs without a port buffer: [join $unbuff
 # Nearest core site to each pin
 #------------------------------------------------------------------------------
 
-# Each cell is centred on its pin and pulled inside the core; detailed
+# Each cell is centred on its pin and pulled inside the core. Detailed
 # placement then takes it to the nearest free site.
 foreach entry $port_cells {
     lassign $entry bterm iterm
