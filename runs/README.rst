@@ -29,12 +29,20 @@ route-fifth                 87448f4  detailed route   +50.4     0           -88.
 route-sixth                 d6470cd  GDS, sign-off    +84.3     0           -69.5     0         1,326      10,374
 floorplan-sync-clear        7bffd44  floorplan        n/a       n/a         n/a       n/a       n/a        n/a
 floorplan-phase-load        8d26039  floorplan        n/a       n/a         n/a       n/a       n/a        n/a
+port-drivers-grt            0cb931f  global route     +13.8     0           -102.7    0         n/a        n/a
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
 route_second_pass.rst, route_third_pass.rst, route_fourth_pass.rst,
 clock_tree_fifth.rst, route_fifth.rst, adaptation_dr14.rst,
-reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst.
+reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst,
+port_drivers.rst.
+
+Run port-drivers-grt took route-sixth's global placement through global
+routing at four threads with the port cells held at their pins. Its figures
+are the flow's own after the repair at global routing, with both corners in
+one session, and its clock report misses the clk_dsp insertion delay
+(port_drivers.rst, section 4).
 
 Runs floorplan-sync-clear and floorplan-phase-load took the RTL with the
 cleared request synchronizer, and then with the phase counter loaded in
