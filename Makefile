@@ -20,6 +20,7 @@ help:
 	@echo "make views       hand-off views of the final database (SPEF=... for sign-off's)"
 	@echo "make views       hand-off views of the final database (DB=, SPEF=)"
 	@echo "make views-check read the views back and compare them with the database"
+	@echo "make marker-map  map of a router report (MARKERS=, DB=)"
 
 # --------------------------------------------------------------------------
 # Reference model and vectors
@@ -41,6 +42,7 @@ function:
 include mk/own_checks.mk
 include flow/flow.mk
 include mk/views.mk
+include mk/markers.mk
 
 # --------------------------------------------------------------------------
 # Continuous integration
