@@ -171,6 +171,9 @@ class Layout:
         self.macros = []
         self.instances = Counter()
         self.pins = Counter()
+        self.pin_area = Counter()
+        self.pin_shapes = {}
+        self.reach_areas = {}
         for inst in self.block.getInsts():
             master = inst.getMaster()
             bbox = inst.getBBox()
@@ -184,11 +187,11 @@ class Layout:
             self.instances[key] += 1
             self.pins[key] += sum(1 for iterm in inst.getITerms()
                                   if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND"))
+            self.pin_area[key] += self.reach_area(master)
             self.cells[bbox.yMin()].append((bbox.xMin(), bbox.xMax(), inst, key))
         for row_cells in self.cells.values():
             row_cells.sort(key=lambda cell: cell[0])
         self.row_starts = {y: [cell[0] for cell in row_cells] for y, row_cells in self.cells.items()}
-        self.pin_shapes = {}
 
         # Power stripes and via stacks
         self.stripes = []
@@ -211,20 +214,21 @@ class Layout:
     def macro_facts(self, inst):
         bbox = inst.getBBox()
         box = (bbox.xMin(), bbox.yMin(), bbox.xMax(), bbox.yMax())
-        pin_boxes = [iterm.getBBox() for iterm in inst.getITerms()
-                     if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND")]
-        if not pin_boxes:
+        pins = []
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND"):
+                pin = iterm.getBBox()
+                pins.append(((pin.xMin(), pin.yMin(), pin.xMax(), pin.yMax()), iterm.getNet().getName()))
+        if not pins:
             fail(f"macro {inst.getName()} has no connected signal pin")
-        centre_x = sum((pin.xMin() + pin.xMax()) / 2 for pin in pin_boxes) / len(pin_boxes)
-        centre_y = sum((pin.yMin() + pin.yMax()) / 2 for pin in pin_boxes) / len(pin_boxes)
+        centre_x = sum((pin[0] + pin[2]) / 2 for pin, net in pins) / len(pins)
+        centre_y = sum((pin[1] + pin[3]) / 2 for pin, net in pins) / len(pins)
         gaps = {"west": centre_x - box[0], "east": box[2] - centre_x,
                 "south": centre_y - box[1], "north": box[3] - centre_y}
-        return {"name": inst.getName(), "box": box, "pin_side": min(gaps, key=gaps.get),
-                "pins": len(pin_boxes)}
+        return {"name": inst.getName(), "box": box, "pin_side": min(gaps, key=gaps.get), "pins": pins}
 
-    def shapes_of(self, inst):
-        """Signal pin shapes of one instance on M1 and M2, placed."""
-        master = inst.getMaster()
+    def master_shapes(self, master):
+        """Signal pin shapes of a master on M1 and M2."""
         name = master.getName()
         if name not in self.pin_shapes:
             shapes = []
@@ -238,7 +242,29 @@ class Layout:
                             shapes.append((mterm.getName(), (geometry.xMin(), geometry.yMin(),
                                                               geometry.xMax(), geometry.yMax())))
             self.pin_shapes[name] = shapes
-        return [(term, placed_box(box, inst)) for term, box in self.pin_shapes[name]]
+        return self.pin_shapes[name]
+
+    def reach_area(self, master):
+        """Area within PIN_REACH of the master's signal pin shapes, in dbu2."""
+        name = master.getName()
+        if name not in self.reach_areas:
+            reach, step = round(PIN_REACH * self.dbu), 2
+            shapes = [box for term, box in self.master_shapes(master)]
+            if not shapes:
+                self.reach_areas[name] = 0
+            else:
+                x0, y0 = min(box[0] for box in shapes) - reach, min(box[1] for box in shapes) - reach
+                x1, y1 = max(box[2] for box in shapes) + reach, max(box[3] for box in shapes) + reach
+                grid = np.zeros(((y1 - y0) // step + 1, (x1 - x0) // step + 1), dtype=bool)
+                for box in shapes:
+                    grid[(box[1] - reach - y0) // step:(box[3] + reach - y0) // step,
+                         (box[0] - reach - x0) // step:(box[2] + reach - x0) // step] = True
+                self.reach_areas[name] = int(grid.sum()) * step * step
+        return self.reach_areas[name]
+
+    def shapes_of(self, inst):
+        """Signal pin shapes of one instance on M1 and M2, placed."""
+        return [(term, placed_box(box, inst)) for term, box in self.master_shapes(inst.getMaster())]
 
     def row_at(self, y):
         index = bisect.bisect_right(self.rows, (y, float("inf"))) - 1
@@ -367,6 +393,11 @@ def stripes(layout, markers, out):
 def masters(layout, markers, out):
     dbu = layout.dbu
     reach = round(PIN_REACH * dbu)
+    sram = ("SRAM", "fakeram7")
+
+    def meets(box, window):
+        return box[0] <= window[2] and box[2] >= window[0] and box[1] <= window[3] and box[3] >= window[1]
+
     weights = Counter()
     unattributed = 0
     for marker in markers:
@@ -379,11 +410,18 @@ def masters(layout, markers, out):
         for inst, key in layout.cells_near(window):
             nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()}
             for term, box in layout.shapes_of(inst):
-                if box[0] <= window[2] and box[2] >= window[0] and box[1] <= window[3] and box[3] >= window[1]:
+                if meets(box, window):
                     touching.append(key)
                     net = nets.get(term)
                     if inst.getName() in named_insts or (net is not None and net.getName() in named_nets):
                         named.append(key)
+        for macro in layout.macros:
+            if meets(macro["box"], window):
+                for box, net in macro["pins"]:
+                    if meets(box, window):
+                        touching.append(sram)
+                        if macro["name"] in named_insts or net in named_nets:
+                            named.append(sram)
         chosen = named or touching
         marker["masters"] = sorted({key[1] for key in chosen})
         if not chosen:
@@ -392,121 +430,117 @@ def masters(layout, markers, out):
         for key in chosen:
             weights[key] += 1 / len(chosen)
 
-    # Macro pins count as SRAM pins when the marker sits on a macro pin edge
-    for marker in markers:
-        if not marker["masters"] and marker["region"] in ("pin edge", "over macro"):
-            weights[("SRAM", "fakeram7")] += 1
-            marker["masters"] = ["fakeram7"]
-            unattributed -= 1
-    macro_pins = sum(macro["pins"] for macro in layout.macros)
-    instances = layout.instances + Counter({("SRAM", "fakeram7"): len(layout.macros)})
-    pins = layout.pins + Counter({("SRAM", "fakeram7"): macro_pins})
-    total_instances, total_pins = sum(instances.values()), sum(pins.values())
+    instances = layout.instances + Counter({sram: len(layout.macros)})
+    pins = layout.pins + Counter({sram: sum(len(macro["pins"]) for macro in layout.macros)})
+    pin_area = layout.pin_area + Counter({sram: sum((box[2] - box[0] + 2 * reach) * (box[3] - box[1] + 2 * reach)
+                                                   for macro in layout.macros for box, net in macro["pins"])})
+    totals = [sum(counter.values()) for counter in (instances, pins, pin_area)]
+    attributed = len(markers) - unattributed
 
-    by_category = defaultdict(lambda: [0.0, 0, 0])
-    for key, weight in weights.items():
-        by_category[key[0]][0] += weight
-    for key, count in instances.items():
-        by_category[key[0]][1] += count
-    for key, count in pins.items():
-        by_category[key[0]][2] += count
+    def columns(weight, keys):
+        marker_share = share(weight, attributed)
+        shares = [share(sum(counter[key] for key in keys), total)
+                  for counter, total in zip((instances, pins, pin_area), totals)]
+        return (f"{weight:.0f}", f"{marker_share:.1f}", sum(instances[key] for key in keys)) \
+            + tuple(f"{value:.1f}" for value in shares) + (ratio(marker_share, shares[2]),)
+
+    header = ("Markers", "Markers %", "Instances", "Instances %", "Pins %", "Pin area %", "Ratio")
     rows = []
     for name in CATEGORIES:
-        weight, count, pin_count = by_category[name]
-        marker_share = share(weight, len(markers))
-        rows.append((name, f"{weight:.0f}", f"{marker_share:.1f}", count, f"{share(count, total_instances):.1f}",
-                     f"{share(pin_count, total_pins):.1f}", ratio(marker_share, share(pin_count, total_pins))))
-    rows.append(("no pin within reach", unattributed, f"{share(unattributed, len(markers)):.1f}", "", "", "", ""))
-    table(f"Masters by group: markers shared among the signal pins within {PIN_REACH} um of the marker, "
-          f"pins of the marker's own nets first ({len(markers)} markers)",
-          ("Group", "Markers", "Markers %", "Instances", "Instances %", "Pins %", "Ratio to pins"), rows, out)
+        keys = [key for key in instances if key[0] == name]
+        rows.append((name,) + columns(sum(weights[key] for key in keys), keys))
+    table(f"Masters by group: {attributed} markers shared among the signal pins within {PIN_REACH} um of the "
+          f"marker, pins of the marker's own nets first; {unattributed} markers with no pin in reach are left out "
+          f"(ratio is to the pin area within reach)", ("Group",) + header, rows, out)
 
-    rows = []
-    for key, weight in sorted(weights.items(), key=lambda item: -item[1])[:16]:
-        marker_share = share(weight, len(markers))
-        pin_share = share(pins[key], total_pins)
-        rows.append((f"{key[1]} ({key[0]})", f"{weight:.0f}", f"{marker_share:.1f}", instances[key],
-                     f"{share(instances[key], total_instances):.1f}", f"{pin_share:.1f}", ratio(marker_share, pin_share)))
-    table("Masters with the most markers (threshold-voltage flavours merged)",
-          ("Master", "Markers", "Markers %", "Instances", "Instances %", "Pins %", "Ratio to pins"), rows, out)
+    rows = [(f"{key[1]} ({key[0]})",) + columns(weight, [key])
+            for key, weight in sorted(weights.items(), key=lambda item: -item[1])[:16]]
+    table("Masters with the most markers (threshold-voltage flavours merged)", ("Master",) + header, rows, out)
 
 
 def abutments(layout, markers, out):
+    """Each side of a cell gets a zone of EDGE_REACH into the cell (at most
+    to its middle) and as far into a gap (at most to the gap's middle), so
+    that zones never overlap and whitespace beyond reach is left out."""
     dbu = layout.dbu
     reach = round(EDGE_REACH * dbu)
     classes = ("abutting", "1 site", "2 sites", "3 sites or more")
-    boundaries = {}
-    zone_area = Counter()
-    edge_count = Counter()
-    family_edges = defaultdict(lambda: Counter())
-    pair_count = Counter()
+    zones_by_row = {}
+    area = defaultdict(Counter)
+    count = defaultdict(Counter)
     for row_y, row_cells in layout.cells.items():
         zones = []
         for (lx1, lx2, left, left_key), (rx1, rx2, right, right_key) in zip(row_cells, row_cells[1:]):
-            gap = (rx1 - lx2) // layout.site
-            gap_class = classes[min(gap, 3)]
-            start = max(lx2 - reach, (lx1 + lx2) // 2)
-            end = min(rx1 + reach, (rx1 + rx2) // 2)
-            zones.append((start, end, gap_class, left_key[1], right_key[1]))
-            zone_area[gap_class] += (end - start) * layout.row_height
-            edge_count[gap_class] += 1
-            family_edges[left_key[1]][gap_class] += 1
-            family_edges[right_key[1]][gap_class] += 1
-            if gap == 0:
-                pair_count[(left_key[1], right_key[1])] += 1
-        boundaries[row_y] = (zones, [zone[0] for zone in zones])
+            gap = rx1 - lx2
+            gap_class = classes[min(gap // layout.site, 3)]
+            into_gap = min(reach, gap // 2)
+            pair = (left_key[1], right_key[1])
+            left_zone = (max(lx2 - reach, (lx1 + lx2) // 2), lx2 + into_gap)
+            right_zone = (rx1 - into_gap, min(rx1 + reach, (rx1 + rx2) // 2))
+            if left_zone[1] == right_zone[0]:
+                zones.append((left_zone[0], right_zone[1], gap_class, pair))
+            else:
+                zones += [left_zone + (gap_class, pair), right_zone + (gap_class, pair)]
+            width = left_zone[1] - left_zone[0] + right_zone[1] - right_zone[0]
+            for key in (("class", gap_class), ("family", left_key[1], gap_class == "abutting"),
+                        ("family", right_key[1], gap_class == "abutting")) + ((("pair",) + pair,) if gap == 0 else ()):
+                area[key]["zone"] += width * layout.row_height
+                count[key]["boundaries"] += 1
+        zones_by_row[row_y] = (zones, [zone[0] for zone in zones])
 
     row_area = sum((x2 - x1) * (y2 - y1) for y1, y2, x1, x2 in layout.rows)
     on_rows = [marker for marker in markers if marker["row"] is not None]
-    zone_markers = Counter()
-    family_markers = defaultdict(lambda: Counter())
-    pair_markers = Counter()
+    mean = len(on_rows) / row_area
     for marker in on_rows:
-        zones, starts = boundaries.get(marker["row"][0], ([], []))
+        zones, starts = zones_by_row.get(marker["row"][0], ([], []))
         x = marker["centre"][0]
         index = bisect.bisect_right(starts, x) - 1
-        if index < 0 or x > zones[index][1]:
+        if index < 0 or x >= zones[index][1]:
             continue
-        start, end, gap_class, left, right = zones[index]
+        start, end, gap_class, pair = zones[index]
         marker["boundary"] = gap_class
-        zone_markers[gap_class] += 1
-        family_markers[left][gap_class] += 1
-        family_markers[right][gap_class] += 1
+        keys = [("class", gap_class), ("family", pair[0], gap_class == "abutting"),
+                ("family", pair[1], gap_class == "abutting")]
         if gap_class == "abutting":
-            pair_markers[(left, right)] += 1
+            keys.append(("pair",) + pair)
+        for key in keys:
+            count[key]["markers"] += 1
+
+    def density_ratio(key):
+        zone = area[key]["zone"]
+        return f"{count[key]['markers'] / zone / mean:.2f}" if zone and mean else "-"
 
     rows = []
+    zone_total = 0
     for gap_class in classes:
-        marker_share, area_share = share(zone_markers[gap_class], len(on_rows)), share(zone_area[gap_class], row_area)
-        rows.append((gap_class, edge_count[gap_class], zone_markers[gap_class],
-                     f"{share(zone_markers[gap_class], edge_count[gap_class]):.1f}",
-                     f"{marker_share:.1f}", f"{area_share:.1f}", ratio(marker_share, area_share)))
-    inside = len(on_rows) - sum(zone_markers.values())
-    rows.append(("away from cell sides", "", inside, "", f"{share(inside, len(on_rows)):.1f}",
-                 f"{share(row_area - sum(zone_area.values()), row_area):.1f}",
-                 ratio(share(inside, len(on_rows)), share(row_area - sum(zone_area.values()), row_area))))
-    table(f"Cell sides: markers over rows whose centre lies within {EDGE_REACH} um of a side, by the gap to the "
-          f"neighbour in the row",
-          ("Gap", "Boundaries", "Markers", "Per 100", "Markers %", "Row area %", "Ratio"), rows, out)
+        key = ("class", gap_class)
+        zone_total += area[key]["zone"]
+        rows.append((gap_class, count[key]["boundaries"], count[key]["markers"],
+                     f"{share(count[key]['markers'], len(on_rows)):.1f}", f"{share(area[key]['zone'], row_area):.1f}",
+                     density_ratio(key)))
+    inside = len(on_rows) - sum(count[("class", gap_class)]["markers"] for gap_class in classes)
+    rows.append(("away from cell sides", "", inside, f"{share(inside, len(on_rows)):.1f}",
+                 f"{share(row_area - zone_total, row_area):.1f}",
+                 f"{inside / (row_area - zone_total) / mean:.2f}" if mean else "-"))
+    table(f"Cell sides: markers over rows within {EDGE_REACH} um of a cell side, by the gap to the neighbour in the "
+          f"row (ratio is marker density in the zones over that of all rows)",
+          ("Gap", "Boundaries", "Markers", "Markers %", "Row area %", "Ratio"), rows, out)
 
+    families = {key[1] for key in count if key[0] == "family"}
+    ranked = sorted(families, key=lambda name: -count[("family", name, True)]["markers"])[:14]
     rows = []
-    for name, counts in sorted(family_markers.items(), key=lambda item: -item[1]["abutting"])[:14]:
-        edges = family_edges[name]
-        gapped = sum(edges[gap_class] for gap_class in classes[1:])
-        gapped_markers = sum(counts[gap_class] for gap_class in classes[1:])
-        rows.append((name, edges["abutting"], counts["abutting"],
-                     f"{share(counts['abutting'], edges['abutting']):.1f}",
-                     gapped, gapped_markers, f"{share(gapped_markers, gapped):.1f}"))
-    table("Masters at cell sides: markers per 100 sides, abutting against sides with a gap",
-          ("Master", "Abutting", "Markers", "Per 100", "With gap", "Markers", "Per 100"), rows, out)
+    for name in ranked:
+        abutting, gapped = ("family", name, True), ("family", name, False)
+        rows.append((name, count[abutting]["boundaries"], count[abutting]["markers"], density_ratio(abutting),
+                     count[gapped]["boundaries"], count[gapped]["markers"], density_ratio(gapped)))
+    table("Masters at cell sides: abutting sides against sides with a gap",
+          ("Master", "Abutting sides", "Markers", "Ratio", "Sides with gap", "Markers", "Ratio"), rows, out)
 
-    rows = []
-    mean = share(zone_markers["abutting"], edge_count["abutting"])
-    for (left, right), count in sorted(pair_markers.items(), key=lambda item: -item[1])[:14]:
-        rows.append((f"{left} | {right}", pair_count[(left, right)], count,
-                     f"{share(count, pair_count[(left, right)]):.1f}", f"{mean:.1f}"))
+    pairs = sorted((key for key in count if key[0] == "pair"), key=lambda key: -count[key]["markers"])[:14]
+    rows = [(f"{key[1]} | {key[2]}", count[key]["boundaries"], count[key]["markers"], density_ratio(key))
+            for key in pairs]
     table("Abutting pairs (left | right) with the most markers",
-          ("Pair", "Abutments", "Markers", "Per 100", "All pairs per 100"), rows, out)
+          ("Pair", "Abutments", "Markers", "Ratio"), rows, out)
 
 
 def density(layout, markers, out):
