@@ -187,7 +187,7 @@ class Layout:
             self.instances[key] += 1
             self.pins[key] += sum(1 for iterm in inst.getITerms()
                                   if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND"))
-            self.pin_area[key] += self.reach_area(master)
+            self.pin_area[key] += sum(self.reach_areas_of(master).values())
             self.cells[bbox.yMin()].append((bbox.xMin(), bbox.xMax(), inst, key))
         for row_cells in self.cells.values():
             row_cells.sort(key=lambda cell: cell[0])
@@ -244,23 +244,36 @@ class Layout:
             self.pin_shapes[name] = shapes
         return self.pin_shapes[name]
 
-    def reach_area(self, master):
-        """Area within PIN_REACH of the master's signal pin shapes, in dbu2."""
+    def reach_areas_of(self, master):
+        """Area within PIN_REACH of each signal pin of a master, in dbu2, with
+        a point in reach of several pins shared equally among them."""
         name = master.getName()
         if name not in self.reach_areas:
             reach, step = round(PIN_REACH * self.dbu), 2
-            shapes = [box for term, box in self.master_shapes(master)]
-            if not shapes:
-                self.reach_areas[name] = 0
-            else:
-                x0, y0 = min(box[0] for box in shapes) - reach, min(box[1] for box in shapes) - reach
-                x1, y1 = max(box[2] for box in shapes) + reach, max(box[3] for box in shapes) + reach
-                grid = np.zeros(((y1 - y0) // step + 1, (x1 - x0) // step + 1), dtype=bool)
-                for box in shapes:
-                    grid[(box[1] - reach - y0) // step:(box[3] + reach - y0) // step,
+            shapes = self.master_shapes(master)
+            self.reach_areas[name] = Counter()
+            if shapes:
+                x0, y0 = min(box[0] for term, box in shapes) - reach, min(box[1] for term, box in shapes) - reach
+                x1, y1 = max(box[2] for term, box in shapes) + reach, max(box[3] for term, box in shapes) + reach
+                masks = {}
+                for term, box in shapes:
+                    mask = masks.setdefault(term, np.zeros(((y1 - y0) // step + 1, (x1 - x0) // step + 1), dtype=bool))
+                    mask[(box[1] - reach - y0) // step:(box[3] + reach - y0) // step,
                          (box[0] - reach - x0) // step:(box[2] + reach - x0) // step] = True
-                self.reach_areas[name] = int(grid.sum()) * step * step
+                cover = sum(mask.astype(np.int32) for mask in masks.values())
+                for term, mask in masks.items():
+                    self.reach_areas[name][term] = float((mask / np.maximum(cover, 1)).sum()) * step * step
         return self.reach_areas[name]
+
+    def term_area(self, master_family):
+        """Pin areas within reach of one master family, summed over its
+        instances."""
+        areas = Counter()
+        for row_cells in self.cells.values():
+            for x1, x2, inst, key in row_cells:
+                if key[1] == master_family:
+                    areas.update(self.reach_areas_of(inst.getMaster()))
+        return areas
 
     def shapes_of(self, inst):
         """Signal pin shapes of one instance on M1 and M2, placed."""
@@ -399,6 +412,7 @@ def masters(layout, markers, out):
         return box[0] <= window[2] and box[2] >= window[0] and box[1] <= window[3] and box[3] >= window[1]
 
     weights = Counter()
+    terms = Counter()
     unattributed = 0
     for marker in markers:
         x1, y1, x2, y2 = marker["dbu_box"]
@@ -406,29 +420,31 @@ def masters(layout, markers, out):
         named_nets = {name for kind, name in marker["sources"] if kind == "net"}
         named_insts = {name for kind, name in marker["sources"] if kind == "inst"}
         named_insts |= {name.rsplit("/", 1)[0] for kind, name in marker["sources"] if kind == "iterm"}
-        touching, named = [], []
+        touching, named = set(), set()
         for inst, key in layout.cells_near(window):
             nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()}
             for term, box in layout.shapes_of(inst):
                 if meets(box, window):
-                    touching.append(key)
+                    pin = (key, inst.getName(), term)
+                    touching.add(pin)
                     net = nets.get(term)
                     if inst.getName() in named_insts or (net is not None and net.getName() in named_nets):
-                        named.append(key)
+                        named.add(pin)
         for macro in layout.macros:
             if meets(macro["box"], window):
                 for box, net in macro["pins"]:
                     if meets(box, window):
-                        touching.append(sram)
+                        touching.add((sram, macro["name"], net))
                         if macro["name"] in named_insts or net in named_nets:
-                            named.append(sram)
+                            named.add((sram, macro["name"], net))
         chosen = named or touching
-        marker["masters"] = sorted({key[1] for key in chosen})
+        marker["masters"] = sorted({pin[0][1] for pin in chosen})
         if not chosen:
             unattributed += 1
             continue
-        for key in chosen:
+        for key, inst_name, term in chosen:
             weights[key] += 1 / len(chosen)
+            terms[(key, term if key != sram else "")] += 1 / len(chosen)
 
     instances = layout.instances + Counter({sram: len(layout.macros)})
     pins = layout.pins + Counter({sram: sum(len(macro["pins"]) for macro in layout.macros)})
@@ -456,6 +472,19 @@ def masters(layout, markers, out):
     rows = [(f"{key[1]} ({key[0]})",) + columns(weight, [key])
             for key, weight in sorted(weights.items(), key=lambda item: -item[1])[:16]]
     table("Masters with the most markers (threshold-voltage flavours merged)", ("Master",) + header, rows, out)
+
+    rows = []
+    for key, weight in sorted(weights.items(), key=lambda item: -item[1])[:4]:
+        if key == sram:
+            continue
+        term_area = layout.term_area(key[1])
+        for (term_key, term), term_weight in sorted(terms.items(), key=lambda item: -item[1]):
+            if term_key == key:
+                rows.append((f"{key[1]} {term}", f"{term_weight:.0f}", f"{share(term_weight, weight):.1f}",
+                             f"{share(term_area[term], sum(term_area.values())):.1f}",
+                             ratio(share(term_weight, weight), share(term_area[term], sum(term_area.values())))))
+    table("Pins of the leading masters: each pin's part of its master's markers against its part of the "
+          "master's pin area", ("Pin", "Markers", "Of master %", "Of pin area %", "Ratio"), rows, out)
 
 
 def abutments(layout, markers, out):
