@@ -181,12 +181,16 @@ foreach inst $flops {
 # that a chain crosses between trees at most twice: every crossing is a
 # shift path that depends on the skew between two trees.
 #
-# Within a loop the flops of one clock gate stay together, in the order in
-# which the loop first meets them. A hop between two gates' registers is a
-# shift path across two leaves of the tree. In route-sixth such hops were
-# 80% of the hold misses on the extracted route, with gates met in turn
-# along the loop.
+# Along a loop, the first flop met of each clock gate in a 20 um column
+# brings the rest of that gate's flops in the column with it, nearest
+# first, while ungated flops keep their place.
+# A hop between two gates' registers is a shift path across two leaves of
+# the tree: in route-sixth such hops were 80% of the hold misses on the
+# extracted route. Taking each gate's flops in loop order instead, as one
+# trial did, lengthened the chains from 21,214 to 75,839 um and placement
+# wiring by 12.8%.
 proc scan_order {insts gate_of} {
+    set column [ord::microns_to_dbu 20.0]
     set placed {}
     foreach inst $insts {
         lassign [$inst getLocation] x y
@@ -196,12 +200,54 @@ proc scan_order {insts gate_of} {
     set half [expr {[llength $placed] / 2}]
     set lower [lsort -integer -increasing -index 1 [lrange $placed 0 [expr {$half - 1}]]]
     set upper [lsort -integer -decreasing -index 1 [lrange $placed $half end]]
+    set loop [concat $upper $lower]
+
+    # A gate's flops within one 20 um column of the band stand for one leaf
     set by_gate {}
-    foreach item [concat $upper $lower] {
-        set inst [lindex $item 0]
-        dict lappend by_gate [dict get $gate_of [$inst getName]] $inst
+    foreach item $loop {
+        set gate [dict get $gate_of [[lindex $item 0] getName]]
+        if {$gate ne ""} {
+            dict lappend by_gate "$gate [expr {[lindex $item 1] / $column}]" $item
+        }
     }
-    return [concat {*}[dict values $by_gate]]
+
+    set order {}
+    set taken {}
+    foreach item $loop {
+        set inst [lindex $item 0]
+        set gate [dict get $gate_of [$inst getName]]
+        if {$gate eq ""} {
+            lappend order $inst
+            continue
+        }
+        set gate "$gate [expr {[lindex $item 1] / $column}]"
+        if {[dict exists $taken $gate]} {
+            continue
+        }
+        dict set taken $gate 1
+
+        # Nearest neighbour through the gate's flops from the first met
+        set rest [lsearch -all -inline -not -exact [dict get $by_gate $gate] $item]
+        lassign $item current x y
+        lappend order $current
+        while {[llength $rest]} {
+            set best 0
+            set best_distance -1
+            set index 0
+            foreach other $rest {
+                set distance [expr {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            lassign [lindex $rest $best] current x y
+            lappend order $current
+            set rest [lreplace $rest $best $best]
+        }
+    }
+    return $order
 }
 
 set dsp_flops {}
