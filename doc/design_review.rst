@@ -170,3 +170,34 @@ No.  Finding                                               Action
      names an error step that the block below no longer    synthesis and the layout. Listed for the next RTL
      has                                                   change
 ===  ====================================================  ====================================================
+
+6. Review of the phase load in reset
+====================================
+
+The netlist of the frozen RTL leaves acq_data unknown, and a status read
+unanswered, after the first release from power-up, because the phase
+counter has no reset (run record "100-reset simulation on the netlist").
+One fix loaded the phase counter at every captured adc_frame while the lock
+flag was clear, in reset too. It passed the bench, coverage, mutants and
+both netlist simulations. It was reviewed once, against the requirements,
+the plan, the specification and the change alone; the review ran nothing.
+The following table gives its four findings and the action taken on each.
+
+===  ====================================================  ====================================================
+No.  Finding                                               Action
+===  ====================================================  ====================================================
+1    An adc_frame held high, or frames under four cycles   Medium. The change was taken out, so the RTL is as
+     apart, during a mid-traffic reset load the counter    frozen. A fix must keep both divided clocks running
+     every cycle and stop both divided clocks; the         through reset
+     gearbox misses its reset and acq_valid stays high
+     with a frozen word until the lock
+2    With clk_div4 stopped in reset, the request           Medium. Taken out with finding 1. A test of a write
+     synchronizer gets one edge before the release, so a   whose acknowledge is in flight at the reset is
+     write whose acknowledge was in flight at the reset    open
+     is done again after it
+3    With no adc_frame during reset at power-up, the       Medium. The four-state miss on the netlist stays
+     counter stays unknown and the original miss remains   listed until a fix that needs no frame in reset
+4    Spec 11 cited section 5.1 for the lock rule of 5.2,   Low. The specification is back at its frozen text,
+     and "unknown until the first captured frame" was      which has neither sentence
+     not exact for a frame at the first two edges
+===  ====================================================  ====================================================
