@@ -323,14 +323,17 @@ def ratio(marker_share, area_share):
     return f"{marker_share / area_share:5.2f}" if area_share else "  -  "
 
 
+NUMERIC = re.compile(r"^[-+]?[\d.,]*\d[\d.,]*$|^-$|^$")
+
+
 def table(title, header, rows, out):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
     lines = ["", title, "", rule,
              "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)), rule]
     for row in rows:
-        lines.append("  ".join(str(cell).rjust(width) if index else str(cell).ljust(width)
-                               for index, (cell, width) in enumerate(zip(row, widths))))
+        lines.append("  ".join(str(cell).rjust(width) if index and NUMERIC.match(str(cell)) else str(cell).ljust(width)
+                               for index, (cell, width) in enumerate(zip(row, widths))).rstrip())
     lines.append(rule)
     out.write("\n".join(lines) + "\n")
 
@@ -413,6 +416,8 @@ def masters(layout, markers, out):
 
     weights = Counter()
     terms = Counter()
+    by_class = defaultdict(Counter)
+    inside = Counter()
     unattributed = 0
     for marker in markers:
         x1, y1, x2, y2 = marker["dbu_box"]
@@ -445,6 +450,9 @@ def masters(layout, markers, out):
         for key, inst_name, term in chosen:
             weights[key] += 1 / len(chosen)
             terms[(key, term if key != sram else "")] += 1 / len(chosen)
+            by_class[(marker["layer"], marker["type"])][key] += 1 / len(chosen)
+            if not marker["boundary"]:
+                inside[key] += 1 / len(chosen)
 
     instances = layout.instances + Counter({sram: len(layout.macros)})
     pins = layout.pins + Counter({sram: sum(len(macro["pins"]) for macro in layout.macros)})
@@ -469,9 +477,20 @@ def masters(layout, markers, out):
           f"marker, pins of the marker's own nets first; {unattributed} markers with no pin in reach are left out "
           f"(ratio is to the pin area within reach)", ("Group",) + header, rows, out)
 
-    rows = [(f"{key[1]} ({key[0]})",) + columns(weight, [key])
+    rows = [(f"{key[1]} ({key[0]})",) + columns(weight, [key]) + (f"{share(inside[key], weight):.0f}",)
             for key, weight in sorted(weights.items(), key=lambda item: -item[1])[:16]]
-    table("Masters with the most markers (threshold-voltage flavours merged)", ("Master",) + header, rows, out)
+    table(f"Masters with the most markers (threshold-voltage flavours merged; away from sides is the part more "
+          f"than {EDGE_REACH} um from every cell side)", ("Master",) + header + ("Away from sides %",), rows, out)
+
+    rows = []
+    for layer_type, counts in sorted(by_class.items(), key=lambda item: -sum(item[1].values()))[:4]:
+        class_total = sum(counts.values())
+        for key, weight in counts.most_common(6):
+            marker_share, area_share = share(weight, class_total), share(pin_area[key], totals[2])
+            rows.append((f"{layer_type[0]} {layer_type[1]}", f"{key[1]} ({key[0]})", f"{weight:.0f}",
+                         f"{marker_share:.1f}", f"{area_share:.1f}", ratio(marker_share, area_share)))
+    table("Masters of the four largest classes (markers with a pin in reach)",
+          ("Class", "Master", "Markers", "Of class %", "Pin area %", "Ratio"), rows, out)
 
     rows = []
     for key, weight in sorted(weights.items(), key=lambda item: -item[1])[:4]:
@@ -825,8 +844,8 @@ def main():
         classes(markers, out)
         macros(layout, markers, out)
         stripes(layout, markers, out)
-        masters(layout, markers, out)
         abutments(layout, markers, out)
+        masters(layout, markers, out)
         density(layout, markers, out)
         overview(layout, markers, f"{stem}.png")
         window = zoom(layout, markers, f"{stem}_zoom.png")
