@@ -32,7 +32,8 @@ route-sixth                 d6470cd  GDS, sign-off    +84.3     0           -69.
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
 route_second_pass.rst, route_third_pass.rst, route_fourth_pass.rst,
 clock_tree_fifth.rst, route_fifth.rst, adaptation_dr14.rst,
-reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst.
+reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst,
+route_markers.rst.
 
 Run route-fifth was stopped with its machine in the router's second pass; its
 figures are those after global routing (hold from one session with both
