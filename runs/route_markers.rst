@@ -125,13 +125,14 @@ Under a stripe    1,375    7.6        4.4         1.73
 0 to 0.1 um       1,416    7.8        5.0         1.57
 0.1 to 0.2 um     667      3.7        3.7         1.00
 0.2 to 0.3 um     641      3.5        3.7         0.96
-0.3 to 0.5 um     1,071    5.9        7.4         0.80
-Over 0.5 um       12,938   71.4       75.9        0.94
+0.3 to 0.5 um     1,071    5.9        7.4         0.81
+Over 0.5 um       12,919   71.4       75.9        0.94
 ================  =======  =========  ==========  =====
 
-Within 0.3 um of a stripe lie 22.6% of the markers on 16.7% of the row area
-(ratio 1.35), which is about 1,080 markers beyond an even spread. The excess
-sits on M3 and M4, as the following table shows for the larger classes.
+Within 0.3 um of a stripe lie 22.7% of the markers over rows on 16.7% of the
+row area (ratio 1.35), which is about 1,080 markers beyond an even spread.
+The excess sits on M3 and M4, as the following table shows for the larger
+classes (markers over rows).
 
 ===========================  =======  ===========  =====
 Class                        Markers  Near %       Ratio
@@ -139,9 +140,9 @@ Class                        Markers  Near %       Ratio
 M3 Metal Spacing             426      68.1         4.07
 M3 Short                     182      59.3         3.55
 M4 Short                     448      44.6         2.67
-M4 Metal Spacing             686      38.5         2.30
+M4 Metal Spacing             684      38.6         2.31
 M4 eolKeepOut                775      34.7         2.07
-V3 CutSpcTbl                 299      27.8         1.66
+V3 CutSpcTbl                 294      28.2         1.69
 M2 Recheck                   3,378    19.1         1.14
 M2 eolKeepOut                4,668    17.5         1.04
 M2 Short                     848      16.9         1.01
@@ -215,8 +216,8 @@ Gap                   Boundaries  Markers  Markers %  Row area %  Ratio
 Abutting              28,637      1,756    9.7        7.5         1.30
 1 site                4,958       392      2.2        1.6         1.34
 2 sites               4,266       281      1.6        1.7         0.92
-3 sites or more       39,107      2,831    15.6       20.4        0.77
-Away from cell sides              12,848   71.0       68.9        1.03
+3 sites or more       39,107      2,831    15.7       20.4        0.77
+Away from cell sides              12,829   70.9       68.9        1.03
 ====================  ==========  =======  =========  ==========  =====
 
 Abutting sides carry about 400 markers beyond an even spread, 2.2% of the
@@ -224,7 +225,7 @@ total, and a gap of one site does no better than none. By master, the
 abutting sides of BUFx12f (ratio 2.60, 118 markers), OA211x2 (1.94, 234),
 NAND2x1 (1.66, 223), SDFHx1 (1.51, 429) and AO21x1 (1.42, 285) stand out,
 against 0.81 to 1.35 on their sides with a gap. Among single pairs, NAND2x1
-followed by OA211x2 (2.71, 72 markers on 545 abutments) and BUFx2 followed
+followed by OA211x2 (2.72, 72 markers on 545 abutments) and BUFx2 followed
 by SDFHx1 (2.76, 64 on 476) are the largest.
 
 Markers follow local density. Over the 208 bins of 10 x 10 um that rows

@@ -133,16 +133,16 @@ def category(inst):
 def placed_box(box, inst):
     """A master-relative box moved to the instance's placement (single-row
     orientations only)."""
+    orient = inst.getOrient()
+    if orient not in ("R0", "MX", "MY", "R180"):
+        fail(f"{inst.getName()} has orientation {orient}")
     bbox = inst.getBBox()
     width, height = bbox.xMax() - bbox.xMin(), bbox.yMax() - bbox.yMin()
     x1, y1, x2, y2 = box
-    orient = inst.getOrient()
     if orient in ("MY", "R180"):
         x1, x2 = width - x2, width - x1
     if orient in ("MX", "R180"):
         y1, y2 = height - y2, height - y1
-    if orient not in ("R0", "MX", "MY", "R180"):
-        fail(f"{inst.getName()} has orientation {orient}")
     return (bbox.xMin() + x1, bbox.yMin() + y1, bbox.xMin() + x2, bbox.yMin() + y2)
 
 
@@ -165,6 +165,12 @@ class Layout:
             fail(f"{path} has no rows")
         self.site = self.block.getRows()[0].getSite().getWidth()
         self.row_height = self.rows[0][1] - self.rows[0][0]
+        if any(row[1] - row[0] != self.row_height for row in self.rows):
+            fail(f"{path} has rows of more than one height")
+        self.rows_by_y = defaultdict(list)
+        for row in self.rows:
+            self.rows_by_y[row[0]].append(row)
+        self.row_ys = sorted(self.rows_by_y)
 
         # Cells by row and macros
         self.cells = defaultdict(list)
@@ -279,23 +285,27 @@ class Layout:
         """Signal pin shapes of one instance on M1 and M2, placed."""
         return [(term, placed_box(box, inst)) for term, box in self.master_shapes(inst.getMaster())]
 
-    def row_at(self, y):
-        index = bisect.bisect_right(self.rows, (y, float("inf"))) - 1
-        if index >= 0 and self.rows[index][0] <= y < self.rows[index][1]:
-            return self.rows[index]
+    def row_at(self, x, y):
+        """The row under a point, or None."""
+        index = bisect.bisect_right(self.row_ys, y) - 1
+        if index < 0:
+            return None
+        for row in self.rows_by_y[self.row_ys[index]]:
+            if y < row[1] and row[2] <= x < row[3]:
+                return row
         return None
 
     def cells_near(self, box):
         """Cells whose outline comes within the box."""
         found = []
-        first = max(0, bisect.bisect_right(self.rows, (box[1], float("inf"))) - 1)
-        for y1, y2, x1, x2 in self.rows[first:]:
-            if y1 > box[3]:
+        first = max(0, bisect.bisect_right(self.row_ys, box[1]) - 1)
+        for row_y in self.row_ys[first:]:
+            if row_y > box[3]:
                 break
-            if y2 <= box[1]:
+            if row_y + self.row_height <= box[1]:
                 continue
-            row_cells = self.cells.get(y1, [])
-            index = bisect.bisect_right(self.row_starts.get(y1, []), box[2])
+            row_cells = self.cells.get(row_y, [])
+            index = bisect.bisect_right(self.row_starts.get(row_y, []), box[2])
             while index > 0:
                 index -= 1
                 cell_x1, cell_x2, inst, key = row_cells[index]
@@ -828,7 +838,7 @@ def main():
             fail(f"marker at {marker['box']} lies outside the die")
         marker["dbu_box"] = (x1, y1, x2, y2)
         marker["centre"] = ((x1 + x2) // 2, (y1 + y2) // 2)
-        marker["row"] = layout.row_at(marker["centre"][1])
+        marker["row"] = layout.row_at(*marker["centre"])
         marker["stripe"] = layout.stripe_distance(*marker["centre"])
         marker["boundary"] = ""
         for kind, name in marker["sources"]:
