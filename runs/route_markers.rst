@@ -31,7 +31,7 @@ Two runs were to be mapped:
   pitch), rebuilt through global routing. It has 14,808 stacks, and it left
   18,213 markers.
 
-Every map figure in sections 3 to 6 and both pictures come from trial A's
+Every map figure in sections 4 to 6 and both pictures come from trial A's
 report, read with trial A's global-route database. Trial A has its own
 placement (77,333 instances against route-sixth's 77,485), so a difference
 between the two runs mixes the grid change with a new placement.
@@ -176,10 +176,10 @@ SRAM                4        0.0        0.0          0.7     0.3         0.10
 ==================  =======  =========  ===========  ======  ==========  =====
 
 Hold buffers and clock buffers carry fewer markers than their pin area, and
-the scan flops about as many. The markers gather instead on a
-few complex gates, as the following table shows for the masters with the
-most markers. The last column gives the part of a master's markers that lies
-more than 0.108 um from every cell side.
+the scan flops about as many. The markers gather instead on a few complex
+gates, as the following table shows for the masters with the most markers.
+The last column gives the part of a master's markers that lies more than
+0.108 um from every cell side.
 
 =========  =======  =========  ===========  ==========  =====  =================
 Master     Markers  Markers %  Instances %  Pin area %  Ratio  Away from sides %
