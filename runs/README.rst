@@ -36,7 +36,7 @@ Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
 route_second_pass.rst, route_third_pass.rst, route_fourth_pass.rst,
 clock_tree_fifth.rst, route_fifth.rst, adaptation_dr14.rst,
 reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst,
-port_drivers.rst.
+port_drivers.rst, route_markers.rst, tree_seventh.rst.
 
 Run port-drivers-grt took route-sixth's global placement through global
 routing at four threads with the port cells held at their pins. Its figures
