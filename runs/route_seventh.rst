@@ -1,0 +1,84 @@
+.. ==========================================================================
+.. route_seventh.rst  Run route-seventh: grid, tree, scan order, hold, ports
+.. ==========================================================================
+
+==================
+Run route-seventh
+==================
+
+1. What changed
+===============
+
+Run route-seventh is ``make signoff FLOW_THREADS=12 JOBS=12`` in a clean
+clone, with the build folder empty at its start, at commit 4331cb8. Against
+route-sixth it changes five things, each from a record of its own.
+
+- The core grid's M5 pairs stand 5.4 um apart instead of 2.16 um
+  (route_markers.rst).
+- The tree stage gives each SRAM its own feed buffer and a three-track rule,
+  splits wide leaves into siblings, upsizes weak wide trunk buffers, balances
+  the SRAM branches and pads early divided-clock leaves (tree_seventh.rst).
+- Scan chains take a clock gate's flops together within 20 um columns.
+- The hold stage and the ECO share one hold-cell procedure, and a scan hop
+  between two clock nets takes a 15 ps margin in the hold stage.
+- Every port's driver is placed and held at its pin (port_drivers.rst).
+
+The RTL is the frozen one: the phase load in reset was taken out after its
+review (reset_phase_netlist.rst).
+
+2. Attempts
+===========
+
+The run was started three times from the same clean clone. The make target
+reruns only the stages whose inputs changed, so the later starts took the
+earlier stages as built.
+
+=======  ==========================================  ================================================
+Commit   Change at the start                         Result
+=======  ==========================================  ================================================
+d06ce8a  first start                                 hold stage placed 9,391 cells at FF with a 25 ps
+                                                     margin on every scan input; stopped
+9d8342f  margin only on hops between clock nets      global routing did not remove its overflow in 66
+                                                     iterations and dropped 23 root rules; stopped.
+                                                     The chains, taking each gate's flops in loop
+                                                     order, had grown from 21,214 to 75,839 um and the
+                                                     placement wiring by 12.8%
+4331cb8  gate's flops together within 20 um only    this record
+=======  ==========================================  ================================================
+
+3. Placement, tree and hold
+===========================
+
+Placement wiring is 419,177 um after detailed placement, 2.1% above the
+grid trial's 410,368 um, from the longer chains (31,108 um against 21,214
+um) and the port cells. The 372 port cells stand at most 3.67 um from their
+pins. Scan hops between clock gates fell from 3,355 to 1,423.
+
+The tree stage split 190 leaves with 391 buffers, upsized 11 trunk buffers,
+put 20 delay cells on early SRAM branches and 490 on 415 early clk_div4
+leaves, and its hold repair stopped at its cap of 4,166 buffers. The hold
+stage then placed 76 cells at SS and 4,162 at FF, for 8,404 hold cells in
+all against route-sixth's 8,251.
+
+The project's clock report on the hold-stage database (route-sixth: its
+tree-stage database; placement parasitics, derates off) gives the following
+figures at SS and FF, in ps.
+
+==========================  ==============  ==============  ======
+Figure                      route-sixth     route-seventh   Limit
+==========================  ==============  ==============  ======
+clk_dsp insertion           336.4 / 240.9   336.2 / 242.6   350
+clk_div2 insertion          362.6 / 262.8   360.6 / 265.1   420
+clk_div4 insertion          385.8 / 299.2   404.3 / 301.7   420
+clk_dsp skew                42.8 / 38.1     46.8 / 45.5     80
+clk_div2 skew               62.8 / 67.4     65.6 / 68.0     80
+clk_div4 skew               106.8 / 98.9    72.0 / 79.3     80
+clk_dsp to clk_div2         54.8 / 51.8     53.8 / 39.4     80
+clk_dsp to clk_div4         66.5 / 76.2     86.1 / 77.6     80
+==========================  ==============  ==============  ======
+
+The clk_div4 skew now passes on this estimate. The clk_dsp to clk_div4
+crossing misses by 6.1 ps at SS, from the shadow bank's gain registers of
+path 15 into the inner equalizer's coefficients; it was not traced further. route-sixth's figures rose by
+43 ps of clk_div4 skew from this estimate to sign-off's extraction, so the
+figures of this table are not a verdict.

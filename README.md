@@ -25,80 +25,95 @@ register port, clock, scan and hold cells).
 
 tieq is **not signed off**. The figures come from run route-sixth (RTL of
 commit ea90549, flow inputs of commit d6470cd, sign-off run at commit
-8cb2814) unless a row names another run. "Sign-off" marks a figure of its
-whole `signoff` run, whose verdict and open items follow the table.
+8cb2814), the last run that reached sign-off, unless a row names another run.
+"Sign-off" marks a figure of its whole `signoff` run. Run route-seventh (commit
+4331cb8, section Status) changed the grid, the tree stage, the scan order,
+the hold stage and the port cells, and reached the router's first pass in
+this session; its figures stand in the last column where it measured them.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | sign-off bench, route-sixth, 8cb2814 |
-| Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | sign-off bench, route-sixth, 8cb2814 |
-| Requests that meet (interface 5) | every row as documented | every row passes | sign-off bench (`test=collide` and the directed runs), route-sixth |
-| Divider phase over 100 resets | identical, 16,000 / 15,000 ps | identical, 16,000 / 15,000 ps every time and at the release after power-up, on the RTL and on the floorplan-stage netlist | `make reset-phase`, `make reset-phase-netlist`, commit 8d26039 |
-| Control outputs after reset, four-state | none unknown | none on the RTL and on the floorplan-stage netlist; route-sixth's final netlist fails (RTL of ea90549) | `make xprop`, `make xprop-netlist`, commit 8d26039 |
-| Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | sign-off, route-sixth, 8cb2814; `make function`, 8d26039 |
-| Coverage, lines and branches | 90% | 98.18% of lines, 95.49% of branches | sign-off, route-sixth, 8cb2814; `make function`, 8d26039 |
-| Die area (goal) | 34,800 to 35,600 um2 | 34,861 um2 (248.778 x 140.130 um, core 1.80:1) | sign-off, route-sixth |
-| Setup at SS, routed | met | +84.3 ps (func), +671.8 ps (shift) | sign-off, route-sixth |
-| Hold at SS / TT / FF, routed | met | -50.0 / -59.3 / -69.5 ps, 88 / 239 / 463 endpoints | sign-off, route-sixth |
-| Global-route overflow | 0 | 0 | route-sixth |
-| Detailed-route violations | 0 | 1,326 after the router's pass 2 (20,512, 2,235 before) | route-sixth |
-| DRC beyond a stock block | none | 49 markers in 8 rules | sign-off, route-sixth |
-| LVS | clean | 47 shorts | sign-off, route-sixth |
-| Clock slew | 60 ps | 179.4 ps worst at TT, 488 of 9,074 pins over | sign-off, route-sixth |
-| Slew, capacitance, fanout | within limits | pass | sign-off, route-sixth |
-| Insertion delay clk_dsp / div2 / div4 at SS | 350 / 420 / 420 ps | 340.2 / 333.5 / 391.2 ps (FF 236.3 / 220.0 / 283.3 ps) | own clock report on sign-off's extraction, route-sixth |
-| Skew within each domain, SRAM pins included | 80 ps | clk_dsp 75.4, clk_div2 59.4, clk_div4 149.4 ps at SS (FF 64.5, 53.2, 121.2) | own clock report, route-sixth |
-| Skew clk_dsp to divided clocks at crossing flops | 80 ps | 26.0 ps (clk_div2), 105.1 ps (clk_div4) at SS; FF 21.0 and 95.5 ps | own clock report, route-sixth |
-| SLVT share | at most 35% of instances | 1.90% (no taps or fill) | `make slvt`, route-sixth |
-| Static IR drop | 3% per rail | 0.72% VDD, 0.94% VSS (6.6 mV) with the bump sources | sign-off, route-sixth |
-| Power at TT, workload | estimate only | 69.0 mW, 45.2 mW of it in the macros | sign-off, route-sixth |
-| CI time | 20 minutes | 16 min 42 s (18 min 16 s at 8cb2814 beside a sign-off run) | clean clone, empty HOME, commit 9d90e6b |
+| Target | Limit | Measured (route-sixth) | Run, commit | route-seventh, 4331cb8 |
+|---|---|---|---|---|
+| Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | sign-off bench, route-sixth, 8cb2814 | RTL unchanged |
+| Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | sign-off bench, route-sixth, 8cb2814 | RTL unchanged |
+| Requests that meet (interface 5) | every row as documented | every row passes | sign-off bench (`test=collide` and the directed runs), route-sixth | RTL unchanged |
+| Divider phase over 100 resets | identical, 16,000 / 15,000 ps | identical on the RTL, release after power-up included; on the netlist the 100 resets pass and the release after power-up fails | `make reset-phase`, `make reset-phase-netlist`, route-sixth | not run |
+| Control outputs after reset, four-state | none unknown | none on the RTL; the final netlist fails (acq_data unknown with acq_valid high, no reg_ack) | `make xprop`, `make xprop-netlist`, route-sixth | not run |
+| Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | sign-off, route-sixth, 8cb2814 | RTL unchanged |
+| Coverage, lines and branches | 90% | 98.18% of lines, 95.49% of branches | sign-off, route-sixth, 8cb2814 | RTL unchanged |
+| Die area (goal) | 34,800 to 35,600 um2 | 34,861 um2 (248.778 x 140.130 um, core 1.80:1) | sign-off, route-sixth | same outline |
+| Setup at SS, routed | met | +84.3 ps (func), +671.8 ps (shift) | sign-off, route-sixth | ROUTE7_SETUP |
+| Hold at SS / TT / FF, routed | met | -50.0 / -59.3 / -69.5 ps, 88 / 239 / 463 endpoints | sign-off, route-sixth | not routed |
+| Hold cells | as few as the misses need | 8,251 (4,111 tree step, 4,140 hold stage) | route-sixth | 8,404 (4,166 and 4,238) |
+| Global-route overflow | 0 | 0 | route-sixth | ROUTE7_OVERFLOW |
+| Detailed-route violations | 0 | 1,326 after the router's pass 2 (20,512, 2,235 before) | route-sixth | ROUTE7_PASS0 after pass 0 |
+| DRC beyond a stock block | none | 49 markers in 8 rules | sign-off, route-sixth | not run |
+| LVS | clean | 47 shorts | sign-off, route-sixth | not run |
+| Clock slew | 60 ps | 179.4 ps worst at TT, 488 of 9,074 pins over | sign-off, route-sixth | not routed |
+| Slew, capacitance, fanout | within limits | pass | sign-off, route-sixth | not run |
+| Insertion delay clk_dsp / div2 / div4 at SS | 350 / 420 / 420 ps | 340.2 / 333.5 / 391.2 ps (FF 236.3 / 220.0 / 283.3 ps) | own clock report on sign-off's extraction, route-sixth | 336.2 / 360.6 / 404.3 ps, placement parasitics |
+| Skew within each domain, SRAM pins included | 80 ps | clk_dsp 75.4, clk_div2 59.4, clk_div4 149.4 ps at SS (FF 64.5, 53.2, 121.2) | own clock report, route-sixth | 46.8, 65.6, 72.0 ps at SS (FF 45.5, 68.0, 79.3), placement parasitics |
+| Skew clk_dsp to divided clocks at crossing flops | 80 ps | 26.0 ps (clk_div2), 105.1 ps (clk_div4) at SS; FF 21.0 and 95.5 ps | own clock report, route-sixth | 53.8 and 86.1 ps at SS (FF 39.4 and 77.6), placement parasitics |
+| Port cells at their pins | model within 5 ps of the block | 99 um (acq_valid), views read-back 12 to 37 ps low | `make views-check`, route-sixth | at most 3.67 um from the pin; read-back not run |
+| SLVT share | at most 35% of instances | 1.90% (no taps or fill) | `make slvt`, route-sixth | not run |
+| Static IR drop | 3% per rail | 0.72% VDD, 0.94% VSS (6.6 mV) with the bump sources | sign-off, route-sixth | not run; the flow's bump model reads 1.8 times route-sixth's |
+| Power at TT, workload | estimate only | 69.0 mW, 45.2 mW of it in the macros | sign-off, route-sixth | not run |
+| CI time | 20 minutes | 19 min 25 s beside a layout run at twelve threads | clean clone, empty HOME, commit 47a0470 | |
 
 ## Status
 
 The whole `signoff` run of route-sixth passed lock, placement, size,
 structure, design, grid, equiv, parasitics, electrical, corners, crossings,
 bench, exceptions, constrained, sdc, macros, coverage, power, ir, gatesim,
-mutants, rtl and goals. Its verdict was SIGNOFF FAIL only because the
-pending row for electrical had nothing left under it; that row is removed,
-so the same results now read SIGNOFF OPEN. Open, each with its figure and
-cause in signoff/pending or runs/route_sixth.rst:
+mutants, rtl and goals, and read SIGNOFF OPEN with its pending rows
+(signoff/pending). No database has been signed off since.
 
-- Detailed routing did not end in the session. The router's passes took 47,
-  65 and 44 minutes at twelve threads and left 20,512, 2,235 and 1,326
-  violations; the layout takes pass 2 as it stands. Sign-off's DRC (49
-  markers) and LVS (47 shorts) lie at those open violations. Route-fourth's
-  27,179 V1 enclosures and 7,966 corner-spacing misses are gone, since the
-  final database now keeps the router's patches (129,513 of 129,513).
-- Hold: -50.0 ps at SS and -69.5 ps at FF. The worst endpoints sit behind one
-  clk_div4 leaf whose input net adds 70 ps of wire, and 371 of the 463 at FF
-  are scan hops in the shadow bank. The ECO stage places hold cells only on
-  a finished route.
-- Clock slew: 488 pins over 60 ps on the shadow bank's gated leaves, whose
-  registers spread over up to 56 x 33 um; the leaf split of route-fourth was
-  dropped with the SLVT trees.
-- Clock tree: the insertion delays now pass, but the clk_div4 skew (149.4
-  ps at SS) and the clk_dsp to clk_div4 crossing (105.1 ps) miss 80 ps. The
-  late end is the ungated clk_div4_regs subtree, the early end the two fir
-  tap-set SRAMs (runs/route_sixth.rst, sections 3 and 5).
-- Views: the read-back of the hand-off views passes every pin, order, strap,
-  SDC and SPEF comparison, but the Liberty models' clock-to-output of
-  acq_valid and acq_data[191] is 12 to 37 ps below the block's own timing,
-  because the model leaves out the wire from an output buffer to a distant
-  pin (99 and 35 um).
-- The RTL has changed since route-sixth. Its netlist failed the four-state
-  and 100-reset simulations at the first release after power-up, because the
-  phase counter stayed unknown until the lock and the register port's request
-  synchronizer on clk_div4 saw only one known edge in reset. The counter is
-  now loaded by every captured adc_frame until the lock, in reset too
-  (specification, sections 5.1 and 11). Both simulations pass on the
-  floorplan-stage netlist of the new RTL, but no final database of it exists
-  yet (run record "100-reset simulation on the netlist").
+Run route-seventh (runs/route_seventh.rst) is `make signoff` from a clean
+clone at commit 4331cb8. It carries five changes, each measured where it
+acts:
 
-Closed since route-fourth: the slew of the scan-enable pins (a designed
-scan_en tree), the insertion delay of all three trees, the clk_dsp skew,
-the DRC classes caused by lost router patches, and the adaptation's
-convergence (DR-14, doc/spec.rst, section 10).
+- The grid's M5 pairs stand 5.4 um apart (2.16 um before). In a trial with
+  only that change, the router's first pass left 18,213 violations against
+  20,512, with M3 and M4 down by 1,802 and M2 unchanged
+  (runs/route_markers.rst). The map of that pass puts the M2 markers, more
+  than half, on pin access of complex gates (AO221x1, AO32x1, OA211x2,
+  OA22x2) and the scan flop's SE pin, growing with density and at
+  abutments; nothing was changed for them yet.
+- The tree stage: one feed buffer and a three-track rule for each SRAM,
+  wide leaves split, weak trunk buffers upsized, SRAM branches balanced,
+  early divided-clock leaves padded. On placement parasitics the clk_div4
+  skew fell from 106.8 to 72.0 ps at SS and 98.9 to 79.3 ps at FF, and the
+  clk_dsp to clk_div4 crossing rose to 86.1 ps at SS (runs/tree_seventh.rst).
+- Scan chains take a clock gate's flops together within 20 um columns: hops
+  between gates fell from 3,355 to 1,423, for 47% longer chains.
+- The hold stage and the ECO share one procedure (flow/hold_procs.tcl), and
+  scan hops between two clock nets take a 15 ps margin. Hold cells came to
+  8,404 against 8,251, so the fewer gate hops did not lower the count.
+- Port cells are placed and held at their pins, at most 3.67 um away
+  (runs/port_drivers.rst).
+
+ROUTE7_STATUS
+
+Open, with the figure and cause of each in signoff/pending and the records:
+
+- Detailed routing has never ended. The first pass is still near 18,000
+  violations against the aim of 5,000, and a pass takes 45 to 65 minutes at
+  twelve threads, so no route, hold ECO, sign-off or view read-back was
+  possible on route-seventh in this session.
+- The four-state miss on the netlist after the first release from power-up.
+  Two RTL fixes were tried. The second passed every check but its
+  independent review found three medium faults (doc/design_review.rst,
+  section 6), so the RTL is as frozen and the fix is open.
+- On route-sixth's sign-off: hold -69.5 ps at FF, 488 clock pins over 60 ps,
+  clk_div4 skew 149.4 ps and crossing 105.1 ps on extraction, the views'
+  clock-to-output of two distant ports, DRC 49 and LVS 47 at the open
+  router violations. The changes above address each of them, and none is
+  yet measured on a routed database.
+- The crossing report in mode shift leaves out 6,513 registers: OpenSTA
+  disables a clock gate's rising arc when case analysis holds its test
+  enable at 1, so those registers see no rising edge in the report's
+  sessions (runs/crossing_modes.rst, section 3). Sign-off times them.
+- Release 1.0 is not made: no make signoff has ended, and no v1.0 tag is
+  set (doc/release_1.0.rst stands as a draft).
 
 ## Test command
 
@@ -110,11 +125,11 @@ make ci
 checks (lock, design, bench, coverage, mutants) beside the flow through
 global placement; then the floorplan and scan check and the early sign-off
 run on the placed database. `.ci/run` installs what it needs and calls it.
-At commit 9d90e6b it passed in 16 min 42 s on a clean clone with an empty
-HOME on an otherwise idle machine (mutants 416 s of the function checks,
-which run beside the flow), and in 18 min 16 s at commit 8cb2814 beside a
-twelve-job sign-off run. The commits after it up to 6e753fa change only the
-README. CI has not been timed with the RTL change of 8d26039.
+At commit 47a0470 it passed in 19 min 25 s on a clean clone with an empty
+HOME, run at low priority beside the layout run of route-seventh at twelve
+threads (17 min 32 s at cd2a701 in the same way). On an otherwise idle machine
+it took 16 min 42 s at commit 9d90e6b. The commits after 47a0470 change the
+marker-map script, the records and the README, none of which CI runs.
 
 ## Sign-off, views and stage times
 
