@@ -30,13 +30,24 @@ route-sixth                 d6470cd  GDS, sign-off    +84.3     0           -69.
 floorplan-sync-clear        7bffd44  floorplan        n/a       n/a         n/a       n/a       n/a        n/a
 floorplan-phase-load        8d26039  floorplan        n/a       n/a         n/a       n/a       n/a        n/a
 port-drivers-grt            0cb931f  global route     +13.8     0           -102.7    0         n/a        n/a
+grid-5p4                    e3a8285  router pass 0    +44.3     0           -198.2    0         18,213     n/a
+route-seventh-grouped       9d8342f  global route     n/a       n/a         n/a       over      n/a        n/a
+route-seventh               7238afd  ROUTE7_STAGE     +9.3      0           -133.5    4 gcells  ROUTE7_DRC  n/a
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
 route_second_pass.rst, route_third_pass.rst, route_fourth_pass.rst,
 clock_tree_fifth.rst, route_fifth.rst, adaptation_dr14.rst,
 reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst,
-port_drivers.rst, route_markers.rst, tree_seventh.rst.
+port_drivers.rst, route_markers.rst, tree_seventh.rst, route_seventh.rst.
+
+Run grid-5p4 is route-sixth's flow with only the M5 pitch of commit e3a8285,
+built in a clone of 6e753fa through global routing at eight threads, then
+the router's pass 0 alone (route_markers.rst). Run route-seventh-grouped is
+the start of route-seventh whose scan order took each gate's flops over the
+whole band; its global route did not remove its overflow and it was stopped.
+The hold figures of these rows are the flow's, with both corners in one
+session.
 
 Run port-drivers-grt took route-sixth's global placement through global
 routing at four threads with the port cells held at their pins. Its figures

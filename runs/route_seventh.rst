@@ -10,8 +10,9 @@ Run route-seventh
 ===============
 
 Run route-seventh is ``make signoff FLOW_THREADS=12 JOBS=12`` in a clean
-clone, with the build folder empty at its start, at commit 4331cb8. Against
-route-sixth it changes five things, each from a record of its own.
+clone, with the build folder empty at its first start, last started at
+commit 7238afd. Against route-sixth it changes five things, each from a
+record of its own.
 
 - The core grid's M5 pairs stand 5.4 um apart instead of 2.16 um
   (route_markers.rst).
@@ -29,7 +30,7 @@ review (reset_phase_netlist.rst).
 2. Attempts
 ===========
 
-The run was started three times from the same clean clone. The make target
+The run was started four times from the same clean clone. The make target
 reruns only the stages whose inputs changed, so the later starts took the
 earlier stages as built.
 
@@ -43,7 +44,11 @@ d06ce8a  first start                                 hold stage placed 9,391 cel
                                                      The chains, taking each gate's flops in loop
                                                      order, had grown from 21,214 to 75,839 um and the
                                                      placement wiring by 12.8%
-4331cb8  gate's flops together within 20 um only    this record
+4331cb8  gate's flops together within 20 um only    global routing converged in 11 iterations, but
+                                                     the incremental route after the repair stopped
+                                                     on four gcells one track over above the shadow
+                                                     bank (GRT-0116); stopped
+7238afd  incremental routes keep residual overflow   this record
 =======  ==========================================  ================================================
 
 3. Placement, tree and hold
@@ -82,3 +87,29 @@ crossing misses by 6.1 ps at SS, from the shadow bank's gain registers of
 path 15 into the inner equalizer's coefficients; it was not traced further. route-sixth's figures rose by
 43 ps of clk_div4 skew from this estimate to sign-off's extraction, so the
 figures of this table are not a verdict.
+
+4. Global routing
+=================
+
+The first global route removed its overflow in 11 extra iterations, as
+route-sixth's did, with 770,912 um of wire (route-sixth 730,905 um, the grid
+trial 719,578 um). M2 to M4 carry 52.4%, 45.4% and 47.4% of their capacity.
+The repair then inserted buffers on 309 nets with slew misses and repaired
+48 setup endpoints, and its incremental route left four gcells one track
+over above the shadow bank, on the split leaves and root nets of the gated
+shadow-bank trees. Those are left to the router. Setup after the repair is
++9.3 ps at SS (route-sixth +50.4 ps) and hold -133.5 ps, both from the
+flow's session with both corners loaded, which overstates hold at FF.
+
+5. Detailed routing
+===================
+
+ROUTE7_DR_TEXT
+
+6. Not run
+==========
+
+The ECO stage, the final database, the GDS, the whole sign-off run, the
+project's own checks on a final netlist and the views with their read-back
+were not reached in this session, so no figure of route-seventh is on
+extracted parasitics.

@@ -27,11 +27,11 @@ tieq is **not signed off**. The figures come from run route-sixth (RTL of
 commit ea90549, flow inputs of commit d6470cd, sign-off run at commit
 8cb2814), the last run that reached sign-off, unless a row names another run.
 "Sign-off" marks a figure of its whole `signoff` run. Run route-seventh (commit
-4331cb8, section Status) changed the grid, the tree stage, the scan order,
+7238afd, section Status) changed the grid, the tree stage, the scan order,
 the hold stage and the port cells, and reached the router's first pass in
 this session; its figures stand in the last column where it measured them.
 
-| Target | Limit | Measured (route-sixth) | Run, commit | route-seventh, 4331cb8 |
+| Target | Limit | Measured (route-sixth) | Run, commit | route-seventh, 7238afd |
 |---|---|---|---|---|
 | Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | sign-off bench, route-sixth, 8cb2814 | RTL unchanged |
 | Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | sign-off bench, route-sixth, 8cb2814 | RTL unchanged |
@@ -41,10 +41,10 @@ this session; its figures stand in the last column where it measured them.
 | Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | sign-off, route-sixth, 8cb2814 | RTL unchanged |
 | Coverage, lines and branches | 90% | 98.18% of lines, 95.49% of branches | sign-off, route-sixth, 8cb2814 | RTL unchanged |
 | Die area (goal) | 34,800 to 35,600 um2 | 34,861 um2 (248.778 x 140.130 um, core 1.80:1) | sign-off, route-sixth | same outline |
-| Setup at SS, routed | met | +84.3 ps (func), +671.8 ps (shift) | sign-off, route-sixth | ROUTE7_SETUP |
+| Setup at SS, routed | met | +84.3 ps (func), +671.8 ps (shift) | sign-off, route-sixth | +9.3 ps at global routing (flow, both corners in one session); not routed |
 | Hold at SS / TT / FF, routed | met | -50.0 / -59.3 / -69.5 ps, 88 / 239 / 463 endpoints | sign-off, route-sixth | not routed |
 | Hold cells | as few as the misses need | 8,251 (4,111 tree step, 4,140 hold stage) | route-sixth | 8,404 (4,166 and 4,238) |
-| Global-route overflow | 0 | 0 | route-sixth | ROUTE7_OVERFLOW |
+| Global-route overflow | 0 | 0 | route-sixth | 0 after the first route; four gcells one track over after the repair, left to the router |
 | Detailed-route violations | 0 | 1,326 after the router's pass 2 (20,512, 2,235 before) | route-sixth | ROUTE7_PASS0 after pass 0 |
 | DRC beyond a stock block | none | 49 markers in 8 rules | sign-off, route-sixth | not run |
 | LVS | clean | 47 shorts | sign-off, route-sixth | not run |
@@ -68,7 +68,7 @@ mutants, rtl and goals, and read SIGNOFF OPEN with its pending rows
 (signoff/pending). No database has been signed off since.
 
 Run route-seventh (runs/route_seventh.rst) is `make signoff` from a clean
-clone at commit 4331cb8. It carries five changes, each measured where it
+clone, last started at commit 7238afd. It carries five changes, each measured where it
 acts:
 
 - The grid's M5 pairs stand 5.4 um apart (2.16 um before). In a trial with
@@ -143,26 +143,28 @@ views views-check`; doc/integration.rst, section 10). `make route-from-pass
 DROUTE_PASS=N` takes a stopped router's last complete pass.
 
 Run route-sixth was made with those targets, stage by stage, from an empty
-build folder at commit d6470cd; the later commits change no stage input. The
-following table gives each stage's time.
+build folder at commit d6470cd, and run route-seventh with `make signoff
+FLOW_THREADS=12 JOBS=12` from a clean clone, beside trial and CI runs for
+most of its stages. The following table gives each stage's time.
 
-| Stage | Threads | Time |
+| Stage | route-sixth | route-seventh |
 |---|---|---|
-| Synthesis | 8 | 4 min |
-| Floorplan, pins, macros, grid, scan flops | 8 | 2 min |
-| Global placement and scan stitching | 8 | 7 min |
-| Repair and detailed placement | 8 | 2 min |
-| Clock trees and SRAM clock pins | 8 | 14 min |
-| Hold stage | 8 | 3 min |
-| Global routing and repair | 12 | 18 min |
-| Detailed routing, three passes (stopped in the fourth) | 12 | 2 h 49 min |
-| ECO stage (extraction, both corners, no cells) | 12 | 4 min |
-| Final database and GDS | 12 | 7 min |
-| Whole sign-off run | 12 jobs | 37 min |
-| Own scripts and views (three groups side by side) | 2 to 4 each | 14 min |
+| Synthesis | 4 min (8 threads) | 6 min |
+| Floorplan, pins, macros, grid, scan flops | 2 min | 2.5 min |
+| Global placement and scan stitching | 7 min | 10.5 min |
+| Repair, port cells and detailed placement | 2 min | 2.5 min |
+| Clock trees and SRAM clock pins | 14 min | 17.7 min |
+| Hold stage | 3 min | 3 min |
+| Global routing and repair | 18 min (12 threads) | 19.5 min |
+| Detailed routing | 2 h 49 min, three passes, stopped in the fourth | ROUTE7_DR_TIME |
+| ECO stage (extraction, both corners, no cells) | 4 min | not reached |
+| Final database and GDS | 7 min | not reached |
+| Whole sign-off run | 37 min (12 jobs) | not reached |
+| Own scripts and views | 14 min (three groups side by side) | not reached |
 
-The stages add up to about five hours with the router stopped after its
-third pass; how long the router takes to its end is not measured. It has not been run in one piece from a clean checkout.
+Neither run went through in one piece: route-sixth's router was stopped for
+time and route-seventh stopped where section Status says. How long the
+router takes to its end is not measured.
 
 ## Tools
 
