@@ -32,7 +32,7 @@ floorplan-phase-load        8d26039  floorplan        n/a       n/a         n/a 
 port-drivers-grt            0cb931f  global route     +13.8     0           -102.7    0         n/a        n/a
 grid-5p4                    e3a8285  router pass 0    +44.3     0           -198.2    0         18,213     n/a
 route-seventh-grouped       9d8342f  global route     n/a       n/a         n/a       over      n/a        n/a
-route-seventh               7238afd  ROUTE7_STAGE     +9.3      0           -133.5    4 gcells  ROUTE7_DRC  n/a
+route-seventh               7238afd  router pass 0    +9.3      0           -133.5    4 gcells  n/a        n/a
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,

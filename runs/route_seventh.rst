@@ -104,7 +104,24 @@ flow's session with both corners loaded, which overstates hold at FF.
 5. Detailed routing
 ===================
 
-ROUTE7_DR_TEXT
+The router's first pass ran at twelve threads from 20:31. Its running counts
+(before the check that ends each pass) are compared in the following table
+with route-sixth's and the grid trial's at the same points of the pass.
+
+==========  ===========  =========  =============
+Pass done   route-sixth  grid-5p4   route-seventh
+==========  ===========  =========  =============
+30%         4,305        3,922      4,985
+60%         8,102        7,469      9,268
+==========  ===========  =========  =============
+
+The session's time ran out before the pass ended: the run was stopped
+after about 40 minutes of routing, past 60% of pass 0, so its count after
+the pass is not known. At 60% it stands 14% above route-sixth and 24% above
+the grid trial. The likely cause is the longer wiring (770,912 um of global
+route against 719,578 um for the grid trial), from the longer scan chains,
+the 391 leaf siblings and the 510 clock delay cells over the same rows, but
+the parts were not separated.
 
 6. Not run
 ==========

@@ -45,7 +45,7 @@ this session; its figures stand in the last column where it measured them.
 | Hold at SS / TT / FF, routed | met | -50.0 / -59.3 / -69.5 ps, 88 / 239 / 463 endpoints | sign-off, route-sixth | not routed |
 | Hold cells | as few as the misses need | 8,251 (4,111 tree step, 4,140 hold stage) | route-sixth | 8,404 (4,166 and 4,238) |
 | Global-route overflow | 0 | 0 | route-sixth | 0 after the first route; four gcells one track over after the repair, left to the router |
-| Detailed-route violations | 0 | 1,326 after the router's pass 2 (20,512, 2,235 before) | route-sixth | ROUTE7_PASS0 after pass 0 |
+| Detailed-route violations | 0 | 1,326 after the router's pass 2 (20,512, 2,235 before) | route-sixth | pass 0 not finished: 9,268 at 60% of it, against 8,102 for route-sixth and 7,469 for the grid trial at the same point |
 | DRC beyond a stock block | none | 49 markers in 8 rules | sign-off, route-sixth | not run |
 | LVS | clean | 47 shorts | sign-off, route-sixth | not run |
 | Clock slew | 60 ps | 179.4 ps worst at TT, 488 of 9,074 pins over | sign-off, route-sixth | not routed |
@@ -91,7 +91,11 @@ acts:
 - Port cells are placed and held at their pins, at most 3.67 um away
   (runs/port_drivers.rst).
 
-ROUTE7_STATUS
+The run reached the router's first pass and was stopped there when the
+session's time ran out: at 60% of the pass it counted 9,268 violations,
+14% more than route-sixth at the same point, with 5% more global-route
+wiring (770,912 um). Setup at global routing is +9.3 ps at SS against
+route-sixth's +50.4 ps.
 
 Open, with the figure and cause of each in signoff/pending and the records:
 
@@ -156,7 +160,7 @@ most of its stages. The following table gives each stage's time.
 | Clock trees and SRAM clock pins | 14 min | 17.7 min |
 | Hold stage | 3 min | 3 min |
 | Global routing and repair | 18 min (12 threads) | 19.5 min |
-| Detailed routing | 2 h 49 min, three passes, stopped in the fourth | ROUTE7_DR_TIME |
+| Detailed routing | 2 h 49 min, three passes, stopped in the fourth | stopped in pass 0 after 40 min |
 | ECO stage (extraction, both corners, no cells) | 4 min | not reached |
 | Final database and GDS | 7 min | not reached |
 | Whole sign-off run | 37 min (12 jobs) | not reached |
