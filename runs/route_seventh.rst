@@ -116,7 +116,7 @@ Pass done   route-sixth  grid-5p4   route-seventh
 ==========  ===========  =========  =============
 
 The session's time ran out before the pass ended: the run was stopped
-after about 40 minutes of routing, past 60% of pass 0, so its count after
+after 40 minutes of routing, at 70% of pass 0 (still 9,268), so its count after
 the pass is not known. At 60% it stands 14% above route-sixth and 24% above
 the grid trial. The likely cause is the longer wiring (770,912 um of global
 route against 719,578 um for the grid trial), from the longer scan chains,

@@ -160,7 +160,7 @@ most of its stages. The following table gives each stage's time.
 | Clock trees and SRAM clock pins | 14 min | 17.7 min |
 | Hold stage | 3 min | 3 min |
 | Global routing and repair | 18 min (12 threads) | 19.5 min |
-| Detailed routing | 2 h 49 min, three passes, stopped in the fourth | stopped in pass 0 after 40 min |
+| Detailed routing | 2 h 49 min, three passes, stopped in the fourth | stopped at 70% of pass 0 after 40 min |
 | ECO stage (extraction, both corners, no cells) | 4 min | not reached |
 | Final database and GDS | 7 min | not reached |
 | Whole sign-off run | 37 min (12 jobs) | not reached |
