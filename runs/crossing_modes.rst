@@ -82,10 +82,110 @@ for the other 5,525. The 2,431 registers that launch paths reach the clk_dsp
 port through buffers alone.
 
 This is the OpenSTA behaviour of finding DR-08 of the design review record. In
-shift the paths of those registers are therefore not timed by an OpenSTA
-session with these constraints, and the report states that below its shift
-row. Mode shift has no crossing among the related clocks, so the report does
-not fail on it. Sign-off's own timing of mode shift was not examined.
+shift the paths of those registers are therefore not timed in the report's
+sessions, and the report states that below its shift row. Mode shift has no crossing among the related clocks, so the report does
+not fail on it.
+
+Sign-off's own timing of mode shift was read from its output of run
+route-sixth, build/signoff/tieq/timing/shift/SS/sta.tsv in that run's build
+folder, with the following commands. Nothing was rerun. The func rows come
+from the same run's timing/func/SS/sta.tsv, whose sink rows give each
+register's clock in mode func.
+
+::
+
+   cd build/signoff/tieq/timing/shift/SS
+   mkdir -p /tmp/shift_count
+
+   # rows, distinct endpoints and distinct startpoints of each check
+   for check in setup hold; do
+     echo $check \
+       $(awk -F'\t' -v c=$check '$1 == "slack" && $3 == c' sta.tsv | wc -l) \
+       $(awk -F'\t' -v c=$check '$1 == "slack" && $3 == c {print $6}' sta.tsv | sort -u | wc -l) \
+       $(awk -F'\t' -v c=$check '$1 == "slack" && $3 == c {print $7}' sta.tsv | sort -u | wc -l)
+   done
+
+   # setup startpoints: register outputs, SRAM read pins, ports
+   awk -F'\t' '$1 == "slack" && $3 == "setup" {print $7}' sta.tsv | sort -u \
+     | awk '/\/QN$/ {q++} /\/rd_out/ {m++} !/\// {p++} END {print q, m, p}'
+
+   # clock sinks by clock, and their latency range in ns
+   awk -F'\t' '$1 == "sink" {print $2}' sta.tsv | sort | uniq -c
+   awk -F'\t' '$1 == "sink" {print $4}' sta.tsv | sort -g | sed -n '1p;$p'
+
+   # registers that start a path in any slack row, by their clock in mode func
+   awk -F'\t' '$1 == "slack" {print $7}' sta.tsv | sed -n 's#/QN$##p' | sort -u > /tmp/shift_count/launch.txt
+   for clock in clk_dsp clk_div2 clk_div4 clk_reg; do
+     awk -F'\t' -v c=$clock '$1 == "sink" && $2 == c {print $3}' ../../func/SS/sta.tsv \
+       | sed 's#/CLK$##' | sort -u > /tmp/shift_count/$clock.txt
+     echo $clock $(wc -l < /tmp/shift_count/$clock.txt) \
+       $(comm -12 /tmp/shift_count/$clock.txt /tmp/shift_count/launch.txt | wc -l)
+   done
+   grep -c '^u_adapt.u_shadow/' /tmp/shift_count/launch.txt
+
+The paths that sign-off times in mode shift at SS are counted in the
+following table.
+
+========================  ========  ========
+Count                     Setup     Hold
+========================  ========  ========
+Slack rows                19,318    19,232
+Distinct endpoints        19,286    19,232
+Distinct startpoints      9,976     9,975
+========================  ========  ========
+
+The 9,976 setup startpoints are 9,068 register outputs, 768 read-data pins of
+the 22 SRAM macros and 140 ports. The session has 9,074 clock sinks, 8,922 on
+clk_dsp and 152 on clk_reg, which is every register of the block (sign-off's
+size check counts 9,074), with latencies from 95.9 to 382.7 ps. The
+registers that start at least one timed path in mode shift are given in the
+following table by their clock in mode func.
+
+========================  ==========  ==================
+Clock in mode func        Registers   Start a shift path
+========================  ==========  ==================
+clk_dsp                   3,583       3,583
+clk_div2                  1,231       1,231
+clk_div4                  4,108       4,108
+clk_reg                   152         152
+========================  ==========  ==================
+
+Every register of clk_div2 and clk_div4 sits behind a divider gate, and the
+2,192 registers of the shadow bank (all on clk_div4) also sit behind the
+bank's own gates. All of them start paths in sign-off's session. Of the
+9,074 registers, 9,068 start a setup path, and the other six start only the
+output rows towards scan_out. The sink and launch counts of the same
+commands in timing/shift/FF give 9,074 sinks and 9,074 registers that start
+a path.
+
+The following lines of the SS file show block_done, the first of the
+examples that the report's shift session gives of registers that launch no
+path, and one hold miss inside the shadow bank (tabs shown as two spaces).
+
+::
+
+   sink  clk_dsp  u_adapt.u_extractor.block_done$_SDFF_PP0_/CLK  0.268120
+   slack  max  setup  0  4.207596  u_adapt.u_extractor.block_done$_SDFF_PP0_/D  u_clocks.rst_div$_SDFFE_PP1P_/QN
+   slack  min  hold  0  0.042178  u_adapt.u_extractor.product_valid$_SDFF_PP0_/SI  u_adapt.u_extractor.block_done$_SDFF_PP0_/QN
+   slack  min  hold  0  -0.039462  u_adapt.u_shadow/g_path[0].skew_fraction[0]$_DFF_P_/SI  u_adapt.u_shadow/g_path[12].skew_fraction[0]$_DFF_P_/QN
+
+block_done is a clk_div2 register, so it sits behind the clk_div2 gate. Its
+setup slack is 4,207.6 ps from u_clocks.rst_div, a clk_dsp register with no
+gate in its clock path. A capture at the falling edge, 2.5 ns after the
+launch, would leave less than 2,883 ps even with the largest latency in the
+file, so sign-off captures block_done at a rising edge of clk_dsp and not at
+the falling edge that the report's sessions give it. The shadow-bank line is
+one of the 88 hold misses of mode shift at SS on the sign-off pending list.
+
+The gap that remains is the report's own. Sign-off's session holds the same
+case analysis (set_case_analysis 1 on scan_en and test_mode in its
+effective.sdc), yet clocks every register through the gates. How it keeps the
+gate's rising arc belongs to the command and was not examined. The report's
+sessions, which source the same SDC in OpenSTA, lose that arc, so its shift
+row covers 2,431 of the 8,944 registers and gives no slack at SS or FF for
+the other 6,513. Their timing in shift rests on sign-off's slack check alone
+(items setup/shift/CORNER and hold/shift/CORNER). No crossing path is lost,
+because clk_dsp is the only related clock of mode shift.
 
 4. Deliberate faults
 ====================
@@ -113,4 +213,5 @@ the script before this change, on sign-off's extraction, and has not been
 regenerated, because no routed database of the current flow exists. The
 check on unclocked registers was not seen to fail in mode func, where no
 register is unclocked. The fault of a session that stops early was not
-planted.
+planted. Sign-off's output of mode shift was read for run route-sixth only,
+at SS and for the sinks and launching registers at FF; TT was not read.
