@@ -19,14 +19,16 @@ edge, clocked by the chip's control clock clk_reg, reaches every coefficient
 and memory. The block holds 22 SRAM macros and about 75,000 standard cells
 (75,301 placed cells by sign-off's count in run route-sixth).
 
-Every figure below names the run that made it. Run route-sixth made the final
-database from the current RTL, which includes the DR-14 change to the residual
-extractor (specification, section 11). Its layout takes the router's third
-pass (pass 2) as it stands, because the router was stopped for time, and a
-whole sign-off run in both modes measured it. Run route-sixth measured every
-item that run route-fourth, the last layout of the RTL before that change,
-had measured, so no figure of route-fourth remains. tieq is not signed off
-(section 11).
+Every figure below names the run that made it, and section 12 names the report
+that gives it. The figures are those of run route-sixth, a draft until the
+release run (release note, section 2) replaces them. Run route-sixth made the
+final database from the current RTL, which includes the DR-14 change to the
+residual extractor (specification, section 11). Its layout takes the router's
+third pass (pass 2) as it stands, because the router was stopped for time, and
+a whole sign-off run in both modes measured it. Run route-sixth measured every
+item that run route-fourth, the last layout of the RTL before that change, had
+measured, so no figure of route-fourth remains. tieq is not signed off (section
+11).
 
 2. Outline and floorplan
 ========================
@@ -36,10 +38,10 @@ had measured, so no figure of route-fourth remains. tieq is not signed off
 
 The outline follows from the macro row and 52% utilization at the floorplan
 stage (specification, section 8.3). The following table gives it for run
-route-sixth. Sign-off measured the die, the core and the final utilization on
-the final database. The utilization at the floorplan stage is that of the
-floorplan script (section 2.2), and the channel is derived from the core
-width. Coordinates are in um from the lower left corner of the die.
+route-sixth. Sign-off's placement check measured the die, the core and the
+final utilization on the final database. The utilization at the floorplan
+stage and the channel are those of the floorplan script's plan (section 2.2).
+Coordinates are in um from the lower left corner of the die.
 
 ==================================  ====================
 Item                                Run route-sixth
@@ -125,9 +127,9 @@ fifths of their tracks over the whole core.
 
 Every port sits on the south, west or east edge, as the following table gives.
 South pins are on M5, west and east pins on M4, each centred on a track of its
-layer. The positions are those of the LEF view of run route-sixth, which
-agrees with the floorplan script's rules at the pins checked for this table
-(the ends of each group and the scan pins).
+layer. The positions are those of the LEF view of run route-sixth
+(build/views/tieq.lef), which agrees with the floorplan script's rules at the
+pins checked for this table (the ends of each group and the scan pins).
 
 ========  ======  ===============================================  =================================
 Edge      Layer   Ports, in order                                  Pin centres (um)
@@ -206,16 +208,17 @@ Sample m  Pins                     Input cycle     Latency     x (um)
 -         acq_phase                -               -           242.604
 ========  =======================  ==============  ==========  ===================
 
-The testbench measured these latencies in the workload run of the sign-off of
-run route-sixth (16,000 ps for the oldest sample and 15,000 ps for the
+The testbench measured these latencies in the workload run of sign-off's bench
+check of run route-sixth (16,000 ps for the oldest sample and 15,000 ps for the
 newest). The 100-reset simulation, which checks them after every reset, passed
 in run route-sixth on the RTL and on the netlist of the final database, with
-the same capture phase and 16,000 / 15,000 ps after each of the 100 resets.
-The netlist run prints the release after power-up without judging it, and in
-that run it showed 20 errors, because the phase counter and the register
-port's request synchronizer have no reset and stay unknown in a four-state
-simulation until the first lock (run record "100-reset simulation on the
-netlist", section 3).
+the same capture phase and 16,000 / 15,000 ps after each of the 100 resets. The
+netlist run prints the release after power-up without judging it, and in that
+run it showed 20 errors, because the phase counter and the register port's
+request synchronizer have no reset and stay unknown in a four-state simulation
+until the first lock (run record "100-reset simulation on the netlist", section
+3). ``make reset-phase-netlist`` now judges that release too, and with it fails
+on every netlist of the frozen RTL, as ``make xprop-netlist`` does.
 
 4. Clocks
 =========
@@ -245,8 +248,9 @@ of each period and hold uncertainty 8 ps.
 
 The following table gives the latest arrival of the rising edge at any sink
 and the spread of arrivals in each domain, SRAM clock pins included, from the
-project's clock report on sign-off's extraction of run route-sixth (derates
-off).
+project's clock report (``make clock-report`` on sign-off's extraction,
+clock_SS.txt and clock_FF.txt in build/scripts/clock_report/) of run
+route-sixth, with derates off.
 
 ===========  ===============  ===============  ============  ============
 Clock        Insertion SS     Insertion FF     Skew SS       Skew FF
@@ -277,15 +281,17 @@ acquisition memory and the control logic so that their edges coincide with
 that mean arrival.
 A converter back-end clocked earlier than it loses hold margin at the block's
 input registers, and an acquisition register clocked later than it loses hold
-margin on the block's outputs, by the difference. Sign-off's clock check holds
-the registers of every port path close to their mean arrival. In run
+margin on the block's outputs, by the difference. Sign-off's clocks check
+holds the registers of every port path close to their mean arrival. In run
 route-sixth that check failed on clock slew alone, and the spread of the port
 registers stayed within its bars (clk_dsp 17.0 ps against 50 ps, clk_div2 20.6
-ps against 100 ps and clk_reg 7.7 ps against 500 ps, at SS in mode func).
+ps against 100 ps and clk_reg 7.7 ps against 500 ps, at SS in mode func, items
+port_skew/func/SS/CLOCK).
 
 The following table gives the mean clock arrival at the port registers in mode
-func, as sign-off measured it on its extraction of run route-sixth. clk_div4
-has no port, and its row is the mean that sign-off reports for the clock.
+func, as sign-off's clocks check reports it for run route-sixth (figures
+clock_arrival_CLOCK_func_CORNER_ns). clk_div4 has no port, and its row is the
+mean that sign-off reports for the clock.
 
 ==========  ==========  ==========  ==========
 Clock       SS          TT          FF
@@ -358,13 +364,14 @@ register port, in and out           10,000    4,000     300          5,700
 every port in shift                 5,000     2,000     150          2,850
 ==================================  ========  ========  ===========  ==========
 
-Setup was met on every path in both modes at SS and FF in the sign-off of run
-route-sixth, with a worst slack of +84.3 ps (func at SS, from u_clocks.rst_div
-to the enable of a shadow-bank clock gate). Sign-off reports the output ports
-apart from the other paths. Their worst setup slack in mode func is +358.0 ps
-at SS (acq_phase), and their worst hold slack +50.9 ps at FF (reg_rdata[30]).
-The input port paths are not reported apart from the rest. Hold is missed
-inside the block (section 11).
+Setup was met on every path in both modes at SS and FF in sign-off's slack
+check of run route-sixth (items setup/MODE/CORNER), with a worst slack of +84.3
+ps (func at SS, from u_clocks.rst_div to the enable of a shadow-bank clock
+gate). Sign-off reports the output ports apart from the other paths (items
+output_setup and output_hold). Their worst setup slack in mode func is +358.0
+ps at SS (acq_phase), and their worst hold slack +50.9 ps at FF
+(reg_rdata[30]). The input port paths are not reported apart from the rest.
+Hold is missed inside the block (section 11).
 
 6. Power
 ========
@@ -379,7 +386,8 @@ is fed at bump sites on a 50 um pitch, and sign-off takes each site as the
 points that a 16 um pad covers on that rail's M9 straps, 4 um apart along each
 strap. Both rails share the columns, and their rows are 25 um apart, so that a
 VDD and a VSS site both lie over the 128x64 stack. The following table gives
-the sites of the sign-off configuration, in um from the die origin.
+the sites of the sign-off configuration, which ``make power-sources`` writes
+into signoff/power_sources.toml, in um from the die origin.
 
 ======  ========================================  ======================  =====
 Rail    Columns x                                 Rows y                  Sites
@@ -401,8 +409,9 @@ the bump sites to every cell and macro pin. Sign-off computes it at the typical
 corner (0.70 V), where 3% is 21 mV. The drop from the chip's supply to the bump
 sites (package, bumps and redistribution) is outside the block's figure, so the
 chip's own budget must hold it in addition. The following table gives the
-block's figures from the sign-off of run route-sixth. On both rails the worst
-point lies at the residual macro g_bank[15], at the east end of the row.
+block's figures from sign-off's ir check of run route-sixth (items drop/VDD
+and drop/VSS). On both rails the worst point lies at the residual macro
+g_bank[15], at the east end of the row.
 
 ========  ===============  ===============
 Rail      Limit            Measured
@@ -412,14 +421,14 @@ VSS       3% (21 mV)       0.94% (6.6 mV)
 ========  ===============  ===============
 
 The drop analysis of that run rests on the workload run of the testbench, for
-which sign-off reports 69.05 mW, and on 1.2 mW for each 256x32 macro and 1.8
-mW for each 128x64 macro. Sign-off counts 45.24 mW of the total in the macros,
-which is more than the 27.6 mW of those per-macro figures. The run's records
-do not show how sign-off arrived at that share. At 0.70 V, 69.05 mW is 99 mA
-on each rail, or about 6.6 mA per site if the 15 sites of a rail share it
-evenly. No run has reported the current of single sites. Sign-off notes that
-power and drop are estimates, because the macro power rests on the kit's
-placeholder models and the configured figures.
+which sign-off's power check reports 69.05 mW, and on 1.2 mW for each 256x32
+macro and 1.8 mW for each 128x64 macro. Sign-off counts 45.24 mW of the total
+in the macros, which is more than the 27.6 mW of those per-macro figures. The
+run's records do not show how sign-off arrived at that share. At 0.70 V, 69.05
+mW is 99 mA on each rail, or about 6.6 mA per site if the 15 sites of a rail
+share it evenly. No run has reported the current of single sites. Sign-off
+notes that power and drop are estimates, because the macro power rests on the
+kit's placeholder models and the configured figures.
 
 7. Resets
 =========
@@ -533,9 +542,9 @@ RTL with scan_en and test_mode held at 0. An equivalence check of the chip
 must hold them the same way.
 
 The following table gives the chains as the scan chain report of run
-route-sixth lists them, 9,072 flops in all. Chain 7 is the only chain of even
-length, so it is the only one that delivers its input at scan_out without
-inversion.
+route-sixth (build/flow/plan/scan_chains.txt) lists them, 9,072 flops in all.
+Chain 7 is the only chain of even length, so it is the only one that delivers
+its input at scan_out without inversion.
 
 =======  ===========  ===========  ========  ================
 Chain    Input        Output       Clock     Flops
@@ -546,40 +555,60 @@ Chain    Input        Output       Clock     Flops
 =======  ===========  ===========  ========  ================
 
 A full load of the longest chain takes 1,116 x 5 ns = 5.58 us. The shift
-simulation of run route-sixth passed on all nine chains of the final
-database, with every flop of each chain shifted in the listed order and the
-inversion of each chain as the table implies, in 1,276 shift cycles. Only the
-shift mode is constrained. Capture cycles, with test_mode high and scan_en
-low, are not a mode of the constraints and have not been timed.
+simulation of run route-sixth (``make scan-shift``) passed on all nine chains
+of the final database, with every flop of each chain shifted in the listed
+order and the inversion of each chain as the table implies, in 1,276 shift
+cycles. Only the shift mode is constrained. Capture cycles, with test_mode high
+and scan_en low, are not a mode of the constraints and have not been timed.
 
 10. Hand-off views
 ==================
 
 ``make views`` writes the hand-off views from the final database into
-build/views/, and run route-sixth wrote them from its final database with the
-parasitics of its sign-off run. The following table gives what each view
+build/views/, and ``make signoff`` has it read sign-off's extraction
+(SPEF=build/signoff/tieq/parasitics/CORNER.spef). Run route-sixth wrote them
+so from its final database. The following table gives what each view
 contains and how the chip reads it.
 
-==============  ===========================================  ===========================================
-View            Content                                      Use
-==============  ===========================================  ===========================================
-GDS             the routed layout on every drawn layer,      chip assembly and chip DRC
-                with the kit's standard cells and the 22
-                SRAM macros as empty cells
-LEF abstract    the outline, every signal pin at its         chip floorplan and routing, with the pin
-                placed position and layer, the M8 and M9     orders of section 3 and the bump sites of
-                straps as VDD and VSS pins, obstructions     section 6.1
-Liberty, SS     the block as one cell at one corner, with    chip timing at SS and FF with the block
-and FF          setup and hold of each input and clock to    as a single cell
-                output of each output, against the clock
-                pins
-Netlist         the final Verilog netlist, kit cells and     chip gate simulation and flat chip timing
-                macros as instances, chains stitched
-SPEF, SS and    parasitics of every net of the netlist at    flat chip timing with the netlist
-FF              that corner
-SDC, func and   the block's constraints for one mode         flat chip timing, and the budgets of
-shift                                                        section 5
-==============  ===========================================  ===========================================
+============  ==============  ==========================================  ==============================
+View          File            Content                                     Use
+============  ==============  ==========================================  ==============================
+GDS           tieq.gds        a copy of the flow's final GDS, the routed  chip assembly and chip DRC
+                              layout on every drawn layer, with the
+                              kit's standard cells and the 22 SRAM
+                              macros as empty cells
+LEF abstract  tieq.lef        the outline, every signal pin at its        chip floorplan and routing,
+                              placed position and layer, the M8 and M9    with the pin orders of section
+                              straps as VDD and VSS pins, clk_dsp and     3 and the bump sites of
+                              clk_reg as clock pins, obstructions         section 6.1
+Liberty       tieq_SS.lib,    the block as one cell in mode func, with    chip timing at SS and FF with
+              tieq_FF.lib     setup and hold of each input and clock to   the block as a single cell
+                              output of each output against the clock
+                              ports, each corner written in a session of
+                              its own with that corner's libraries alone
+Netlist       tieq.v          the final Verilog netlist, kit cells and    chip gate simulation and flat
+                              macros as instances, chains stitched,       chip timing
+                              without taps, fillers and decaps
+SPEF          tieq_SS.spef,   sign-off's extraction of the final          flat chip timing with the
+              tieq_FF.spef    database for that corner                    netlist
+SDC           tieq_func.sdc,  the block's constraints for one mode,       flat chip timing, and the
+              tieq_shift.sdc  resolved on the final database with SS and  budgets of section 5
+                              FF loaded together
+============  ==============  ==========================================  ==============================
+
+In the Liberty views acq_data, acq_valid and acq_frame are arcs of clk_dsp.
+The model is written without the generated clocks clk_div2 and clk_div4, so
+clk_dsp reaches those registers through the root gates. A chip timing run with the Liberty views must give these outputs the two-cycle
+relation of section 4.3, or it times them at 1 ns. The models are written
+without the constraints' port drivers and output loads, so the parent adds
+its own.
+
+ASAP7 has one set of extraction rules for every corner, so sign-off's SS and
+FF extractions are the same, and the two SPEF views of run route-sixth are
+identical files. Without SPEF=, ``make views`` extracts the database once and
+writes that extraction as both views. Each port delay of an SDC view refers
+to the clock pin of the register that the constraints choose near the mean
+clock arrival (-reference_pin), as it was chosen on the final database.
 
 The kit ships the SRAM macros as abstracts with no layout, so the GDS holds
 them as empty cells and the chip's DRC and LVS see them only through their
@@ -595,7 +624,9 @@ where only the ports matter. They leave out the block's internal paths, which
 section 11 lists where they miss.
 
 ``make views-check`` reads the views back and compares them with the database
-and the RTL. In run route-sixth it passed on the LEF (die size, 383 signal
+and the RTL, and writes its verdict into build/views/readback.txt. It reads
+the netlist with the SS SPEF and the func SDC, and again with the FF SPEF and
+the shift SDC. In run route-sixth it passed on the LEF (die size, 383 signal
 pins with their directions, shapes and sides, the south pin order, and the
 VDD and VSS straps on M8 and M9), on the pins of both Liberty views, the ports
 of the netlist, the clocks of both SDC views and their exact read-back, the
@@ -669,7 +700,64 @@ the other SRAMs. The late subtree also sets the worst hold endpoints. The
 crossing report of run route-sixth covers every pair of the related clocks in
 mode func, but its table of mode shift leaves out the paths of 6,513
 registers, which its sessions see unclocked behind clock gates whose test
-enable the mode holds at 1.
+enable the mode holds at 1. Sign-off times them (run record "Crossing report
+in both modes", section 3). The netlist misses of the power-up release
+(section 3.3) are not yet rows of the pending list.
 
 The following has not run on this design: the router to its end, the ECO
 stage's hold cells and ``make signoff`` from a clean checkout.
+
+12. Sources of the figures
+==========================
+
+The following table names the report behind each figure of this datasheet,
+with the run and commit that made it. A sign-off entry names the
+check and its items or figures in build/signoff/tieq/report.json, and an own
+check names its make target and report file. The release run replaces every
+row of run route-sixth.
+
+===================================  ========  ============================================  ===========  ============
+Figures                              Section   Report                                        Run          Commit
+===================================  ========  ============================================  ===========  ============
+Die, core, final utilization, areas  1, 2.1    sign-off placement check, figures             route-sixth  8cb2814
+                                               die_area_um2, core_area_um2,                  (draft)
+                                               utilisation_pct, cell_area_um2,
+                                               macro_area_um2
+Placed cells, cells at synthesis     1, 2.2    sign-off placement and size checks, figures   route-sixth  8cb2814
+                                               placed_cells, synth_cells                     (draft)
+Floorplan utilization and channel    2.1, 2.2  make floorplan, build/flow/plan/plan.json     route-sixth  d6470cd
+                                                                                             (draft)
+Macro slots                          2.3       make floorplan, 2_2_floorplan_macro.log in    route-sixth  d6470cd
+                                               build/flow/logs/asap7/tieq/base/              (draft)
+Pin positions                        3         make views, build/views/tieq.lef              route-sixth  not recorded
+                                                                                             (draft)
+Latency, oldest and newest sample    3.3       sign-off goals and bench checks, figures      route-sixth  8cb2814
+                                               bench_latency_ps, bench_latency_newest_ps     (draft)
+100-reset simulation                 3.3       make reset-phase, make reset-phase-netlist,   route-sixth  not recorded
+                                               sim.log in build/own/reset_phase_tb/ and      (draft)
+                                               reset_phase_tb_netlist/
+Insertion delay and skew             4.2       make clock-report with sign-off's             route-sixth  not recorded
+                                               extraction, clock_SS.txt and clock_FF.txt in  (draft)
+                                               build/scripts/clock_report/
+Port-register spread and mean        4.3       sign-off clocks check, items                  route-sixth  8cb2814
+                                               port_skew/MODE/CORNER/CLOCK, figures          (draft)
+                                               clock_arrival_CLOCK_MODE_CORNER_ns
+Setup, hold and port slack           5         sign-off slack check, items setup, hold,      route-sixth  8cb2814
+                                               output_setup and output_hold of each mode     (draft)
+                                               and corner, timing/MODE/CORNER/setup.rpt and
+                                               hold.rpt
+Bump sites                           6.1       make power-sources,                           input of     7662c8d
+                                               signoff/power_sources.toml                    sign-off
+Static drop                          6.2       sign-off ir check, items drop/VDD, drop/VSS   route-sixth  8cb2814
+                                                                                             (draft)
+Power of the workload                6.2       sign-off power check, figures power_mw,       route-sixth  8cb2814
+                                               macro_power_mw                                (draft)
+Scan chains                          9         the flow's scan chain report,                 route-sixth  d6470cd
+                                               build/flow/plan/scan_chains.txt               (draft)
+Shift simulation                     9         make scan-shift, report.txt in                route-sixth  not recorded
+                                               build/scripts/scan_shift/                     (draft)
+Read-back of the views               10        make views-check, build/views/readback.txt    route-sixth  not recorded
+                                                                                             (draft)
+Open items                           11        sign-off pending list,                        route-sixth  8cb2814
+                                               build/signoff/tieq/report.json                (draft)
+===================================  ========  ============================================  ===========  ============
