@@ -20,7 +20,7 @@ DB ?= build/flow/final.odb
 SPEF ?=
 SPEF_OPTION = $(if $(SPEF),-spef $(SPEF))
 
-.PHONY: xprop-netlist reset-phase-netlist scan-shift clock-report slvt crossing-report power-sources own-layout-checks
+.PHONY: xprop-netlist reset-phase-netlist scan-shift clock-report slvt crossing-report power-sources own-layout-checks hold-classes
 
 xprop-netlist:
 	scripts/netlist_sim.sh xprop_tb tests/xprop_tb.sv "XPROP PASS" $(DB)
@@ -40,6 +40,16 @@ slvt:
 
 crossing-report:
 	tclsh scripts/crossing_report.tcl $(DB) runs/crossing_report.txt $(SPEF_OPTION)
+
+# Hold cells and hold misses by clock pair and path kind, one corner a session
+HOLD_CORNER ?= FF
+hold-classes:
+	mkdir -p build/scripts
+	TIMING_DB=$(abspath $(DB)) TIMING_CORNER=$(HOLD_CORNER) TIMING_SPEF=$(if $(SPEF),$(abspath $(subst CORNER,$(HOLD_CORNER),$(SPEF)))) \
+	    HOLD_CLASSES_OUT=$(abspath build/scripts/hold_classes_$(HOLD_CORNER).txt) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash -threads 4 scripts/hold_classes.tcl > build/scripts/hold_classes_$(HOLD_CORNER).log 2>&1 \
+	    || (tail -5 build/scripts/hold_classes_$(HOLD_CORNER).log; exit 1)
+	cat build/scripts/hold_classes_$(HOLD_CORNER).txt
 
 power-sources:
 	python3 scripts/power_sources.py build/flow/floorplan.odb
