@@ -20,7 +20,7 @@ DB ?= build/flow/final.odb
 SPEF ?=
 SPEF_OPTION = $(if $(SPEF),-spef $(SPEF))
 
-.PHONY: xprop-netlist reset-phase-netlist scan-shift clock-report slvt crossing-report power-sources own-layout-checks hold-classes
+.PHONY: xprop-netlist reset-phase-netlist scan-shift clock-report slvt crossing-report power-sources own-layout-checks hold-classes droute-passes clock-compare
 
 xprop-netlist:
 	scripts/netlist_sim.sh xprop_tb tests/xprop_tb.sv "XPROP PASS" $(DB)
@@ -50,6 +50,25 @@ hold-classes:
 	    openroad -exit -no_splash -threads 4 scripts/hold_classes.tcl > build/scripts/hold_classes_$(HOLD_CORNER).log 2>&1 \
 	    || (tail -5 build/scripts/hold_classes_$(HOLD_CORNER).log; exit 1)
 	cat build/scripts/hold_classes_$(HOLD_CORNER).txt
+
+# Pass table of the detailed router's log
+DROUTE_LOG ?= build/flow/logs/asap7/tieq/base/5_2_route.log
+droute-passes:
+	python3 scripts/droute_passes.py $(DROUTE_LOG)
+
+# Clock arrivals at SS on the tree stage's wire model against the SPEF
+CLOCK_WIRE ?= platform
+clock-compare:
+	test -n "$(SPEF)" || (echo "clock-compare needs SPEF="; exit 1)
+	mkdir -p build/scripts
+	for source in estimate extracted; do \
+	    spef=$$(test $$source = extracted && echo $(abspath $(subst CORNER,SS,$(SPEF)))); \
+	    TIMING_DB=$(abspath $(DB)) TIMING_CORNER=SS TIMING_SPEF=$$spef CLOCK_WIRE=$(CLOCK_WIRE) \
+	        CLOCK_SINKS_OUT=$(abspath build/scripts)/clock_sinks_$$source.tsv FLOW_HOME=$(FLOW_HOME) \
+	        openroad -exit -no_splash -threads 4 scripts/clock_sinks.tcl > build/scripts/clock_sinks_$$source.log 2>&1 \
+	        || { tail -5 build/scripts/clock_sinks_$$source.log; exit 1; }; \
+	done
+	python3 scripts/clock_compare.py build/scripts/clock_sinks_estimate.tsv build/scripts/clock_sinks_extracted.tsv 15
 
 power-sources:
 	python3 scripts/power_sources.py build/flow/floorplan.odb
