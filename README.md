@@ -64,8 +64,9 @@ this session; its figures stand in the last column where it measured them.
 The whole `signoff` run of route-sixth passed lock, placement, size,
 structure, design, grid, equiv, parasitics, electrical, corners, crossings,
 bench, exceptions, constrained, sdc, macros, coverage, power, ir, gatesim,
-mutants, rtl and goals, and read SIGNOFF OPEN with its pending rows
-(signoff/pending). No database has been signed off since.
+mutants, rtl and goals, and ended in SIGNOFF FAIL (its report.json): electrical
+failed only on a stale pending row under which nothing failed (row since
+removed), and the other misses stood on pending rows (signoff/pending). No database has been signed off since.
 
 Run route-seventh (runs/route_seventh.rst) is `make signoff` from a clean
 clone, last started at commit 7238afd. It carries five changes, each measured where it
