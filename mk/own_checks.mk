@@ -20,7 +20,7 @@ DB ?= build/flow/final.odb
 SPEF ?=
 SPEF_OPTION = $(if $(SPEF),-spef $(SPEF))
 
-.PHONY: xprop-netlist reset-phase-netlist scan-shift clock-report slvt crossing-report power-sources own-layout-checks hold-classes droute-passes clock-compare
+.PHONY: xprop-netlist reset-phase-netlist scan-shift clock-report slvt crossing-report power-sources own-layout-checks hold-classes droute-passes clock-compare clock-wires
 
 xprop-netlist:
 	scripts/netlist_sim.sh xprop_tb tests/xprop_tb.sv "XPROP PASS" $(DB)
@@ -69,6 +69,11 @@ clock-compare:
 	        || { tail -5 build/scripts/clock_sinks_$$source.log; exit 1; }; \
 	done
 	python3 scripts/clock_compare.py build/scripts/clock_sinks_estimate.tsv build/scripts/clock_sinks_extracted.tsv 15
+
+# Routed length of the clock nets against their pins' box
+clock-wires:
+	mkdir -p build/scripts
+	openroad -python -exit -no_splash scripts/clock_wires.py $(DB) build/scripts/clock_wires.tsv
 
 power-sources:
 	python3 scripts/power_sources.py build/flow/floorplan.odb

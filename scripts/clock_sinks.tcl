@@ -53,3 +53,66 @@ close $out
 if {!$count} {
   error "clock_sinks.tcl: no clock sink found"
 }
+
+# One line a clock net when CLOCK_NETS_OUT is set: net, driver master,
+# loads, bounding box half perimeter in um, driver arrival and the latest
+# load's arrival in ps
+if {![info exists ::env(CLOCK_NETS_OUT)]} {
+  return
+}
+proc rise_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+set block [ord::get_db_block]
+set units [[$block getTech] getDbUnitsPerMicron]
+set out [open $::env(CLOCK_NETS_OUT) w]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    continue
+  }
+  set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {![llength [get_property $driver_pin clocks]]} {
+    continue
+  }
+  set start [rise_arrival $driver_pin]
+  if {$start eq ""} {
+    continue
+  }
+  set latest $start
+  foreach load $loads {
+    set time [rise_arrival [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+    if {$time ne "" && $time > $latest} {
+      set latest $time
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [concat [list $driver] $loads] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set hpwl [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+  puts $out [format "%s\t%s\t%d\t%.1f\t%.2f\t%.2f" [$net getName] [[[$driver getInst] getMaster] getName] \
+                 [llength $loads] $hpwl $start $latest]
+}
+close $out
