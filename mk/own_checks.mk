@@ -4,8 +4,15 @@
 
 .PHONY: xprop reset-phase
 
+# One run for each adc_frame pattern during the power-up reset
+XPROP_FRAMES = periodic high every3 none
+
 xprop:
-	scripts/icarus_run.sh xprop_tb tests/xprop_tb.sv "XPROP PASS"
+	status=0; \
+	for frames in $(XPROP_FRAMES); do \
+	    scripts/icarus_run.sh xprop_tb tests/xprop_tb.sv "XPROP PASS" build/own/xprop_tb_$$frames +frames=$$frames || status=1; \
+	done; \
+	exit $$status
 
 # About two minutes in Icarus
 reset-phase:
@@ -23,7 +30,11 @@ SPEF_OPTION = $(if $(SPEF),-spef $(SPEF))
 .PHONY: xprop-netlist reset-phase-netlist scan-shift clock-report slvt crossing-report power-sources own-layout-checks
 
 xprop-netlist:
-	scripts/netlist_sim.sh xprop_tb tests/xprop_tb.sv "XPROP PASS" $(DB)
+	status=0; \
+	for frames in $(XPROP_FRAMES); do \
+	    scripts/netlist_sim.sh xprop_tb tests/xprop_tb.sv "XPROP PASS" $(DB) build/own/xprop_tb_netlist_$$frames +frames=$$frames || status=1; \
+	done; \
+	exit $$status
 
 # The reset-phase bench on the netlist of the database, about ten minutes in Icarus
 reset-phase-netlist:

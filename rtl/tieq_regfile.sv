@@ -71,11 +71,30 @@ module tieq_regfile (
     .q   (request_sync)
   );
 
+  // The synchronizer has no reset, so at the first edge after the release
+  // it still shows the request from before the reset, or an unknown after
+  // power-up. That edge is skipped. A request then counts only if it was
+  // high at the last reset edge, which holds exactly when its reg_ack rises
+  // after that edge, because the front end lowers the request as it raises
+  // reg_ack.
+  logic request_armed;
+  logic request_seen;
+
+  always_ff @(posedge clk_div4) begin
+    if (rst_div) begin
+      request_armed <= 1'b0;
+    end else begin
+      request_armed <= 1'b1;
+    end
+  end
+
+  assign request_seen = request_sync & request_armed;
+
   // The held address, flag and data stay unchanged while the request is
   // high, so one capture on the synchronized level is safe. The capture
   // has no reset and its gate is not opened by one, so that it never
   // samples the other domain unqualified.
-  assign capture = (state == STATE_IDLE) & request_sync & ~rst_div;
+  assign capture = (state == STATE_IDLE) & request_seen & ~rst_div;
 
   tieq_clock_gate u_command_gate (
     .clk         (clk_div4),
@@ -179,7 +198,7 @@ module tieq_regfile (
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (request_sync) begin
+          if (request_seen) begin
             state <= STATE_BUSY;
           end
         end

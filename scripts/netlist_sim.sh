@@ -2,7 +2,7 @@
 # ==========================================================================
 # netlist_sim.sh  Own testbench on the netlist of a database
 # ==========================================================================
-# usage: scripts/netlist_sim.sh TOP TESTBENCH PASS_TEXT DATABASE [OUT_DIR]
+# usage: scripts/netlist_sim.sh TOP TESTBENCH PASS_TEXT DATABASE [OUT_DIR [PLUSARG...]]
 set -euo pipefail
 
 top=$1
@@ -11,6 +11,7 @@ pass_text=$3
 database=$4
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${5:-$root/build/own/${top}_netlist}
+shift $(( $# < 5 ? $# : 5 ))
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 models=("$cells"/asap7sc7p5t_*.v)
 
@@ -32,7 +33,7 @@ iverilog -g2012 -o "$out/sim.vvp" -s "$top" "$root/$bench" "$out/sim_netlist.v" 
   > "$out/compile.log" 2>&1 || { grep -v "sorry:" "$out/compile.log" | head -20; echo "FAIL $top: compile"; exit 1; }
 
 start=$(date +%s)
-vvp -n "$out/sim.vvp" > "$out/sim.log" 2>&1 || true
+vvp -n "$out/sim.vvp" "$@" > "$out/sim.log" 2>&1 || true
 echo "simulation took $(( $(date +%s) - start )) s" >> "$out/sim.log"
 tail -3 "$out/sim.log"
 if grep -q "^$pass_text" "$out/sim.log"; then

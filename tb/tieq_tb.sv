@@ -61,6 +61,12 @@ module tieq_tb;
   localparam int SOURCE_STREAM   = 1;
   localparam int SOURCE_PERIODIC = 2;
 
+  // adc_frame patterns inside a reset
+  localparam int FRAMES_PERIODIC = 0;
+  localparam int FRAMES_HIGH     = 1;
+  localparam int FRAMES_EVERY3   = 2;
+  localparam int FRAMES_NONE     = 3;
+
   // Access outcomes
   localparam int ACCESS_DONE    = 0;
   localparam int ACCESS_TIMEOUT = 1;
@@ -373,6 +379,9 @@ module tieq_tb;
   int          frame_off_from = NEVER;
   int          frame_off_to = NEVER;
   int          extra_frame_at = NEVER;
+  int          frame_pattern = FRAMES_PERIODIC;
+  int          pattern_from = NEVER;
+  int          pattern_to = NEVER;
 
   logic [79:0] hist_data [HISTORY];
   int          hist_line [HISTORY];
@@ -382,6 +391,14 @@ module tieq_tb;
   function automatic bit frame_at(input int n);
     if (n == extra_frame_at)
       return 1'b1;
+    if (n >= pattern_from && n < pattern_to) begin
+      case (frame_pattern)
+        FRAMES_HIGH:   return 1'b1;
+        FRAMES_EVERY3: return (n - pattern_from) % 3 == 0;
+        FRAMES_NONE:   return 1'b0;
+        default: ;
+      endcase
+    end
     if (n < frame_from || n % 4 != 0)
       return 1'b0;
     return !(n >= frame_off_from && n < frame_off_to);
@@ -733,6 +750,9 @@ module tieq_tb;
   int           phase_errors = 0;
   int           valid_errors = 0;
   int           short_periods = 0;
+  int           phase_low_run = 0;
+  int           stopped_clocks = 0;
+  bit           divider_known = 1'b0;
   bit           previous_phase = 1'b0;
 
   function automatic int latency_ps(input int capture_edge, input int input_edge);
@@ -920,6 +940,19 @@ module tieq_tb;
         fail($sformatf("acq_phase high in two clk_dsp cycles in a row at edge %0d, a clk_div2 period shortened", e));
     end
 
+    // clk_div2 keeps running through every reset once the phase is known.
+    // The lock lengthens a period by at most two clk_dsp cycles.
+    if (divider_known) begin
+      if (acq_phase === 1'b1)
+        phase_low_run = 0;
+      else
+        phase_low_run++;
+      if (phase_low_run == 4) begin
+        if (stopped_clocks++ < 5)
+          fail($sformatf("acq_phase not high in four clk_dsp cycles up to edge %0d, clk_div2 stopped", e));
+      end
+    end
+
     // Edges from dsp_rst_n to the fall of acq_valid
     if (reset_fall_edge >= 0 && acq_valid === 1'b0) begin
       if (e - reset_fall_edge > valid_fall_max)
@@ -953,6 +986,7 @@ module tieq_tb;
 
     // Locked: phase, valid, frame and data
     if (lock_b >= 0 && e >= lock_b) begin
+      divider_known = 1'b1;
       if (acq_phase !== e[0]) begin
         if (phase_errors++ < 5)
           fail($sformatf("acq_phase %b at edge %0d, frames start at edges that are multiples of 4", acq_phase, e));
@@ -1084,9 +1118,14 @@ module tieq_tb;
   int          idle_edge = -1;
   realtime     request_time = 0;
   realtime     acknowledge_time = 0;
+  realtime     acknowledge_rise_time = 0;
+  realtime     reg_ack_rose = 0;
   int          request_edge = 0;
   int          acknowledge_edge = 0;
   int          accesses = 0;
+
+  always @(posedge reg_ack)
+    reg_ack_rose = $realtime;
 
   function automatic void open_switch();
     switching = 1'b1;
@@ -1162,6 +1201,7 @@ module tieq_tb;
       return;
     read_data = reg_rdata;
     acknowledge_time = $realtime;
+    acknowledge_rise_time = reg_ack_rose;
     acknowledge_edge = next_edge() - 1;
     last_acked = 1'b1;
     if (!access_waits && !port_reset_seen) begin
@@ -1982,7 +2022,7 @@ module tieq_tb;
     reg_read(INNER + 16'd5, data);
     access_waits = 1'b0;
     wait_locked();
-    if (acknowledge_time < edge_time[lock_b % HISTORY])
+    if (acknowledge_rise_time < edge_time[lock_b % HISTORY])
       fail("read held over dsp_rst_n was answered before the divided domains left reset");
     if (data !== 32'h0)
       fail($sformatf("INNER 5 reads %08h after dsp_rst_n, default 0", data));
@@ -2011,7 +2051,7 @@ module tieq_tb;
           dsp_reset_release();
         end
       join
-      written_late = acknowledge_time;
+      written_late = acknowledge_rise_time;
       reset_time = reset_time - request_time;
       wait_locked();
       lock_time = edge_time[lock_b % HISTORY];
@@ -2055,6 +2095,79 @@ module tieq_tb;
     note($sformatf("acq_valid low at most %0d clk_dsp edges after dsp_rst_n fell", valid_fall_max));
     if (phase_seen[1] + phase_seen[2] + phase_seen[3] != 0)
       fail("divider phase differs between releases");
+    wait_dsp(100);
+  endtask
+
+  // dsp_rst_n cutting a write whose acknowledge is in flight, with adc_frame
+  // periodic, held high, every three cycles or absent during the reset. A
+  // write whose reg_ack rose before the divided domains left reset must be
+  // undone by it, and one whose reg_ack rose after must be in place.
+  task automatic test_reset_frames();
+    localparam int CUTS = 40;
+    string       pattern_name [4];
+    logic [15:0] address;
+    logic [31:0] written;
+    realtime     lock_time;
+    int          undone;
+    int          kept;
+    int          near_release;
+    pattern_name = '{"periodic", "held high", "every three cycles", "absent"};
+    near_release = 0;
+    start_workload();
+    wait_dsp(1500);
+
+    for (int pattern = FRAMES_PERIODIC; pattern <= FRAMES_NONE; pattern++) begin
+      undone = 0;
+      kept = 0;
+      for (int k = 0; k < CUTS; k++) begin
+        address = INNER + 16'((8 * pattern + k) % 32);
+        written = 32'h8421_0000 | 32'(256 * pattern + k + 1);
+        fork
+          begin
+            access_waits = 1'b1;
+            access_limit = 1000;
+            reg_write(address, written);
+            access_waits = 1'b0;
+            access_limit = 100;
+          end
+          begin
+            @(posedge reg_req);
+            #(24.0 + 0.36 * random_range(0, 100));
+            dsp_phase(0.3);
+            dsp_reset_assert();
+            frame_pattern = pattern;
+            pattern_from = next_edge();
+            pattern_to = NEVER;
+            wait_dsp(random_range(1, 12));
+            #(dsp_period_ns * (0.1 + 0.008 * random_range(0, 100)));
+            pattern_to = next_edge();
+            dsp_reset_release();
+          end
+        join
+        wait_locked();
+        lock_time = edge_time[lock_b % HISTORY];
+        if (acknowledge_rise_time > lock_time) begin
+          reg_expect(address, written, 32'hffff_ffff,
+                     {"write acknowledged after the divided domains left reset, frames ", pattern_name[pattern]});
+          kept++;
+        end else begin
+          reg_expect(address, 32'h0, 32'hffff_ffff,
+                     {"write acknowledged before the divided domains left reset, frames ", pattern_name[pattern]});
+          undone++;
+          if (acknowledge_rise_time > lock_time - 4.0 * dsp_period_ns)
+            near_release++;
+        end
+      end
+      note($sformatf("adc_frame %s in reset: %0d cut writes acknowledged before the divided domains left reset, %0d after",
+                     pattern_name[pattern], undone, kept));
+    end
+    frame_pattern = FRAMES_PERIODIC;
+    pattern_from = NEVER;
+    note($sformatf("%0d writes acknowledged within one clk_div4 period before the divided domains left reset", near_release));
+    if (near_release == 0)
+      fail("no cut write was acknowledged within one clk_div4 period before the divided domains left reset");
+    check_status(3'b010, "after the cut writes");
+    expect_defaults("after the cut writes");
     wait_dsp(100);
   endtask
 
@@ -2296,7 +2409,7 @@ module tieq_tb;
         set_frame_from(first);
       end
     join
-    if (lock_b < 0 || acknowledge_time < edge_time[lock_b % HISTORY])
+    if (lock_b < 0 || acknowledge_rise_time < edge_time[lock_b % HISTORY])
       fail("read of CTRL was answered before the divided domains left reset");
     if (data !== 32'h0)
       fail($sformatf("CTRL reads %08h after the lock, default 0", data));
@@ -3473,7 +3586,7 @@ module tieq_tb;
     if (test_name == "load_write")
       dsp_period_ns = 10.0 * dsp_period_ns;
     case (test_name)
-      "dsp_reset", "reg_reset", "frame", "load", "collide", "late_ack", "step_write": reg_period_ns = 10.03;
+      "dsp_reset", "reset_frames", "reg_reset", "frame", "load", "collide", "late_ack", "step_write": reg_period_ns = 10.03;
       default: reg_period_ns = 10.0;
     endcase
 
@@ -3502,6 +3615,7 @@ module tieq_tb;
         next_case("digits2", 0);
       end
       "dsp_reset":  test_dsp_reset();
+      "reset_frames": test_reset_frames();
       "reg_reset":  test_reg_reset();
       "frame":      test_frame();
       "load":       test_load();
