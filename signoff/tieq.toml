@@ -37,7 +37,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 top       = "tieq_tb"
 files     = ["tb/tieq_port_checks.sv", "tb/tieq_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=late_ack", "+test=step_write", "+test=load_write"]
+plusargs  = ["+test=late_ack", "+test=step_write", "+test=load_write", "+test=reset_frames"]
 
 # --------------------------------------------------------------------------
 # Modes

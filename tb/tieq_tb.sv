@@ -2108,6 +2108,7 @@ module tieq_tb;
     logic [15:0] address;
     logic [31:0] written;
     realtime     lock_time;
+    realtime     written_rise;
     int          undone;
     int          kept;
     int          near_release;
@@ -2144,9 +2145,10 @@ module tieq_tb;
             dsp_reset_release();
           end
         join
+        written_rise = acknowledge_rise_time;
         wait_locked();
         lock_time = edge_time[lock_b % HISTORY];
-        if (acknowledge_rise_time > lock_time) begin
+        if (written_rise > lock_time) begin
           reg_expect(address, written, 32'hffff_ffff,
                      {"write acknowledged after the divided domains left reset, frames ", pattern_name[pattern]});
           kept++;
@@ -2154,7 +2156,7 @@ module tieq_tb;
           reg_expect(address, 32'h0, 32'hffff_ffff,
                      {"write acknowledged before the divided domains left reset, frames ", pattern_name[pattern]});
           undone++;
-          if (acknowledge_rise_time > lock_time - 4.0 * dsp_period_ns)
+          if (written_rise > lock_time - 4.0 * dsp_period_ns)
             near_release++;
         end
       end
