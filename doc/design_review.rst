@@ -201,3 +201,41 @@ No.  Finding                                               Action
      and "unknown until the first captured frame" was      which has neither sentence
      not exact for a frame at the first two edges
 ===  ====================================================  ====================================================
+
+The third fix leaves the phase counter as frozen and changes the clk_div4 side
+of the register port alone. One register (request_armed), cleared by the
+divided-domain reset and set after it, keeps the port from taking a request at
+the first clk_div4 edge after E(b). The unknown or stale output of the request
+synchronizer at that edge is therefore never used, and a request counts only
+if it was still high at E(b) (interface datasheet, section 6). The
+following table gives the review's cases against the third fix and the run
+that covers each (run record "Third fix of the power-up release").
+
+===  ====================================================  ====================================================
+No.  Case                                                  Third fix
+===  ====================================================  ====================================================
+1    adc_frame held high, or frames under four cycles      The counter is loaded only at the lock, so both
+     apart, during a mid-traffic reset                     divided clocks run through the reset. Bench run
+                                                           ``test=reset_frames`` fails when acq_phase stays
+                                                           low for four clk_dsp cycles once the phase is
+                                                           known, and passes
+2    A write whose acknowledge is in flight at the reset   A write whose reg_ack rose before E(b) is not done
+     is done again after it                                again, and one whose reg_ack rises after E(b) is in
+                                                           place. ``test=reset_frames`` cuts 160 writes in
+                                                           four adc_frame patterns and judges each by the
+                                                           time its reg_ack rose, and passes
+3    No adc_frame during the power-up reset                The port needs no frame in reset. ``make xprop``
+                                                           and ``make xprop-netlist`` run with adc_frame
+                                                           periodic, high, every three cycles and absent in
+                                                           the power-up reset, and pass
+4    Specification text                                    The interface datasheet, section 6, gives the rule
+                                                           for an access cut by dsp_rst_n. The specification
+                                                           keeps its frozen text
+===  ====================================================  ====================================================
+
+The third fix has had no independent review. One weakness of the port, which
+the frozen RTL shares, stays open. A read cut by a dsp_rst_n shorter than
+about two clk_reg cycles can be answered just after E(b) with the value from
+before the reset, because the div4 side answered it before the reset and the
+acknowledge reaches reg_ack only after E(b). The interface datasheet says
+that such an access is done again.

@@ -479,10 +479,11 @@ scan_out               low                                             low
 The lock can only lengthen a divided period, never shorten it. A dsp_rst_n in
 mid-traffic returns the coefficients to their defaults and abandons an
 adaptation pass (specification, section 6.1). A write cut by reg_rst_n is done
-whole or not at all, and a request cut by dsp_rst_n is done again after the
-divided domains leave reset (interface datasheet, section 6). In a four-state
-simulation of the chip, acq_phase, acq_frame and acq_data are unknown from
-power-up until the first lock, because the divider has no reset.
+whole or not at all. A write cut by dsp_rst_n is done again after the divided
+domains leave reset only if its reg_ack had not risen before they left it
+(interface datasheet, section 6). In a four-state simulation of the chip,
+acq_phase, acq_frame and acq_data are unknown from power-up until the first
+lock, because the divider has no reset.
 
 8. Register port
 ================

@@ -171,10 +171,11 @@ reg_rst_n during an access                 the reset takes effect at the second
 First request after reg_rst_n ends         accepted after 16 clk_reg cycles and
                                            once the returned acknowledge reads
                                            low, so no old acknowledge answers it
-dsp_rst_n during an access                 the div4 side forgets it; the request
-                                           is still held and is done again
-                                           after the divided domains leave
-                                           reset (a write twice, same result)
+dsp_rst_n during an access                 not done again if reg_ack rose
+                                           before the divided domains left
+                                           reset, else done again after they
+                                           leave it (a write twice, same
+                                           result)
 Request to STATUS, any time                answered by the front end
 Request to other addresses while the       waits; reg_ack rises once the
 divided domains are in reset               divided domains leave reset
@@ -185,6 +186,18 @@ reset ends                                 holds its defaults
 No port accepts a transfer while the logic behind it is in reset. Without
 adc_frame after dsp_rst_n the divided domains stay in reset, so only STATUS is
 answered, and it shows DSP in reset, not locked.
+
+The div4 side forgets an access that it has not answered when the divided
+domains are reset. Its request synchronizer has no reset, so at the first
+clk_div4 edge after E(b), the last edge of the reset (specification, section
+5.2), it still holds the request from before the reset, or an unknown level
+after power-up. The div4 side takes no request at that edge. It takes a request
+only if the request was high at E(b), and the front end lowers the request at
+the clk_reg edge at which it raises reg_ack. A write whose reg_ack rose before
+E(b) is therefore not done again, so a register or shadow word holds its
+default after the reset and a memory word keeps the write. A write whose
+reg_ack rises after E(b) is in place. A request held over the reset can take
+one clk_div4 cycle more than the table below gives.
 
 The wait of 16 clk_reg cycles after reg_rst_n must outlast the longest access.
 An access from reg_req to reg_ack passes the stages in the following table. Each

@@ -29,6 +29,7 @@ route-fifth                 87448f4  detailed route   +50.4     0           -88.
 route-sixth                 d6470cd  GDS, sign-off    +84.3     0           -69.5     0         1,326      10,374
 floorplan-sync-clear        7bffd44  floorplan        n/a       n/a         n/a       n/a       n/a        n/a
 floorplan-phase-load        8d26039  floorplan        n/a       n/a         n/a       n/a       n/a        n/a
+floorplan-skip-first-edge   1908ab4  floorplan        n/a       n/a         n/a       n/a       n/a        n/a
 port-drivers-grt            0cb931f  global route     +13.8     0           -102.7    0         n/a        n/a
 grid-5p4                    e3a8285  router pass 0    +44.3     0           -198.2    0         18,213     n/a
 route-seventh-grouped       9d8342f  global route     n/a       n/a         n/a       over      n/a        n/a
@@ -39,7 +40,8 @@ Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
 route_second_pass.rst, route_third_pass.rst, route_fourth_pass.rst,
 clock_tree_fifth.rst, route_fifth.rst, adaptation_dr14.rst,
 reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst,
-port_drivers.rst, route_markers.rst, tree_seventh.rst, route_seventh.rst.
+port_drivers.rst, route_markers.rst, tree_seventh.rst, route_seventh.rst,
+reset_fix_third.rst.
 
 Run grid-5p4 is route-sixth's flow with only the M5 pitch of commit e3a8285,
 built in a clone of 6e753fa through global routing at eight threads, then
@@ -58,7 +60,9 @@ one session, and its clock report misses the clk_dsp insertion delay
 Runs floorplan-sync-clear and floorplan-phase-load took the RTL with the
 cleared request synchronizer, and then with the phase counter loaded in
 reset, to the floorplan stage only, for the netlist simulations of
-reset_phase_netlist.rst.
+reset_phase_netlist.rst. Run floorplan-skip-first-edge did the same for the
+register port that skips its first clk_div4 edge after the reset
+(reset_fix_third.rst).
 
 Run route-fifth was stopped with its machine in the router's second pass; its
 figures are those after global routing (hold from one session with both

@@ -120,7 +120,8 @@ of medium severity in it, each with its failing case:
 
 The change was taken out again (commit 2181e51), so the RTL is as frozen and
 the power-up release stays a listed miss on the netlist. A third fix, which
-must meet the review's cases, is open. The reasoning that follows and the
+must meet the review's cases, is open. It is recorded in the run record
+"Third fix of the power-up release". The reasoning that follows and the
 fault rewrites belonged to the second fix.
 
 The reset-phase testbench now judges the power-up release (run -1) on the
