@@ -3114,6 +3114,106 @@ module tieq_tb;
     expect_mode = EXPECT_NONE;
   endtask
 
+  // Waits for a rising clk_reg edge after which the next one lies in the
+  // given sixteenth of the clk_div4 period
+  task automatic align_request(input int sixteenth);
+    real period;
+    real phase;
+    int  reference;
+    period = 4.0 * dsp_period_ns;
+    for (int n = 0; n < 100; n++) begin
+      @(posedge clk_reg);
+      reference = dsp_edge - dsp_edge % 4;
+      phase = $realtime + reg_period_ns - edge_time[reference % HISTORY];
+      phase = phase - period * $floor(phase / period);
+      if (phase >= period * sixteenth / 16.0 && phase < period * (sixteenth + 1) / 16.0)
+        return;
+    end
+    fail($sformatf("no clk_reg edge in sixteenth %0d of the clk_div4 period", sixteenth));
+  endtask
+
+  // A write to STEP cut by a dsp_rst_n pulse shorter than a clk_dsp cycle,
+  // and read back at once. The request meets clk_div4 in each sixteenth of
+  // its period, and the pulse falls in each of eight clk_dsp cycles from
+  // three clk_div4 periods after the request. A pulse whose one reset edge
+  // clears the acknowledge just after the front end took it makes reg_ack
+  // rise after the release, and the clk_div4 side then does the write again
+  // while the host reads. The read must give the write, or the default if
+  // reg_ack rose before the release. Each cut first reads a marker from
+  // INNER, which a read answered by the repeat would return.
+  task automatic repeat_after_reset();
+    localparam int CUTS = 128;
+    logic [15:0] address;
+    logic [31:0] marker;
+    logic [31:0] written;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [31:0] unused;
+    realtime     lock_time;
+    realtime     written_rise;
+    real         meeting_ns;
+    int          write_outcome;
+    int          read_outcome;
+    int          pulse_edge;
+    int          meeting;
+    int          kept;
+    // A write held at the release is acknowledged three clk_div4 periods
+    // after it, and the host's next request is taken on an acknowledge
+    // sampled four clk_reg cycles after reg_ack rose
+    meeting_ns = 12.0 * dsp_period_ns - 4.0 * reg_period_ns;
+    meeting = 0;
+    kept = 0;
+
+    for (int k = 0; k < CUTS; k++) begin
+      address = INNER + 16'(k % 32);
+      marker = 32'h5a5a_0000 | 32'(k);
+      reg_write(address, marker);
+      reg_expect(address, marker, 32'hffff_ffff, "marker before a cut write to STEP");
+      written = 32'h0000_4000 | 32'(64 * (k % 64) + 32);
+      align_request(k % 16);
+      fork
+        begin
+          access_waits = 1'b1;
+          access_limit = 1000;
+          port_access(1'b1, STEP, written, unused, write_outcome);
+          written_rise = acknowledge_rise_time;
+          port_access(1'b0, STEP, 32'h0, data, read_outcome);
+          access_waits = 1'b0;
+          access_limit = 100;
+        end
+        begin
+          @(posedge reg_req);
+          pulse_edge = round_up4(next_edge()) + 12 + k / 16;
+          wait_until_edge(pulse_edge);
+          #(dsp_period_ns * 0.3);
+          dsp_reset_assert();
+          #(dsp_period_ns * 0.5);
+          dsp_reset_release();
+        end
+      join
+      wait_locked();
+      lock_time = edge_time[lock_b % HISTORY];
+      if (write_outcome != ACCESS_DONE || read_outcome != ACCESS_DONE)
+        fail($sformatf("cut %0d: write to STEP %s, read-back %s", k, outcome_text(write_outcome), outcome_text(read_outcome)));
+
+      // Judged by the rise of the write's reg_ack against the release
+      expected = written_rise > lock_time ? written : STEP_RESET;
+      if (written_rise > lock_time)
+        kept++;
+      if (written_rise > lock_time && written_rise < lock_time + meeting_ns)
+        meeting++;
+      if ((data & 32'hffff) !== (expected & 32'hffff))
+        fail($sformatf("cut %0d: STEP read just after the cut write gives %08h, expected %08h (its reg_ack %0.1f ns after the release)",
+                       k, data, expected, written_rise - lock_time));
+      reg_expect(STEP, expected, 32'h0000_ffff, "STEP after a cut write and its read-back");
+    end
+    note($sformatf("%0d writes to STEP cut by dsp_rst_n: %0d acknowledged after the divided domains left reset, %0d within %0.2f ns of it, where the repeat meets the read",
+                   CUTS, kept, meeting, meeting_ns));
+    if (meeting == 0)
+      fail("no cut write to STEP was acknowledged early enough after the release for its repeat to meet the read");
+    reg_write(STEP, STEP_RESET);
+  endtask
+
   // Two clk_reg cycles in, a third while the previous acknowledge is still high
   // (it falls within three clk_div4 cycles, sampled four clk_reg cycles on), eight
   // clk_div4 cycles, three clk_reg cycles back, and the falling-edge sample of reg_ack
@@ -3128,6 +3228,7 @@ module tieq_tb;
     collide_shadow();
     reset_edge_checks();
     collide_residuals();
+    repeat_after_reset();
     note($sformatf("longest accesses in clk_reg cycles: registers %0d, RESIDUAL %0d, INNER_SET %0d, FIR_SET %0d; %0d at most",
                    region_longest[0], region_longest[1], region_longest[2], region_longest[3], access_max));
     note($sformatf("accesses over %0d cycles: registers %0d, RESIDUAL %0d, INNER_SET %0d, FIR_SET %0d",
