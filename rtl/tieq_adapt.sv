@@ -64,11 +64,11 @@ module tieq_adapt #(
   logic [63:0]      restore_fir_data;
   logic             restore_done;
 
-  logic             request;
+  logic [1:0]       request;
   logic [15:0]      held_address;
   logic             held_write;
   logic [31:0]      held_wdata;
-  logic             acknowledge;
+  logic [1:0]       acknowledge;
   logic [31:0]      read_data;
 
   logic [31:0]      port_wdata;

@@ -7,11 +7,11 @@ module tieq_regfile (
   input  logic        rst_div,
   input  logic        scan_en,
 
-  input  logic        request,
+  input  logic [1:0]  request,
   input  logic [15:0] held_address,
   input  logic        held_write,
   input  logic [31:0] held_wdata,
-  output logic        acknowledge,
+  output logic [1:0]  acknowledge,
   output logic [31:0] read_data,
 
   input  logic        load_issue,
@@ -57,15 +57,18 @@ module tieq_regfile (
   // Request capture
   // --------------------------------------------------------------------------
 
-  logic        request_sync;
+  logic [1:0]  request_sync;
   logic [1:0]  state;
   logic        capture;
   logic        clk_command;
+  logic        command_tag;
   logic [15:0] command_address;
   logic        command_write;
   logic [31:0] command_wdata;
 
-  tieq_sync u_request_sync (
+  tieq_sync #(
+    .WIDTH (2)
+  ) u_request_sync (
     .clk (clk_div4),
     .d   (request),
     .q   (request_sync)
@@ -74,11 +77,13 @@ module tieq_regfile (
   // The synchronizer has no reset, so at the first edge after the release
   // it still shows the request from before the reset, or an unknown after
   // power-up. That edge is skipped. A request then counts only if it was
-  // high at the last reset edge, which holds exactly when its reg_ack rises
-  // after that edge, because the front end lowers the request as it raises
-  // reg_ack.
-  logic request_armed;
-  logic request_seen;
+  // high at the last reset edge, which holds when its reg_ack rises after
+  // that edge, because the front end lowers the request as it raises
+  // reg_ack. A request that falls within the aperture of the first stage at
+  // that edge can go either way.
+  logic       request_armed;
+  logic [1:0] request_seen;
+  logic       request_pending;
 
   always_ff @(posedge clk_div4) begin
     if (rst_div) begin
@@ -88,13 +93,15 @@ module tieq_regfile (
     end
   end
 
-  assign request_seen = request_sync & request_armed;
+  assign request_seen    = request_sync & {2{request_armed}};
+  assign request_pending = |request_seen;
 
-  // The held address, flag and data stay unchanged while the request is
+  // The held address, flag and data stay unchanged while a request is
   // high, so one capture on the synchronized level is safe. The capture
   // has no reset and its gate is not opened by one, so that it never
-  // samples the other domain unqualified.
-  assign capture = (state == STATE_IDLE) & request_seen & ~rst_div;
+  // samples the other domain unqualified. The front end never has both
+  // requests high, and command_tag keeps the pair of the one taken.
+  assign capture = (state == STATE_IDLE) & request_pending & ~rst_div;
 
   tieq_clock_gate u_command_gate (
     .clk         (clk_div4),
@@ -104,6 +111,7 @@ module tieq_regfile (
   );
 
   always_ff @(posedge clk_command) begin
+    command_tag     <= request_seen[1];
     command_address <= held_address;
     command_write   <= held_write;
     command_wdata   <= held_wdata;
@@ -194,11 +202,11 @@ module tieq_regfile (
     if (rst_div) begin
       state       <= STATE_IDLE;
       issued      <= 1'b0;
-      acknowledge <= 1'b0;
+      acknowledge <= 2'b00;
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (request_seen) begin
+          if (request_pending) begin
             state <= STATE_BUSY;
           end
         end
@@ -209,13 +217,13 @@ module tieq_regfile (
           if (done) begin
             state       <= STATE_ACK;
             issued      <= 1'b0;
-            acknowledge <= 1'b1;
+            acknowledge <= {command_tag, ~command_tag};
           end
         end
         default: begin
-          if (!request_sync) begin
+          if (!request_sync[command_tag]) begin
             state       <= STATE_IDLE;
-            acknowledge <= 1'b0;
+            acknowledge <= 2'b00;
           end
         end
       endcase

@@ -18,11 +18,11 @@ module tieq_regport (
   input  logic        status_locked,
   input  logic        status_frame_error,
 
-  output logic        request,
+  output logic [1:0]  request,
   output logic [15:0] held_address,
   output logic        held_write,
   output logic [31:0] held_wdata,
-  input  logic        acknowledge,
+  input  logic [1:0]  acknowledge,
   input  logic [31:0] read_data
 );
 
@@ -38,7 +38,7 @@ module tieq_regport (
 
   logic       rst_reg;
   logic [2:0] status_sync;
-  logic       acknowledge_sync;
+  logic [1:0] acknowledge_sync;
 
   tieq_reset_sync u_reset_sync (
     .clk         (clk_reg),
@@ -54,7 +54,9 @@ module tieq_regport (
     .q   (status_sync)
   );
 
-  tieq_sync u_ack_sync (
+  tieq_sync #(
+    .WIDTH (2)
+  ) u_ack_sync (
     .clk (clk_reg),
     .d   (acknowledge),
     .q   (acknowledge_sync)
@@ -88,23 +90,33 @@ module tieq_regport (
   // --------------------------------------------------------------------------
 
   // After a reset the front end waits 16 cycles, longer than the slowest
-  // access, and then for the returned acknowledge to fall. An access that the
+  // access, and then for the returned acknowledges to fall. An access that the
   // clk_div4 side took before the reset therefore never answers a new one.
+  //
+  // Forwarded accesses alternate between two request and acknowledge pairs,
+  // chosen by access_tag, and only the pair of the current access answers it.
+  // After a dsp_rst_n the clk_div4 side may repeat an access that was already
+  // answered. The repeat acknowledges on the pair of that access, never on
+  // the pair of the next one.
   logic [2:0] state;
   logic [3:0] wait_count;
+  logic       access_tag;
+  logic       acknowledge_own;
   logic       accept_status;
   logic       accept_forward;
   logic       answer_forward;
 
-  assign accept_status  = (state == STATE_IDLE) & req_in & (address_in == 16'd0);
-  assign accept_forward = (state == STATE_IDLE) & req_in & (address_in != 16'd0) & ~acknowledge_sync;
-  assign answer_forward = (state == STATE_BUSY) & acknowledge_sync;
+  assign acknowledge_own = access_tag ? acknowledge_sync[1] : acknowledge_sync[0];
+  assign accept_status   = (state == STATE_IDLE) & req_in & (address_in == 16'd0);
+  assign accept_forward  = (state == STATE_IDLE) & req_in & (address_in != 16'd0) & ~(|acknowledge_sync);
+  assign answer_forward  = (state == STATE_BUSY) & acknowledge_own;
 
   always_ff @(posedge clk_reg) begin
     if (rst_reg) begin
       state      <= STATE_WAIT_RESET;
       wait_count <= 4'd0;
-      request    <= 1'b0;
+      access_tag <= 1'b0;
+      request    <= 2'b00;
       reg_ack    <= 1'b0;
     end else begin
       case (state)
@@ -115,7 +127,7 @@ module tieq_regport (
           end
         end
         STATE_WAIT_ACK: begin
-          if (!acknowledge_sync) begin
+          if (!(|acknowledge_sync)) begin
             state <= STATE_IDLE;
           end
         end
@@ -124,13 +136,14 @@ module tieq_regport (
             reg_ack <= 1'b1;
             state   <= STATE_DONE;
           end else if (accept_forward) begin
-            request <= 1'b1;
-            state   <= STATE_BUSY;
+            access_tag <= ~access_tag;
+            request    <= {~access_tag, access_tag};
+            state      <= STATE_BUSY;
           end
         end
         STATE_BUSY: begin
-          if (acknowledge_sync) begin
-            request <= 1'b0;
+          if (acknowledge_own) begin
+            request <= 2'b00;
             reg_ack <= 1'b1;
             state   <= STATE_DONE;
           end

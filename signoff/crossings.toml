@@ -32,13 +32,13 @@ reason = "STATUS bits 0 to 2 (divided domains in reset, locked, frame error) are
 scheme = "synchroniser"
 from   = ["u_adapt.u_regport.request"]
 to     = ["u_adapt.u_regfile.u_request_sync.first_stage"]
-reason = "four-phase request level of the register port; the clk_div4 side acts on its two-stage synchronized copy"
+reason = "four-phase request levels of the register port's two access pairs; the front end raises one only after the other has fallen, so the pair changes one bit at a time, and the clk_div4 side acts on its two-stage synchronized copy"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_adapt.u_regfile.acknowledge"]
 to     = ["u_adapt.u_regport.u_ack_sync.first_stage"]
-reason = "four-phase acknowledge level of the clk_div4 side; the front end acts on its two-stage synchronized copy"
+reason = "four-phase acknowledge levels of the clk_div4 side, one for each access pair; it raises one only after the other has fallen, so the pair changes one bit at a time, and the front end acts on its two-stage synchronized copy"
 
 # --------------------------------------------------------------------------
 # Register port: held words
