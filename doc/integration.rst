@@ -443,8 +443,8 @@ A start from power-up runs as follows:
    because the word whose older cycle is f + 4 is launched at E(f + 18) and
    captured two cycles later.
 5. Release reg_rst_n, before or after dsp_rst_n. The front end takes its first
-   request 16 clk_reg cycles after its reset ends, once the returned
-   acknowledge reads low (interface datasheet, section 6).
+   request 16 clk_reg cycles after its reset ends, once both returned
+   acknowledges read low (interface datasheet, section 6).
 6. Read STATUS until bit 1 (locked) is 1 and bit 0 (DSP in reset) is 0. Every
    other address waits for reg_ack until then, and for ever if adc_frame never
    comes.
@@ -481,9 +481,11 @@ mid-traffic returns the coefficients to their defaults and abandons an
 adaptation pass (specification, section 6.1). A write cut by reg_rst_n is done
 whole or not at all. A write cut by dsp_rst_n is done again after the divided
 domains leave reset only if its reg_ack had not risen before they left it
-(interface datasheet, section 6). In a four-state simulation of the chip,
-acq_phase, acq_frame and acq_data are unknown from power-up until the first
-lock, because the divider has no reset.
+(interface datasheet, section 6). That repeat can come after the write's
+reg_ack, while the host starts the next access, and it never answers that
+access. In a four-state simulation of the chip, acq_phase, acq_frame and
+acq_data are unknown from power-up until the first lock, because the divider
+has no reset.
 
 8. Register port
 ================

@@ -64,9 +64,11 @@ The port is a four-phase handshake synchronous to clk_reg at the pins:
 The clk_reg front end answers the STATUS word by itself. Every other address is
 passed to the clk_div4 side through a two-stage synchronizer, with the address,
 write flag and write data held in registers that have no reset. The read data
-comes back the same way. The clk_div4 side acts on the synchronized request
-level and raises its acknowledge when the access is done, then lowers it once
-the request has fallen.
+comes back the same way. Forwarded accesses alternate between two request and
+acknowledge pairs. The clk_div4 side acts on the synchronized request levels
+and raises the acknowledge of the pair that it took when the access is done,
+then lowers it once that request has fallen. The front end takes only the
+acknowledge of the pair of its current access.
 
 4. Register map
 ===============
@@ -169,12 +171,13 @@ reg_rst_n during an access                 the reset takes effect at the second
                                            has taken, so a write is done whole
                                            or not at all, and reg_ack is low
 First request after reg_rst_n ends         accepted after 16 clk_reg cycles and
-                                           once the returned acknowledge reads
+                                           once both returned acknowledges read
                                            low, so no old acknowledge answers it
 dsp_rst_n during an access                 not done again if reg_ack rose
                                            before the divided domains left
                                            reset, else done again after they
-                                           leave it (a write twice, same
+                                           leave it, also when reg_ack has
+                                           already risen (a write twice, same
                                            result)
 Request to STATUS, any time                answered by the front end
 Request to other addresses while the       waits; reg_ack rises once the
@@ -191,13 +194,22 @@ The div4 side forgets an access that it has not answered when the divided
 domains are reset. Its request synchronizer has no reset, so at the first
 clk_div4 edge after E(b), the last edge of the reset (specification, section
 5.2), it still holds the request from before the reset, or an unknown level
-after power-up. The div4 side takes no request at that edge. It takes a request
-only if the request was high at E(b), and the front end lowers the request at
-the clk_reg edge at which it raises reg_ack. A write whose reg_ack rose before
-E(b) is therefore not done again, so a register or shadow word holds its
-default after the reset and a memory word keeps the write. A write whose
-reg_ack rises after E(b) is in place. A request held over the reset can take
-one clk_div4 cycle more than the table below gives.
+after power-up. The div4 side takes no request at that edge. A request held
+over the reset is taken, at the second clk_div4 edge after E(b), only if it was
+still high at E(b). A request that falls within the aperture of the
+synchronizer at E(b) may be taken or not. From that capture edge on, the
+access passes the remaining stages of the table below.
+
+The front end lowers the request at the clk_reg edge at which it raises reg_ack.
+A write whose reg_ack rose before E(b) is therefore not done again, so a
+register or shadow word holds its default after the reset and a memory word
+keeps the write. A write whose reg_ack rises after E(b) is done after the
+reset, a second time if the div4 side had already done it. This includes a
+write that the div4 side acknowledged just before the reset, when that
+acknowledge reaches reg_ack only after E(b). Such a write is repeated after its
+reg_ack, and the host may already have started the next access. The repeat acknowledges on the pair of the write, so it never answers
+the next access. That access waits for its own acknowledge, and so for the rest
+of the repeat beyond what the table below gives.
 
 The wait of 16 clk_reg cycles after reg_rst_n must outlast the longest access.
 An access from reg_req to reg_ack passes the stages in the following table. Each
@@ -215,8 +227,8 @@ Acknowledge synchronizer                         clk_reg   2
 reg_ack register                                 clk_reg   1
 ===============================================  ========  ======
 
-The request register takes the second cycle when the acknowledge of the previous
-access still reads high. The clk_div4 side lowers that acknowledge within three
+The request register takes the second cycle when a returned acknowledge
+still reads high. The clk_div4 side lowers that acknowledge within three
 clk_div4 cycles after reg_ack rises, and the front end samples it for the next
 request four clk_reg cycles after that edge at the earliest. The second cycle is
 therefore taken only when three clk_div4 cycles are longer than four clk_reg
