@@ -233,9 +233,55 @@ No.  Case                                                  Third fix
                                                            keeps its frozen text
 ===  ====================================================  ====================================================
 
-The third fix has had no independent review. One weakness of the port, which
-the frozen RTL shares, stays open. A read cut by a dsp_rst_n shorter than
+The third fix was reviewed once, against the requirements, the specification,
+the datasheets and the RTL. The review ran nothing. The following table gives
+its three findings and the action taken on each.
+
+===  ====================================================  ========  ====================================================
+No.  Finding                                               Severity  Action
+===  ====================================================  ========  ====================================================
+1    A write that the div4 side acknowledged just before   Medium    Forwarded accesses now alternate between two request
+     a dsp_rst_n can reach reg_ack only after E(b). The              and acknowledge pairs, and only the pair of the
+     div4 side then does it again after its reg_ack, and             current access answers it, so the repeat never
+     the acknowledge of that repeat answers the host's               answers the next access (interface datasheet,
+     next access, so a read returns the old word of the              section 3). Bench run ``test=collide`` cuts 128
+     read data register. The case was clk_dsp 4 ns and a             writes to STEP and reads STEP back at once. It
+     host that samples reg_ack at clk_reg edges                      failed in 6 cuts on the third fix, in 55 on the
+                                                                     frozen RTL, and passes with the pairs. The review's
+                                                                     one-bit tag returned beside the acknowledge was not
+                                                                     taken. By reasoning, the div4 side would then stay
+                                                                     in its acknowledge for the repeat while the next
+                                                                     request is high, and the port would hang when the
+                                                                     host's next request comes before the repeat is
+                                                                     acknowledged
+2    "It takes a request only if the request was high at   Low       Section 6 says that a request held over the reset is
+     E(b)" is wrong for a request that rises after E(b),             taken at the second clk_div4 edge after E(b) only if
+     and "exactly" in the RTL comment ignores the                    it was still high at E(b), and that one falling
+     synchronizer's aperture at E(b)                                 within the aperture at E(b) may be taken or not. The
+                                                                     RTL comment says the same
+3    "One clk_div4 cycle more than the table below gives"  Low       Section 6 gives the capture edge, the second
+     has no reference point                                          clk_div4 edge after E(b), from which the remaining
+                                                                     stages of the access table apply
+===  ====================================================  ========  ====================================================
+
+The review did not examine the top-level wiring of rst_div and clk_div4 to the
+port, the modules behind it, the cell models under an unknown clock, the
+netlist of request_seen, clk_dsp periods above 5 ns, scan mode or the
+constraints. None of them was examined for the change either. The four-state
+and reset-phase simulations and the crossings check ran on the floorplan-stage
+netlist, which contains the wiring, the cell models and the netlist of the
+port, without a review of them (run record "Third fix of the power-up
+release", section 4).
+
+Two weaknesses of the port stay open. A read cut by a dsp_rst_n shorter than
 about two clk_reg cycles can be answered just after E(b) with the value from
 before the reset, because the div4 side answered it before the reset and the
-acknowledge reaches reg_ack only after E(b). The interface datasheet says
-that such an access is done again.
+acknowledge reaches reg_ack only after E(b). The interface datasheet says that
+such an access is done again. The second weakness was found by reasoning and
+has not been simulated. A request held over the reset is captured at the second
+clk_div4 edge after E(b) from its level at E(b). If its reg_ack rose just after
+E(b) and the host's next request is taken within those two clk_div4 periods,
+the capture can meet the change of the held words. That needs two clk_div4
+periods longer than two clk_reg cycles for the fastest host (clk_dsp above
+2.5 ns at a 10 ns clk_reg), or longer than four for a host that samples reg_ack
+at clk_reg edges (above 5 ns). The frozen RTL and the third fix share it.

@@ -30,6 +30,7 @@ route-sixth                 d6470cd  GDS, sign-off    +84.3     0           -69.
 floorplan-sync-clear        7bffd44  floorplan        n/a       n/a         n/a       n/a       n/a        n/a
 floorplan-phase-load        8d26039  floorplan        n/a       n/a         n/a       n/a       n/a        n/a
 floorplan-skip-first-edge   1908ab4  floorplan        n/a       n/a         n/a       n/a       n/a        n/a
+floorplan-access-pairs      8622d49  floorplan        n/a       n/a         n/a       n/a       n/a        n/a
 port-drivers-grt            0cb931f  global route     +13.8     0           -102.7    0         n/a        n/a
 grid-5p4                    e3a8285  router pass 0    +44.3     0           -198.2    0         18,213     n/a
 route-seventh-grouped       9d8342f  global route     n/a       n/a         n/a       over      n/a        n/a
@@ -61,7 +62,8 @@ Runs floorplan-sync-clear and floorplan-phase-load took the RTL with the
 cleared request synchronizer, and then with the phase counter loaded in
 reset, to the floorplan stage only, for the netlist simulations of
 reset_phase_netlist.rst. Run floorplan-skip-first-edge did the same for the
-register port that skips its first clk_div4 edge after the reset
+register port that skips its first clk_div4 edge after the reset, and run
+floorplan-access-pairs for the port with two request and acknowledge pairs
 (reset_fix_third.rst).
 
 Run route-fifth was stopped with its machine in the router's second pass; its
