@@ -285,3 +285,27 @@ the capture can meet the change of the held words. That needs two clk_div4
 periods longer than two clk_reg cycles for the fastest host (clk_dsp above
 2.5 ns at a 10 ns clk_reg), or longer than four for a host that samples reg_ack
 at clk_reg edges (above 5 ns). The frozen RTL and the third fix share it.
+
+The fix with the two pairs was reviewed a second time, again against the
+requirements, the specification, the datasheets and the RTL alone, without
+simulation. The following table gives its five findings and the action taken
+on each.
+
+===  ====================================================  ========  ====================================================
+No.  Finding                                               Severity  Action
+===  ====================================================  ========  ====================================================
+1    A read that dsp_rst_n cuts after the div4 side        Medium    Open. The interface datasheet, section 6, now says
+     acknowledged it, whose reg_ack rises only after                 that such a read can return a mixed word and that
+     E(b), is repeated, and the repeat can change the                software must not rely on a read that overlaps
+     read word 0.1 ns before the front end takes it (case            dsp_rst_n. The frozen RTL has the same hole. The
+     at clk_dsp 1 ns and clk_reg 10 ns), so the read                 review's fix, a count of about ten clk_div4 edges
+     returns a word mixed from the value before and after            after E(b) before the div4 side takes a request held
+     the reset                                                       over the reset, is neither made nor simulated
+2    "Such a write is repeated after its reg_ack" is not   Low       Section 6 says "after the reset, possibly after its
+     exact: the repeat can come before it                            reg_ack"
+3    The dsp_rst_n row is wrong when reg_rst_n lowers the  Low       The row names that exception
+     request before E(b)
+4    The synchronizer holds the request sampled during     Low       Section 6 says so, and that it reads unknown only
+     the reset, not the one from before it                           in a four-state simulation until the lock
+5    Specification section 11 lists no row for the change  Low       Row added
+===  ====================================================  ========  ====================================================

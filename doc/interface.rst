@@ -178,7 +178,8 @@ dsp_rst_n during an access                 not done again if reg_ack rose
                                            reset, else done again after they
                                            leave it, also when reg_ack has
                                            already risen (a write twice, same
-                                           result)
+                                           result), unless reg_rst_n lowered
+                                           the request before then (row above)
 Request to STATUS, any time                answered by the front end
 Request to other addresses while the       waits; reg_ack rises once the
 divided domains are in reset               divided domains leave reset
@@ -193,8 +194,8 @@ answered, and it shows DSP in reset, not locked.
 The div4 side forgets an access that it has not answered when the divided
 domains are reset. Its request synchronizer has no reset, so at the first
 clk_div4 edge after E(b), the last edge of the reset (specification, section
-5.2), it still holds the request from before the reset, or an unknown level
-after power-up. The div4 side takes no request at that edge. A request held
+5.2), it holds the request sampled during the reset, which a four-state
+simulation shows as unknown after power-up until the lock. The div4 side takes no request at that edge. A request held
 over the reset is taken, at the second clk_div4 edge after E(b), only if it was
 still high at E(b). A request that falls within the aperture of the
 synchronizer at E(b) may be taken or not. From that capture edge on, the
@@ -206,10 +207,17 @@ register or shadow word holds its default after the reset and a memory word
 keeps the write. A write whose reg_ack rises after E(b) is done after the
 reset, a second time if the div4 side had already done it. This includes a
 write that the div4 side acknowledged just before the reset, when that
-acknowledge reaches reg_ack only after E(b). Such a write is repeated after its
-reg_ack, and the host may already have started the next access. The repeat acknowledges on the pair of the write, so it never answers
+acknowledge reaches reg_ack only after E(b). Such a write is repeated after the reset,
+possibly after its reg_ack, and the host may already have started the next
+access. The repeat acknowledges on the pair of the write, so it never answers
 the next access. That access waits for its own acknowledge, and so for the rest
 of the repeat beyond what the table below gives.
+
+A read cut by dsp_rst_n after the div4 side has acknowledged it, whose reg_ack
+rises only after E(b), is repeated in the same way. The repeat can change the
+returned read word within a clk_reg cycle of the edge at which the front end
+takes it, so such a read can return a word mixed from the value before and
+after the reset. Software must not rely on a read that overlaps dsp_rst_n.
 
 The wait of 16 clk_reg cycles after reg_rst_n must outlast the longest access.
 An access from reg_req to reg_ack passes the stages in the following table. Each

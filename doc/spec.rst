@@ -623,4 +623,15 @@ sample itself (DR-14)            difference made the adaptation drift on planted
                                  of section 8.3 and the layout of run
                                  route-fifth come from the RTL after this
                                  change.
+Register port skips its first    The four-state simulation of the netlist left
+clk_div4 edge after the          acq_data unknown and a status read unanswered
+divided-domain reset, and        after the first release from power-up, because
+forwarded accesses alternate     the clk_div4 side took its unreset request
+between two request and          synchronizer's level at the first edge. Made in
+acknowledge pairs                rtl/tieq_regfile.sv and rtl/tieq_regport.sv
+                                 (width hunk in rtl/tieq_adapt.sv): request_armed
+                                 masks that edge, and the pair of an access
+                                 answers only that access, so a repeat after
+                                 dsp_rst_n never answers the next one (design
+                                 review record, section 6).
 ===============================  ==================================================
