@@ -61,6 +61,12 @@ module tieq_tb;
   localparam int SOURCE_STREAM   = 1;
   localparam int SOURCE_PERIODIC = 2;
 
+  // adc_frame patterns inside a reset
+  localparam int FRAMES_PERIODIC = 0;
+  localparam int FRAMES_HIGH     = 1;
+  localparam int FRAMES_EVERY3   = 2;
+  localparam int FRAMES_NONE     = 3;
+
   // Access outcomes
   localparam int ACCESS_DONE    = 0;
   localparam int ACCESS_TIMEOUT = 1;
@@ -373,6 +379,9 @@ module tieq_tb;
   int          frame_off_from = NEVER;
   int          frame_off_to = NEVER;
   int          extra_frame_at = NEVER;
+  int          frame_pattern = FRAMES_PERIODIC;
+  int          pattern_from = NEVER;
+  int          pattern_to = NEVER;
 
   logic [79:0] hist_data [HISTORY];
   int          hist_line [HISTORY];
@@ -382,6 +391,14 @@ module tieq_tb;
   function automatic bit frame_at(input int n);
     if (n == extra_frame_at)
       return 1'b1;
+    if (n >= pattern_from && n < pattern_to) begin
+      case (frame_pattern)
+        FRAMES_HIGH:   return 1'b1;
+        FRAMES_EVERY3: return (n - pattern_from) % 3 == 0;
+        FRAMES_NONE:   return 1'b0;
+        default: ;
+      endcase
+    end
     if (n < frame_from || n % 4 != 0)
       return 1'b0;
     return !(n >= frame_off_from && n < frame_off_to);
@@ -733,6 +750,9 @@ module tieq_tb;
   int           phase_errors = 0;
   int           valid_errors = 0;
   int           short_periods = 0;
+  int           phase_low_run = 0;
+  int           stopped_clocks = 0;
+  bit           divider_known = 1'b0;
   bit           previous_phase = 1'b0;
 
   function automatic int latency_ps(input int capture_edge, input int input_edge);
@@ -920,6 +940,19 @@ module tieq_tb;
         fail($sformatf("acq_phase high in two clk_dsp cycles in a row at edge %0d, a clk_div2 period shortened", e));
     end
 
+    // clk_div2 keeps running through every reset once the phase is known.
+    // The lock lengthens a period by at most two clk_dsp cycles.
+    if (divider_known) begin
+      if (acq_phase === 1'b1)
+        phase_low_run = 0;
+      else
+        phase_low_run++;
+      if (phase_low_run == 4) begin
+        if (stopped_clocks++ < 5)
+          fail($sformatf("acq_phase not high in four clk_dsp cycles up to edge %0d, clk_div2 stopped", e));
+      end
+    end
+
     // Edges from dsp_rst_n to the fall of acq_valid
     if (reset_fall_edge >= 0 && acq_valid === 1'b0) begin
       if (e - reset_fall_edge > valid_fall_max)
@@ -953,6 +986,7 @@ module tieq_tb;
 
     // Locked: phase, valid, frame and data
     if (lock_b >= 0 && e >= lock_b) begin
+      divider_known = 1'b1;
       if (acq_phase !== e[0]) begin
         if (phase_errors++ < 5)
           fail($sformatf("acq_phase %b at edge %0d, frames start at edges that are multiples of 4", acq_phase, e));
@@ -1084,9 +1118,14 @@ module tieq_tb;
   int          idle_edge = -1;
   realtime     request_time = 0;
   realtime     acknowledge_time = 0;
+  realtime     acknowledge_rise_time = 0;
+  realtime     reg_ack_rose = 0;
   int          request_edge = 0;
   int          acknowledge_edge = 0;
   int          accesses = 0;
+
+  always @(posedge reg_ack)
+    reg_ack_rose = $realtime;
 
   function automatic void open_switch();
     switching = 1'b1;
@@ -1162,6 +1201,7 @@ module tieq_tb;
       return;
     read_data = reg_rdata;
     acknowledge_time = $realtime;
+    acknowledge_rise_time = reg_ack_rose;
     acknowledge_edge = next_edge() - 1;
     last_acked = 1'b1;
     if (!access_waits && !port_reset_seen) begin
@@ -1982,7 +2022,7 @@ module tieq_tb;
     reg_read(INNER + 16'd5, data);
     access_waits = 1'b0;
     wait_locked();
-    if (acknowledge_time < edge_time[lock_b % HISTORY])
+    if (acknowledge_rise_time < edge_time[lock_b % HISTORY])
       fail("read held over dsp_rst_n was answered before the divided domains left reset");
     if (data !== 32'h0)
       fail($sformatf("INNER 5 reads %08h after dsp_rst_n, default 0", data));
@@ -2011,7 +2051,7 @@ module tieq_tb;
           dsp_reset_release();
         end
       join
-      written_late = acknowledge_time;
+      written_late = acknowledge_rise_time;
       reset_time = reset_time - request_time;
       wait_locked();
       lock_time = edge_time[lock_b % HISTORY];
@@ -2055,6 +2095,81 @@ module tieq_tb;
     note($sformatf("acq_valid low at most %0d clk_dsp edges after dsp_rst_n fell", valid_fall_max));
     if (phase_seen[1] + phase_seen[2] + phase_seen[3] != 0)
       fail("divider phase differs between releases");
+    wait_dsp(100);
+  endtask
+
+  // dsp_rst_n cutting a write whose acknowledge is in flight, with adc_frame
+  // periodic, held high, every three cycles or absent during the reset. A
+  // write whose reg_ack rose before the divided domains left reset must be
+  // undone by it, and one whose reg_ack rose after must be in place.
+  task automatic test_reset_frames();
+    localparam int CUTS = 40;
+    string       pattern_name [4];
+    logic [15:0] address;
+    logic [31:0] written;
+    realtime     lock_time;
+    realtime     written_rise;
+    int          undone;
+    int          kept;
+    int          near_release;
+    pattern_name = '{"periodic", "held high", "every three cycles", "absent"};
+    near_release = 0;
+    start_workload();
+    wait_dsp(1500);
+
+    for (int pattern = FRAMES_PERIODIC; pattern <= FRAMES_NONE; pattern++) begin
+      undone = 0;
+      kept = 0;
+      for (int k = 0; k < CUTS; k++) begin
+        address = INNER + 16'((8 * pattern + k) % 32);
+        written = 32'h8421_0000 | 32'(256 * pattern + k + 1);
+        fork
+          begin
+            access_waits = 1'b1;
+            access_limit = 1000;
+            reg_write(address, written);
+            access_waits = 1'b0;
+            access_limit = 100;
+          end
+          begin
+            @(posedge reg_req);
+            #(24.0 + 0.36 * random_range(0, 100));
+            dsp_phase(0.3);
+            dsp_reset_assert();
+            frame_pattern = pattern;
+            pattern_from = next_edge();
+            pattern_to = NEVER;
+            wait_dsp(random_range(1, 12));
+            #(dsp_period_ns * (0.1 + 0.008 * random_range(0, 100)));
+            pattern_to = next_edge();
+            dsp_reset_release();
+          end
+        join
+        written_rise = acknowledge_rise_time;
+        wait_locked();
+        lock_time = edge_time[lock_b % HISTORY];
+        if (written_rise > lock_time) begin
+          reg_expect(address, written, 32'hffff_ffff,
+                     {"write acknowledged after the divided domains left reset, frames ", pattern_name[pattern]});
+          kept++;
+        end else begin
+          reg_expect(address, 32'h0, 32'hffff_ffff,
+                     {"write acknowledged before the divided domains left reset, frames ", pattern_name[pattern]});
+          undone++;
+          if (written_rise > lock_time - 4.0 * dsp_period_ns)
+            near_release++;
+        end
+      end
+      note($sformatf("adc_frame %s in reset: %0d cut writes acknowledged before the divided domains left reset, %0d after",
+                     pattern_name[pattern], undone, kept));
+    end
+    frame_pattern = FRAMES_PERIODIC;
+    pattern_from = NEVER;
+    note($sformatf("%0d writes acknowledged within one clk_div4 period before the divided domains left reset", near_release));
+    if (near_release == 0)
+      fail("no cut write was acknowledged within one clk_div4 period before the divided domains left reset");
+    check_status(3'b010, "after the cut writes");
+    expect_defaults("after the cut writes");
     wait_dsp(100);
   endtask
 
@@ -2296,7 +2411,7 @@ module tieq_tb;
         set_frame_from(first);
       end
     join
-    if (lock_b < 0 || acknowledge_time < edge_time[lock_b % HISTORY])
+    if (lock_b < 0 || acknowledge_rise_time < edge_time[lock_b % HISTORY])
       fail("read of CTRL was answered before the divided domains left reset");
     if (data !== 32'h0)
       fail($sformatf("CTRL reads %08h after the lock, default 0", data));
@@ -2999,6 +3114,106 @@ module tieq_tb;
     expect_mode = EXPECT_NONE;
   endtask
 
+  // Waits for a rising clk_reg edge after which the next one lies in the
+  // given sixteenth of the clk_div4 period
+  task automatic align_request(input int sixteenth);
+    real period;
+    real phase;
+    int  reference;
+    period = 4.0 * dsp_period_ns;
+    for (int n = 0; n < 100; n++) begin
+      @(posedge clk_reg);
+      reference = dsp_edge - dsp_edge % 4;
+      phase = $realtime + reg_period_ns - edge_time[reference % HISTORY];
+      phase = phase - period * $floor(phase / period);
+      if (phase >= period * sixteenth / 16.0 && phase < period * (sixteenth + 1) / 16.0)
+        return;
+    end
+    fail($sformatf("no clk_reg edge in sixteenth %0d of the clk_div4 period", sixteenth));
+  endtask
+
+  // A write to STEP cut by a dsp_rst_n pulse shorter than a clk_dsp cycle,
+  // and read back at once. The request meets clk_div4 in each sixteenth of
+  // its period, and the pulse falls in each of eight clk_dsp cycles from
+  // three clk_div4 periods after the request. A pulse whose one reset edge
+  // clears the acknowledge just after the front end took it makes reg_ack
+  // rise after the release, and the clk_div4 side then does the write again
+  // while the host reads. The read must give the write, or the default if
+  // reg_ack rose before the release. Each cut first reads a marker from
+  // INNER, which a read answered by the repeat would return.
+  task automatic repeat_after_reset();
+    localparam int CUTS = 128;
+    logic [15:0] address;
+    logic [31:0] marker;
+    logic [31:0] written;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [31:0] unused;
+    realtime     lock_time;
+    realtime     written_rise;
+    real         meeting_ns;
+    int          write_outcome;
+    int          read_outcome;
+    int          pulse_edge;
+    int          meeting;
+    int          kept;
+    // A write held at the release is acknowledged three clk_div4 periods
+    // after it, and the host's next request is taken on an acknowledge
+    // sampled four clk_reg cycles after reg_ack rose
+    meeting_ns = 12.0 * dsp_period_ns - 4.0 * reg_period_ns;
+    meeting = 0;
+    kept = 0;
+
+    for (int k = 0; k < CUTS; k++) begin
+      address = INNER + 16'(k % 32);
+      marker = 32'h5a5a_0000 | 32'(k);
+      reg_write(address, marker);
+      reg_expect(address, marker, 32'hffff_ffff, "marker before a cut write to STEP");
+      written = 32'h0000_4000 | 32'(64 * (k % 64) + 32);
+      align_request(k % 16);
+      fork
+        begin
+          access_waits = 1'b1;
+          access_limit = 1000;
+          port_access(1'b1, STEP, written, unused, write_outcome);
+          written_rise = acknowledge_rise_time;
+          port_access(1'b0, STEP, 32'h0, data, read_outcome);
+          access_waits = 1'b0;
+          access_limit = 100;
+        end
+        begin
+          @(posedge reg_req);
+          pulse_edge = round_up4(next_edge()) + 12 + k / 16;
+          wait_until_edge(pulse_edge);
+          #(dsp_period_ns * 0.3);
+          dsp_reset_assert();
+          #(dsp_period_ns * 0.5);
+          dsp_reset_release();
+        end
+      join
+      wait_locked();
+      lock_time = edge_time[lock_b % HISTORY];
+      if (write_outcome != ACCESS_DONE || read_outcome != ACCESS_DONE)
+        fail($sformatf("cut %0d: write to STEP %s, read-back %s", k, outcome_text(write_outcome), outcome_text(read_outcome)));
+
+      // Judged by the rise of the write's reg_ack against the release
+      expected = written_rise > lock_time ? written : STEP_RESET;
+      if (written_rise > lock_time)
+        kept++;
+      if (written_rise > lock_time && written_rise < lock_time + meeting_ns)
+        meeting++;
+      if ((data & 32'hffff) !== (expected & 32'hffff))
+        fail($sformatf("cut %0d: STEP read just after the cut write gives %08h, expected %08h (its reg_ack %0.1f ns after the release)",
+                       k, data, expected, written_rise - lock_time));
+      reg_expect(STEP, expected, 32'h0000_ffff, "STEP after a cut write and its read-back");
+    end
+    note($sformatf("%0d writes to STEP cut by dsp_rst_n: %0d acknowledged after the divided domains left reset, %0d within %0.2f ns of it, where the repeat meets the read",
+                   CUTS, kept, meeting, meeting_ns));
+    if (meeting == 0)
+      fail("no cut write to STEP was acknowledged early enough after the release for its repeat to meet the read");
+    reg_write(STEP, STEP_RESET);
+  endtask
+
   // Two clk_reg cycles in, a third while the previous acknowledge is still high
   // (it falls within three clk_div4 cycles, sampled four clk_reg cycles on), eight
   // clk_div4 cycles, three clk_reg cycles back, and the falling-edge sample of reg_ack
@@ -3013,6 +3228,7 @@ module tieq_tb;
     collide_shadow();
     reset_edge_checks();
     collide_residuals();
+    repeat_after_reset();
     note($sformatf("longest accesses in clk_reg cycles: registers %0d, RESIDUAL %0d, INNER_SET %0d, FIR_SET %0d; %0d at most",
                    region_longest[0], region_longest[1], region_longest[2], region_longest[3], access_max));
     note($sformatf("accesses over %0d cycles: registers %0d, RESIDUAL %0d, INNER_SET %0d, FIR_SET %0d",
@@ -3473,7 +3689,7 @@ module tieq_tb;
     if (test_name == "load_write")
       dsp_period_ns = 10.0 * dsp_period_ns;
     case (test_name)
-      "dsp_reset", "reg_reset", "frame", "load", "collide", "late_ack", "step_write": reg_period_ns = 10.03;
+      "dsp_reset", "reset_frames", "reg_reset", "frame", "load", "collide", "late_ack", "step_write": reg_period_ns = 10.03;
       default: reg_period_ns = 10.0;
     endcase
 
@@ -3502,6 +3718,7 @@ module tieq_tb;
         next_case("digits2", 0);
       end
       "dsp_reset":  test_dsp_reset();
+      "reset_frames": test_reset_frames();
       "reg_reset":  test_reg_reset();
       "frame":      test_frame();
       "load":       test_load();
