@@ -123,7 +123,53 @@ route against 719,578 um for the grid trial), from the longer scan chains,
 the 391 leaf siblings and the 510 clock delay cells over the same rows, but
 the parts were not separated.
 
-6. Not run
+6. Detailed routing to its end
+==============================
+
+The detailed route was started again on the same global-route database
+(build of commit 7238afd, stage inputs unchanged through commit e6fac00) at
+twelve threads, at 22:40, with nothing else changed and only two-thread
+trials and simulations beside it. ``make droute-passes``
+(scripts/droute_passes.py) reads the router's log into the following table.
+
+====  ==========  =======  =======  ==============================================================
+Pass  Violations  Minutes  Peak GB  Largest classes
+====  ==========  =======  =======  ==============================================================
+0     21,748      84.0     27.2     Recheck 7,535, eolKeepOut 6,532, Metal Spacing 2,950, Short 2,615
+1     2,278       134.9    31.9     eolKeepOut 879, Metal Spacing 457, Recheck 428, EOL 177
+====  ==========  =======  =======  ==============================================================
+
+M2 holds 48% of the violations after both passes. Route-sixth's passes took
+47, 65 and 44 minutes for 20,512, 2,235 and 1,326 violations. Here pass 0
+took 84 minutes for 6% more violations and pass 1 took 135 minutes for 2%
+more, so the time per pass grew far more than the count. The first pass
+stalled in two parts of the die (60% to 70% of the pass took 18.5 minutes,
+80% to 90% took 28.5). The router writes a database after each pass
+(droute_passes/drt_iterN.odb), so the next session can go on from the last
+one (``make route-resume DROUTE_PASS=N``, whose keeping of the wiring has
+not been measured).
+
+The router's report after pass 1 was mapped by ``make marker-map`` on the
+global-route database. Of the 2,278 markers, 1,104 are on M2, 447 on M3 and
+436 on M4, and 97% lie in the core away from the SRAMs. The following lines
+of the map point at what the later passes must clear.
+
+- M3 and M4 markers sit on the M5 stripes' via stacks: within 0.3 um of a
+  stripe lie 80% of the M3 spacing markers (ratio 4.79 against the row
+  area), 88% of the M3 shorts (5.24) and 74% of the M4 shorts (4.44).
+- Scan flops that abut another cell carry 2.73 times their share of
+  markers, against 0.45 with a gap. The abutting sides of the clock buffers
+  BUFx12f (4.82) and BUFx4f (4.54) and of ICGx4 (7.71) stand out as well.
+- Pin access at the inner inputs of the complex gates remains: OA211x2 B
+  (ratio 4.82), OA22x2 A2 (4.92), AO221x1 C (3.49), and the scan flop's SE
+  pin with 77.5% of that master's markers.
+- Bins of 60% to 80% cell density carry 2.4 times their share.
+
+These point at padding for the scan flop and the clock cells and at the
+complex gates, both changes of placement or synthesis that must be judged at
+the router's end.
+
+7. Not run
 ==========
 
 The ECO stage, the final database, the GDS, the whole sign-off run, the
