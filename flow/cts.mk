@@ -10,12 +10,7 @@
 # ps after the pin at SS on placement parasitics, against the 350 ps of the
 # specification. The root buffer (BUFx16f, SLVT) stays out of this list, or
 # the tree builder would skip the clk_dsp net.
-#
-# Hold is repaired to 5 ps here, not the placement's 15 ps: in one session
-# with both corners the divided clocks carry the slow corner's latency up to
-# their root gate at the fast corner too, which already overstates hold.
+
 CTS_SETTINGS = PRE_CTS_TCL=$(TIEQ_ROOT)/flow/cts.tcl \
-               HOLD_SLACK_MARGIN=5 \
-               TIEQ_HOLD_BUFFER_CAP='-max_buffer_percent 6' \
                CTS_ARGS='-sink_clustering_enable -sink_clustering_max_diameter 25 -sink_clustering_size 16 -repair_clock_nets -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}'
 

@@ -529,15 +529,11 @@ read_sdc $::env(TIEQ_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# A cap on hold buffers keeps this repair to a bounded run time; the ECO
-# stage repairs what is left on extracted parasitics. Reaching the cap is
-# an error of the resizer (RSZ-0060), which leaves its buffers in place.
-if {[catch {repair_timing_helper {*}[env_var_or_empty TIEQ_HOLD_BUFFER_CAP]} message]} {
-    if {![string match *RSZ-0060* $message]} {
-        error $message
-    }
-    utl::warn FLW 915 "post_cts.tcl: hold repair stopped at its buffer cap"
-}
+# Setup only. With both corners in this session the divided clocks carry
+# the slow latency up to their root gate at FF, and a hold repair here
+# spent its cap of 4,166 cells on misses that a session with one corner
+# does not see. The hold stage repairs hold one corner a session.
+repair_timing_helper -setup
 
 detailed_placement
 check_placement -verbose
