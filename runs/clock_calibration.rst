@@ -111,5 +111,18 @@ Gate outputs, guide / box      1.92        1.56
 
 The rule cost 73,000 um of global-route wire, not only on the clock: the
 signal nets that share M4 and M5 with the clock detoured as well. The tree
-stage now builds the tree without it (flow/cts.mk, ``-apply_ndr none``),
-in trial trialC from the tree stage on.
+stage now builds the tree without it (flow/cts.mk, ``-apply_ndr none``).
+Trial trialC ran that flow from the tree stage on, at commit 6a5d1e4. Its
+tree and hold stage came out as trialA's (705 and 5,057 hold cells, the same
+padding of 490 cells on 415 early clk_div4 leaves), because the tree stage's
+estimate does not see the rule, and its global route equals trialB's to the
+um (686,775 um, setup +39.4 ps, the same guide ratios).
+
+5. Not measured
+===============
+
+No route of trialC exists, so its clock figures on extraction are not
+known. The tree stage still pads early leaves on the placement estimate,
+which errs by the route's detours. Route-seventh's own comparison waits for
+its finished route (``make clock-compare`` on its database and sign-off's
+SPEF).
