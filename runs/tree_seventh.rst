@@ -75,7 +75,29 @@ clk_div2 361.1 ps and 63.5 ps. The clk_div4 skew at FF (87.9 ps) still
 misses 80 ps. Its early end is the shadow bank's gated leaves, which the
 padding step, measuring at SS, does not move enough at FF.
 
-4. Not measured here
+4. Later rows
+=============
+
+The following rows change the tree stage after route-seventh and were run
+from route-seventh's detailed placement through global routing
+(hold_classes.rst, clock_calibration.rst). They leave the tree's arrivals on
+the placement estimate as in route-seventh (clk_div4 skew 72.0 / 79.3 ps,
+crossing 86.1 / 77.6 ps, clk_div4 insertion 404.3 ps at SS), so the columns
+here give what they do change.
+
+====  ==================================================  ==========  =============  ===============
+Row   Change                                              Hold cells  Global route   Gate output
+                                                                      um             guide / box
+====  ==================================================  ==========  =============  ===============
+9     route-seventh (row 8 in its own flow)               8,404       770,912        1.98
+10    repair after the tree for setup only (trialA)       5,762       760,159        1.92
+11    row 10 and no non-default rule on the tree          5,762       686,775        1.56
+      (trialC)
+====  ==================================================  ==========  =============  ===============
+
+Row 11 is the tree stage of the next run.
+
+5. Not measured here
 ====================
 
 Clock slew was not read on these trials, since the placement estimate does
