@@ -28,24 +28,26 @@ commit ea90549, flow inputs of commit d6470cd, sign-off run at commit
 8cb2814), the last run that reached sign-off, unless a row names another run.
 "Sign-off" marks a figure of its whole `signoff` run. Run route-seventh (commit
 7238afd, section Status) changed the grid, the tree stage, the scan order,
-the hold stage and the port cells, and reached the router's first pass in
-this session; its figures stand in the last column where it measured them.
+the hold stage and the port cells, and its router reached pass 2; its
+figures stand in the last column where it measured them. The RTL and the
+tree stage have changed since (commits 2909025 and a729f4e), and no layout
+of the current main exists yet.
 
-| Target | Limit | Measured (route-sixth) | Run, commit | route-seventh, 7238afd |
+| Target | Limit | Measured (route-sixth) | Run, commit | route-seventh, 7238afd, or current main |
 |---|---|---|---|---|
-| Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | sign-off bench, route-sixth, 8cb2814 | RTL unchanged |
-| Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | sign-off bench, route-sixth, 8cb2814 | RTL unchanged |
-| Requests that meet (interface 5) | every row as documented | every row passes | sign-off bench (`test=collide` and the directed runs), route-sixth | RTL unchanged |
-| Divider phase over 100 resets | identical, 16,000 / 15,000 ps | identical on the RTL, release after power-up included; on the netlist the 100 resets pass and the release after power-up fails | `make reset-phase`, `make reset-phase-netlist`, route-sixth | not run |
-| Control outputs after reset, four-state | none unknown | none on the RTL; the final netlist fails (acq_data unknown with acq_valid high, no reg_ack) | `make xprop`, `make xprop-netlist`, route-sixth | not run |
-| Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | sign-off, route-sixth, 8cb2814 | RTL unchanged |
-| Coverage, lines and branches | 90% | 98.18% of lines, 95.49% of branches | sign-off, route-sixth, 8cb2814 | RTL unchanged |
+| Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | sign-off bench, route-sixth, 8cb2814 | 8,000 on the RTL of 8622d49 (register-port fix), sign-off function checks |
+| Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | sign-off bench, route-sixth, 8cb2814 | 16,000 / 15,000, RTL of 8622d49 |
+| Requests that meet (interface 5) | every row as documented | every row passes | sign-off bench (`test=collide` and the directed runs), route-sixth | every row passes, RTL of 8622d49; a read that overlaps dsp_rst_n can return a mixed word (interface 6, design review 6, open) |
+| Divider phase over 100 resets | identical, 16,000 / 15,000 ps | identical on the RTL, release after power-up included; on the netlist the 100 resets pass and the release after power-up fails | `make reset-phase`, `make reset-phase-netlist`, route-sixth | RTL of 8622d49: identical on the RTL and on the floorplan-stage netlist, power-up release included (runs/reset_fix_third.rst); no final netlist |
+| Control outputs after reset, four-state | none unknown | none on the RTL; the final netlist fails (acq_data unknown with acq_valid high, no reg_ack) | `make xprop`, `make xprop-netlist`, route-sixth | RTL of 8622d49: none unknown on the RTL and the floorplan-stage netlist in four adc_frame patterns; no final netlist |
+| Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | sign-off, route-sixth, 8cb2814 | 100%, 100% on the RTL of 8622d49 (19 of 20 control mutants by the design's own bench alone) |
+| Coverage, lines and branches | 90% | 98.18% of lines, 95.49% of branches | sign-off, route-sixth, 8cb2814 | 98.20% / 95.55%, RTL of 8622d49 |
 | Die area (goal) | 34,800 to 35,600 um2 | 34,861 um2 (248.778 x 140.130 um, core 1.80:1) | sign-off, route-sixth | same outline |
 | Setup at SS, routed | met | +84.3 ps (func), +671.8 ps (shift) | sign-off, route-sixth | +9.3 ps at global routing (flow, both corners in one session); not routed |
 | Hold at SS / TT / FF, routed | met | -50.0 / -59.3 / -69.5 ps, 88 / 239 / 463 endpoints | sign-off, route-sixth | not routed |
-| Hold cells | as few as the misses need | 8,251 (4,111 tree step, 4,140 hold stage) | route-sixth | 8,404 (4,166 and 4,238) |
-| Global-route overflow | 0 | 0 | route-sixth | 0 after the first route; four gcells one track over after the repair, left to the router |
-| Detailed-route violations | 0 | 1,326 after the router's pass 2 (20,512, 2,235 before) | route-sixth | pass 0 not finished: 9,268 at 60% of it, against 8,102 for route-sixth and 7,469 for the grid trial at the same point |
+| Hold cells | as few as the misses need | 8,251 (4,111 tree step, 4,140 hold stage) | route-sixth | 8,404 (4,166 and 4,238); current main's tree stage 5,762 (none in the tree step), trialA/trialC |
+| Global-route overflow | 0 | 0 | route-sixth | 0 after the first route; four gcells one track over after the repair, left to the router; 0 in trialC (686,775 um of wire against 770,912) |
+| Detailed-route violations | 0 | 1,326 after the router's pass 2 (20,512, 2,235 before) | route-sixth | 2,278 after pass 1 (21,748 after pass 0; 84 and 135 minutes), the router stopped in pass 2 at the session's end |
 | DRC beyond a stock block | none | 49 markers in 8 rules | sign-off, route-sixth | not run |
 | LVS | clean | 47 shorts | sign-off, route-sixth | not run |
 | Clock slew | 60 ps | 179.4 ps worst at TT, 488 of 9,074 pins over | sign-off, route-sixth | not routed |
@@ -57,7 +59,7 @@ this session; its figures stand in the last column where it measured them.
 | SLVT share | at most 35% of instances | 1.90% (no taps or fill) | `make slvt`, route-sixth | not run |
 | Static IR drop | 3% per rail | 0.72% VDD, 0.94% VSS (6.6 mV) with the bump sources | sign-off, route-sixth | not run; the flow's bump model reads 1.8 times route-sixth's |
 | Power at TT, workload | estimate only | 69.0 mW, 45.2 mW of it in the macros | sign-off, route-sixth | not run |
-| CI time | 20 minutes | 19 min 25 s beside a layout run at twelve threads | clean clone, empty HOME, commit 47a0470 | |
+| CI time | 20 minutes | 19 min 25 s beside a layout run at twelve threads | clean clone, empty HOME, commit 47a0470 | 35 min 36 s at commit 42ea8d9 beside the router at twelve threads; idle machine not measured |
 
 ## Status
 
@@ -69,54 +71,57 @@ failed only on a stale pending row under which nothing failed (row since
 removed), and the other misses stood on pending rows (signoff/pending). No database has been signed off since.
 
 Run route-seventh (runs/route_seventh.rst) is `make signoff` from a clean
-clone, last started at commit 7238afd. It carries five changes, each measured where it
-acts:
+clone, last started at commit 7238afd, with the 5.4 um grid, the tree-stage
+edits, the scan order, the hold margin on scan hops and the port cells. Its
+detailed route was started again on the same global-route database and ran
+for six hours at twelve threads with no input changed: pass 0 left 21,748
+violations in 84 minutes, pass 1 left 2,278 in 135 minutes (peak 31.9 GB),
+and pass 2 was running when the session ended. The router writes a
+database after each pass, so the route can go on from its last pass. The
+map of the markers after pass 1 puts the M3 and M4 ones on the M5 stripes'
+via stacks and the rest at abutting scan flops and clock cells and at the
+inner pins of OA211x2, OA22x2 and AO221x1.
 
-- The grid's M5 pairs stand 5.4 um apart (2.16 um before). In a trial with
-  only that change, the router's first pass left 18,213 violations against
-  20,512, with M3 and M4 down by 1,802 and M2 unchanged
-  (runs/route_markers.rst). The map of that pass puts the M2 markers, more
-  than half, on pin access of complex gates (AO221x1, AO32x1, OA211x2,
-  OA22x2) and the scan flop's SE pin, growing with density and at
-  abutments; nothing was changed for them yet.
-- The tree stage: one feed buffer and a three-track rule for each SRAM,
-  wide leaves split, weak trunk buffers upsized, SRAM branches balanced,
-  early divided-clock leaves padded. On placement parasitics the clk_div4
-  skew fell from 106.8 to 72.0 ps at SS and 98.9 to 79.3 ps at FF, and the
-  clk_dsp to clk_div4 crossing rose to 86.1 ps at SS (runs/tree_seventh.rst).
-- Scan chains take a clock gate's flops together within 20 um columns: hops
-  between gates fell from 3,355 to 1,423, for 47% longer chains.
-- The hold stage and the ECO share one procedure (flow/hold_procs.tcl), and
-  scan hops between two clock nets take a 15 ps margin. Hold cells came to
-  8,404 against 8,251, so the fewer gate hops did not lower the count.
-- Port cells are placed and held at their pins, at most 3.67 um away
-  (runs/port_drivers.rst).
+Since route-seventh, main carries three changes that its layout does not
+have:
 
-The run reached the router's first pass and was stopped there when the
-session's time ran out: at 60% of the pass it counted 9,268 violations,
-14% more than route-sixth at the same point, with 5% more global-route
-wiring (770,912 um). Setup at global routing is +9.3 ps at SS against
-route-sixth's +50.4 ps.
+- The register port's clk_div4 side skips its first edge after the
+  divided-domain reset, and forwarded accesses alternate between two
+  request and acknowledge pairs. This fixes the four-state miss after the
+  first release from power-up: bench, coverage, mutants, the four-state run
+  in four adc_frame patterns and the 100-reset run pass on the RTL and on the
+  floorplan-stage netlist (runs/reset_fix_third.rst). It had two
+  independent reviews. The second found that a read overlapping dsp_rst_n
+  can return a mixed word, a hole the frozen RTL has too; it is stated in
+  the interface datasheet, section 6, and left open (doc/design_review.rst,
+  section 6).
+- The tree stage repairs setup only. Its hold repair ran with both corners
+  in one session and spent its cap of 4,166 cells on misses that a session
+  with one corner does not see (runs/hold_classes.rst). Hold cells fell from
+  8,404 to 5,762 in trialA.
+- The tree is built without the builder's double-spacing rule, which took
+  two tracks on 790 clock nets on M4 to M7 and made the global route detour
+  the clock gates' output nets by 1.92 times their box. Global-route wire fell
+  from 760,159 to 686,775 um in trialC, with 0 overflow and setup +39.4 ps
+  (runs/clock_calibration.rst). On route-sixth the tree's estimate of clock
+  arrivals erred by exactly those detours, so the change also narrows the gap
+  between the tree stage's skew and sign-off's.
 
 Open, with the figure and cause of each in signoff/pending and the records:
 
-- Detailed routing has never ended. The first pass is still near 18,000
-  violations against the aim of 5,000, and a pass takes 45 to 65 minutes at
-  twelve threads, so no route, hold ECO, sign-off or view read-back was
-  possible on route-seventh in this session.
-- The four-state miss on the netlist after the first release from power-up.
-  Two RTL fixes were tried. The second passed every check but its
-  independent review found three medium faults (doc/design_review.rst,
-  section 6), so the RTL is as frozen and the fix is open.
+- Detailed routing has never ended, so no hold ECO, sign-off or view
+  read-back exists on the current flow. Route-seventh's router can go on
+  from its pass 1 or pass 2 database (build of commit e6fac00, whose stage
+  inputs equal 7238afd's).
+- The four-state and 100-reset runs on a final netlist of the fixed RTL.
 - On route-sixth's sign-off: hold -69.5 ps at FF, 488 clock pins over 60 ps,
   clk_div4 skew 149.4 ps and crossing 105.1 ps on extraction, the views'
   clock-to-output of two distant ports, DRC 49 and LVS 47 at the open
-  router violations. The changes above address each of them, and none is
-  yet measured on a routed database.
-- The crossing report in mode shift leaves out 6,513 registers: OpenSTA
-  disables a clock gate's rising arc when case analysis holds its test
-  enable at 1, so those registers see no rising edge in the report's
-  sessions (runs/crossing_modes.rst, section 3). Sign-off times them.
+  router violations. Route-seventh and the changes above address each of
+  them, and none is yet measured on a routed database.
+- The crossing report in mode shift leaves out 6,513 registers behind clock
+  gates whose test enable case analysis holds at 1 (runs/crossing_modes.rst,
+  section 3). Sign-off's own shift timing starts paths at all of them.
 - Release 1.0 is not made: no make signoff has ended, and no v1.0 tag is
   set (doc/release_1.0.rst stands as a draft).
 
@@ -130,11 +135,14 @@ make ci
 checks (lock, design, bench, coverage, mutants) beside the flow through
 global placement; then the floorplan and scan check and the early sign-off
 run on the placed database. `.ci/run` installs what it needs and calls it.
-At commit 47a0470 it passed in 19 min 25 s on a clean clone with an empty
-HOME, run at low priority beside the layout run of route-seventh at twelve
-threads (17 min 32 s at cd2a701 in the same way). On an otherwise idle machine
-it took 16 min 42 s at commit 9d90e6b. The commits after 47a0470 change the
-marker-map script, the records and the README, none of which CI runs.
+At commit 42ea8d9 (the register-port fix in) it passed in 35 min 36 s on a
+clean clone with an empty HOME, run at low priority beside the detailed
+router at twelve threads; its bench took 729 s and its mutants 1,101 s of
+that, side by side. At commit 47a0470 it passed in 19 min 25 s beside a
+layout run in the same way, and on an otherwise idle machine it took 16 min
+42 s at commit 9d90e6b. The time of the current commit on an idle machine
+was not measured. The commits after 42ea8d9 change the tree stage, the
+records and the README, none of which CI runs.
 
 ## Sign-off, views and stage times
 
@@ -161,7 +169,7 @@ most of its stages. The following table gives each stage's time.
 | Clock trees and SRAM clock pins | 14 min | 17.7 min |
 | Hold stage | 3 min | 3 min |
 | Global routing and repair | 18 min (12 threads) | 19.5 min |
-| Detailed routing | 2 h 49 min, three passes, stopped in the fourth | stopped at 70% of pass 0 after 40 min |
+| Detailed routing | 2 h 49 min, three passes, stopped in the fourth | pass 0 84 min, pass 1 135 min, stopped in pass 2 (second start) |
 | ECO stage (extraction, both corners, no cells) | 4 min | not reached |
 | Final database and GDS | 7 min | not reached |
 | Whole sign-off run | 37 min (12 jobs) | not reached |
