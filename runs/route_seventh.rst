@@ -169,6 +169,12 @@ These point at padding for the scan flop and the clock cells and at the
 complex gates, both changes of placement or synthesis that must be judged at
 the router's end.
 
+The map of the markers after pass 1 (M2 red, M3 blue, M4 green, other layers
+orange, SRAMs grey), written by scripts/marker_map.py, shows them crowded in
+the middle third of the core, under the SRAM row's centre.
+
+.. image:: route_seventh_pass1_markers.png
+
 7. Not run
 ==========
 
