@@ -34,7 +34,7 @@ floorplan-access-pairs      8622d49  floorplan        n/a       n/a         n/a 
 port-drivers-grt            0cb931f  global route     +13.8     0           -102.7    0         n/a        n/a
 grid-5p4                    e3a8285  router pass 0    +44.3     0           -198.2    0         18,213     n/a
 route-seventh-grouped       9d8342f  global route     n/a       n/a         n/a       over      n/a        n/a
-route-seventh               7238afd  router pass 1    +9.3      0           -133.5    4 gcells  2,278      n/a
+route-seventh               7238afd  router pass 2    +9.3      0           -133.5    4 gcells  1,196      n/a
 trialA                      8422f54  global route     +30.4     0           -169.7    0         n/a        n/a
 trialB                      8422f54  global route     +39.4     0           -72.2     0         n/a        n/a
 trialC                      6a5d1e4  global route     +39.4     0           -72.2     0         n/a        n/a
@@ -47,9 +47,9 @@ reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst,
 port_drivers.rst, route_markers.rst, tree_seventh.rst, route_seventh.rst,
 reset_fix_third.rst, hold_classes.rst, clock_calibration.rst.
 
-Run route-seventh's DRC column is the router's count after pass 1 of its
+Run route-seventh's DRC column is the router's count after pass 2 of its
 second detailed route, on the same global-route database, in the session
-after its first start; the route was stopped in pass 2 when the session
+after its first start; the route was stopped in pass 3 when the session
 ended (route_seventh.rst, section 6). Runs trialA and trialB took
 route-seventh's detailed placement through global routing at two threads:
 trialA with the tree stage repairing setup only (hold_classes.rst), trialB

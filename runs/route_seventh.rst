@@ -137,12 +137,17 @@ Pass  Violations  Minutes  Peak GB  Largest classes
 ====  ==========  =======  =======  ==============================================================
 0     21,748      84.0     27.2     Recheck 7,535, eolKeepOut 6,532, Metal Spacing 2,950, Short 2,615
 1     2,278       134.9    31.9     eolKeepOut 879, Metal Spacing 457, Recheck 428, EOL 177
+2     1,196       93.5     31.9     eolKeepOut 403, Metal Spacing 266, Recheck 225, CutSpcTbl 97
 ====  ==========  =======  =======  ==============================================================
 
-M2 holds 48% of the violations after both passes. Route-sixth's passes took
+Pass 3 had started when the session ended, and the run was stopped there
+after 5 h 12 min of routing.
+
+M2 holds 48% of the violations after passes 0 and 1, and 45% after pass 2. Route-sixth's passes took
 47, 65 and 44 minutes for 20,512, 2,235 and 1,326 violations. Here pass 0
-took 84 minutes for 6% more violations and pass 1 took 135 minutes for 2%
-more, so the time per pass grew far more than the count. The first pass
+took 84 minutes for 6% more violations, pass 1 135 minutes for 2% more and
+pass 2 94 minutes for 10% fewer, so the time per pass grew far more than the
+count. The first pass
 stalled in two parts of the die (60% to 70% of the pass took 18.5 minutes,
 80% to 90% took 28.5). The router writes a database after each pass
 (droute_passes/drt_iterN.odb), so the next session can go on from the last

@@ -28,7 +28,7 @@ commit ea90549, flow inputs of commit d6470cd, sign-off run at commit
 8cb2814), the last run that reached sign-off, unless a row names another run.
 "Sign-off" marks a figure of its whole `signoff` run. Run route-seventh (commit
 7238afd, section Status) changed the grid, the tree stage, the scan order,
-the hold stage and the port cells, and its router reached pass 2; its
+the hold stage and the port cells, and its router reached pass 3; its
 figures stand in the last column where it measured them. The RTL and the
 tree stage have changed since (commits 2909025 and a729f4e), and no layout
 of the current main exists yet.
@@ -47,7 +47,7 @@ of the current main exists yet.
 | Hold at SS / TT / FF, routed | met | -50.0 / -59.3 / -69.5 ps, 88 / 239 / 463 endpoints | sign-off, route-sixth | not routed |
 | Hold cells | as few as the misses need | 8,251 (4,111 tree step, 4,140 hold stage) | route-sixth | 8,404 (4,166 and 4,238); current main's tree stage 5,762 (none in the tree step), trialA/trialC |
 | Global-route overflow | 0 | 0 | route-sixth | 0 after the first route; four gcells one track over after the repair, left to the router; 0 in trialC (686,775 um of wire against 770,912) |
-| Detailed-route violations | 0 | 1,326 after the router's pass 2 (20,512, 2,235 before) | route-sixth | 2,278 after pass 1 (21,748 after pass 0; 84 and 135 minutes), the router stopped in pass 2 at the session's end |
+| Detailed-route violations | 0 | 1,326 after the router's pass 2 (20,512, 2,235 before) | route-sixth | 1,196 after pass 2 (21,748 and 2,278 after passes 0 and 1; 84, 135 and 94 minutes), the router stopped in pass 3 at the session's end |
 | DRC beyond a stock block | none | 49 markers in 8 rules | sign-off, route-sixth | not run |
 | LVS | clean | 47 shorts | sign-off, route-sixth | not run |
 | Clock slew | 60 ps | 179.4 ps worst at TT, 488 of 9,074 pins over | sign-off, route-sixth | not routed |
@@ -74,9 +74,10 @@ Run route-seventh (runs/route_seventh.rst) is `make signoff` from a clean
 clone, last started at commit 7238afd, with the 5.4 um grid, the tree-stage
 edits, the scan order, the hold margin on scan hops and the port cells. Its
 detailed route was started again on the same global-route database and ran
-for six hours at twelve threads with no input changed: pass 0 left 21,748
+for 5 h 25 min at twelve threads with no input changed: pass 0 left 21,748
 violations in 84 minutes, pass 1 left 2,278 in 135 minutes (peak 31.9 GB),
-and pass 2 was running when the session ended. The router writes a
+pass 2 left 1,196 in 94 minutes, and pass 3 was running when the session
+ended. The router writes a
 database after each pass, so the route can go on from its last pass. The
 map of the markers after pass 1 puts the M3 and M4 ones on the M5 stripes'
 via stacks and the rest at abutting scan flops and clock cells and at the
@@ -111,8 +112,8 @@ Open, with the figure and cause of each in signoff/pending and the records:
 
 - Detailed routing has never ended, so no hold ECO, sign-off or view
   read-back exists on the current flow. Route-seventh's router can go on
-  from its pass 1 or pass 2 database (build of commit e6fac00, whose stage
-  inputs equal 7238afd's).
+  from its pass 2 database (build of commit e6fac00, whose stage inputs
+  equal 7238afd's).
 - The four-state and 100-reset runs on a final netlist of the fixed RTL.
 - On route-sixth's sign-off: hold -69.5 ps at FF, 488 clock pins over 60 ps,
   clk_div4 skew 149.4 ps and crossing 105.1 ps on extraction, the views'
@@ -169,7 +170,7 @@ most of its stages. The following table gives each stage's time.
 | Clock trees and SRAM clock pins | 14 min | 17.7 min |
 | Hold stage | 3 min | 3 min |
 | Global routing and repair | 18 min (12 threads) | 19.5 min |
-| Detailed routing | 2 h 49 min, three passes, stopped in the fourth | pass 0 84 min, pass 1 135 min, stopped in pass 2 (second start) |
+| Detailed routing | 2 h 49 min, three passes, stopped in the fourth | pass 0 84 min, pass 1 135 min, pass 2 94 min, stopped in pass 3 (second start) |
 | ECO stage (extraction, both corners, no cells) | 4 min | not reached |
 | Final database and GDS | 7 min | not reached |
 | Whole sign-off run | 37 min (12 jobs) | not reached |
