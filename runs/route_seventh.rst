@@ -141,7 +141,7 @@ Pass  Violations  Minutes  Peak GB  Largest classes
 ====  ==========  =======  =======  ==============================================================
 
 Pass 3 had started when the session ended, and the run was stopped there
-after 5 h 12 min of routing.
+after about 5 h 25 min of routing (312 minutes in the three finished passes).
 
 M2 holds 48% of the violations after passes 0 and 1, and 45% after pass 2. Route-sixth's passes took
 47, 65 and 44 minutes for 20,512, 2,235 and 1,326 violations. Here pass 0
