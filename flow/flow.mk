@@ -206,9 +206,10 @@ route-from-pass:
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/route.odb
 
 # A stopped route can also go on from such a pass (make route-resume
-# DROUTE_PASS=N), with the pass's wiring as the router's input. Whether the
-# router keeps that wiring or routes again from the guides has not been
-# measured. The global-route result is put back afterwards.
+# DROUTE_PASS=N), with the pass's wiring as the router's input. It saves no
+# time: the router starts again at pass 0, which rips up every net, and on
+# route-seventh that pass ran 4.5 times slower than from global route. The
+# global-route result is put back afterwards.
 route-resume:
 	test -s $(FLOW_RESULTS)/droute_passes/drt_iter$(DROUTE_PASS).odb
 	cp $(FLOW_RESULTS)/droute_passes/drt_iter$(DROUTE_PASS).odb $(FLOW_RESULTS)/5_1_grt.odb

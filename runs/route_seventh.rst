@@ -151,8 +151,25 @@ count. The first pass
 stalled in two parts of the die (60% to 70% of the pass took 18.5 minutes,
 80% to 90% took 28.5). The router writes a database after each pass
 (droute_passes/drt_iterN.odb), so the next session can go on from the last
-one (``make route-resume DROUTE_PASS=N``, whose keeping of the wiring has
-not been measured).
+one (``make route-resume DROUTE_PASS=N``).
+
+The next session started ``make route-resume DROUTE_PASS=2`` at twelve
+threads at 04:30 on 22 December, in a worktree at commit e6fac00 on the same
+build folder. With the pass-2 wiring as its input the router does not go on
+from pass 3: it starts its schedule again at pass 0, whose first three passes
+rip up every net in each tile, and it carries the old wiring through them.
+Its pass 0 was 4.5 times slower than the run from global route at the same
+point (30% of the tiles after 26.8 minutes, against 6.0; 27.4 GB against
+20.6 GB), with only the first stages of the next full build beside it at
+nice 10. Going on this way would have repeated the three passes that had
+taken 5 h 12 min, so the run was stopped after 34 minutes, at 05:04. The
+route-seventh stage inputs are superseded on main (register-port fix, tree
+stage without the non-default rule and without its hold repair), and two
+routers of this size cannot run side by side (32 GB each on a 48 GB
+machine), so the machine went to the clean-checkout ``make signoff`` of
+main instead. Route-seventh has no finished route, and none of its
+post-route checks were run. The log of the resumed run is kept with the
+build (logs of the 5_2_route step).
 
 The router's report after pass 1 was mapped by ``make marker-map`` on the
 global-route database. Of the 2,278 markers, 1,104 are on M2, 447 on M3 and
