@@ -17,7 +17,11 @@ the worst path into the first register or macro pin that it reaches, and by
 scan input (SI) against any other pin. It then takes the hold cells out
 again (remove_buffers), estimates placement parasitics, and lists the
 endpoints under 8 ps of hold slack by the same classes, with the delay that
-they miss. Both tables are on placement parasitics.
+they miss. Both tables are on placement parasitics. The stage of a cell is
+read from the last part of its name: a first version read the whole
+hierarchical name, so 776 hold-stage cells inside u_adapt counted as the tree
+stage's on clk_div4 functional paths (2,080 and 7 where 1,304 and 783 are
+right); the table below is from the corrected script.
 
 The following table gives the 8,398 hold cells of route-seventh's hold-stage
 database (build of commit 7238afd) at FF, split by the stage that placed
@@ -30,7 +34,7 @@ clk_div2    clk_div2    functional    111      8    103         69       1,071  
 clk_div2    clk_div2    scan          377     25    352        177       1,975         12
 clk_div2    clk_div4    functional  1,568  1,568      0        126         889          0
 clk_div2    clk_div4    scan           12      7      5          4         142          3
-clk_div4    clk_div4    functional  2,087  2,080      7        725      19,259          2
+clk_div4    clk_div4    functional  2,087  1,304    783        725      19,259          2
 clk_div4    clk_div4    scan        2,190    524  1,666        796      12,360        162
 clk_div4    clk_dsp     functional     18      0     18         15          41          0
 clk_dsp     clk_div2    functional    430    325    105        152       3,302        103
@@ -51,7 +55,7 @@ section 3).
 
 The tree stage placed 4,166 cells, its cap of 6% of the instances. 1,568 of
 them sit on clk_div2 to clk_div4 paths, where only 126 endpoints miss at FF,
-and 2,080 on clk_div4 functional paths. That repair times both corners in one
+and 1,304 on clk_div4 functional paths. That repair times both corners in one
 session, where each divided clock carries the slow corner's latency up to its
 root gate at FF too (route_third_pass.rst found the same for the hold stage), so
 it repairs misses that a session with the fast corner alone does not see.
@@ -81,3 +85,39 @@ clock net) and needed six rounds. 2,533 scan inputs got cells: 1,806 one,
 463 two, 198 three, 56 four and 10 five in a chain, some of them with cells of
 both the SS and the FF session. Why one round's cell, chosen for the miss
 read at 20 ps slew and 1.4 fF, leaves the pin short again was not traced.
+
+3. The clean-checkout build of commit 98c5119
+=============================================
+
+Run route-eighth (``make signoff`` from a clean clone of commit 98c5119,
+twelve threads; runs/route_eighth.rst) has the setup-only tree stage and the
+tree without the double-spacing rule. Its hold stage placed 707 cells at SS
+and 5,048 at FF (logs of the 4_2_hold steps), 5,755 in all, and the tree
+stage none. ``make hold-classes`` on its global-route database at FF, with
+the corrected script:
+
+==========  ==========  ==========  =====  =========  ==========
+Launch      Capture     Path        Cells  Misses FF  Missing ps
+==========  ==========  ==========  =====  =========  ==========
+clk_div2    clk_div2    functional     80         54       1,079
+clk_div2    clk_div2    scan          458        196       2,251
+clk_div2    clk_div4    functional     56         49         223
+clk_div2    clk_div4    scan            9          4         127
+clk_div4    clk_div4    functional  1,083        761      17,505
+clk_div4    clk_div4    scan        2,070        805      10,231
+clk_div4    clk_dsp     functional      7          5           7
+clk_div4    clk_dsp     scan            1          0           0
+clk_dsp     clk_div2    functional    474        171       4,779
+clk_dsp     clk_div2    scan           10          4         131
+clk_dsp     clk_dsp     functional    317         92       4,193
+clk_dsp     clk_dsp     scan        1,001        259       1,584
+clk_reg     clk_reg     functional    131         50       1,062
+clk_reg     clk_reg     scan           28         13          63
+==========  ==========  ==========  =====  =========  ==========
+
+Another 30 cells serve scan inputs whose worst path has no clock. The
+clk_div2 to clk_div4 class fell from 1,580 cells to 65, so the tree stage's
+two-corner repair was the cause of that class. clk_div4 internal paths hold
+3,153 cells (55%) and miss 27,736 ps of 43,235 without them (64%), as in
+route-seventh: the next cut in hold cells lies in the clk_div4 tree's skew
+and the scan order inside clk_div4, not in the crossings.

@@ -124,10 +124,11 @@ foreach name [dict keys $endpoints] {
 # A cell counts once, for the class of the first pin that it serves, and
 # under the stage that placed it
 proc cell_stage {name} {
-  if {[string match holdfix_* $name]} {
+  set leaf [lindex [split $name /] end]
+  if {[string match holdfix_* $leaf]} {
     return hold
   }
-  if {[string match holdeco_* $name]} {
+  if {[string match holdeco_* $leaf]} {
     return eco
   }
   return tree
