@@ -11,7 +11,8 @@ that has started and not ended is shown with its last progress line.
 import re
 import sys
 
-START = re.compile(r"\[INFO DRT-0195\] Start (\d+)(?:st|nd|rd|th) .*optimization iteration")
+START = re.compile(r"\[INFO DRT-0195\] Start (\d+)(?:st|nd|rd|th) (.*) iteration")
+SKIP = re.compile(r"\[INFO DRT-0200\] Skipping iteration (\d+)")
 COUNT = re.compile(r"\[INFO DRT-0199\]\s+Number of violations = (\d+)\.")
 TIMES = re.compile(r"\[INFO DRT-0267\] cpu time = ([\d:]+), elapsed time = ([\d:]+), "
                    r"memory = ([\d.]+) \(MB\), peak = ([\d.]+) \(MB\)")
@@ -31,19 +32,25 @@ def main():
         lines = handle.read().splitlines()
 
     passes = []
+    skipped = []
     current = None
     layers = None
     for line in lines:
         match = START.search(line)
         if match:
-            current = {"pass": int(match.group(1)), "classes": {}, "layers": {}}
+            current = {"pass": int(match.group(1)), "flow": match.group(2),
+                       "classes": {}, "layers": {}}
             passes.append(current)
             layers = None
+            continue
+        match = SKIP.search(line)
+        if match:
+            skipped.append(int(match.group(1)))
             continue
         if current is None:
             continue
         match = COUNT.search(line)
-        if match:
+        if match and "count" not in current:
             current["count"] = int(match.group(1))
             continue
         if line.startswith("Viol/Layer"):
@@ -75,7 +82,7 @@ def main():
     if not passes:
         sys.exit(f"{sys.argv[1]}: no pass started")
 
-    print(f"{'Pass':>4} {'Violations':>10} {'Minutes':>8} {'Peak GB':>8}  Largest classes; M2 share")
+    print(f"{'Pass':>4} {'Kind':<13} {'Violations':>10} {'Minutes':>8} {'Peak GB':>8}  Largest classes; M2 share")
     total = 0.0
     for entry in passes:
         if "minutes" in entry:
@@ -84,14 +91,15 @@ def main():
             named = ", ".join(f"{name} {value}" for name, value in classes)
             m2 = entry["layers"].get("M2", 0)
             share = f"{100 * m2 / entry['count']:.0f}%" if entry["count"] else "-"
-            print(f"{entry['pass']:>4} {entry['count']:>10} {entry['minutes']:>8.1f} "
+            print(f"{entry['pass']:>4} {entry['flow']:<13} {entry['count']:>10} {entry['minutes']:>8.1f} "
                   f"{entry['peak']:>8.1f}  {named}; M2 {share}")
         else:
             percent, count = entry.get("progress", (0, 0))
             elapsed = entry.get("elapsed", 0.0)
-            print(f"{entry['pass']:>4} {'running':>10} {elapsed:>8.1f} {'':>8}  "
+            print(f"{entry['pass']:>4} {entry['flow']:<13} {'running':>10} {elapsed:>8.1f} {'':>8}  "
                   f"{percent}% done with {count} violations")
-    print(f"Finished passes: {sum('minutes' in entry for entry in passes)}, {total:.0f} minutes")
+    print(f"Finished passes: {sum('minutes' in entry for entry in passes)}, {total:.0f} minutes; "
+          f"skipped: {len(skipped)}")
 
 
 if __name__ == "__main__":
