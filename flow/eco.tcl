@@ -164,10 +164,11 @@ foreach inst $changes {
 }
 utl::info FLW 922 "eco.tcl: [llength $changes] hold cells placed, wires of $rerouted nets removed"
 
+# The router takes its layers from the routing-layer setting in the database;
+# this OpenROAD refuses -bottom_routing_layer (DRT-0509).
 global_route -end_incremental
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 8 \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 8
 filler_placement $::env(FILL_CELLS)
 global_connect
 
