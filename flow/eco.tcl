@@ -93,6 +93,19 @@ if {$corner ne "slow"} {
     }
     remove_fillers
     global_route -start_incremental
+    # The slow session's cells predate this incremental session, so their
+    # nets count as changed only once reconnected. Left out, route-eighth kept
+    # four of their nets without wire (LVS opens at sign-off).
+    foreach inst [eco_cells $block] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
 }
 
 set changes {}
@@ -169,6 +182,12 @@ utl::info FLW 922 "eco.tcl: [llength $changes] hold cells placed, wires of $rero
 global_route -end_incremental
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 8
+
+source [file join [file dirname [info script]] net_check.tcl]
+set unrouted [unrouted_nets $block]
+if {[llength $unrouted]} {
+    utl::error FLW 923 "eco.tcl: [llength $unrouted] nets without wire after the ECO route: [lrange $unrouted 0 9]"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -82,7 +82,8 @@ DROUTE_INPUTS = $(FLOW_STAMPS)/route.hash \
 ECO_INPUTS = $(FLOW_STAMPS)/droute.hash \
              $(TIEQ_ROOT)/flow/eco.mk \
              $(TIEQ_ROOT)/flow/hold_procs.tcl \
-             $(TIEQ_ROOT)/flow/eco.tcl
+             $(TIEQ_ROOT)/flow/eco.tcl \
+             $(TIEQ_ROOT)/flow/net_check.tcl
 
 .PHONY: FORCE
 FORCE:
