@@ -19,6 +19,10 @@ UTILIZATION = 0.52
 ASPECT_MIN = 1.8
 ASPECT_MAX = 2.2
 
+# Die-area goal of the specification, section 8.3
+DIE_AREA_MIN = 34800.0
+DIE_AREA_MAX = 35600.0
+
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 M4_PITCH, M4_OFFSET = 0.048, 0.012
@@ -193,6 +197,15 @@ def main():
         channel = core_width / pairs - 2 * ram_row[0]
     elif core_width / core_height > ASPECT_MAX:
         core_height = snap_up(core_width / ASPECT_MAX, ROW_HEIGHT)
+
+    # A smaller netlist must not take the die under the goal: the register-port
+    # fix left the 52% outline at 34,787 um2. Rows are added until it is met.
+    def die_area(height):
+        return (core_width + 2 * CORE_MARGIN) * (height + 2 * CORE_MARGIN)
+    while die_area(core_height) < DIE_AREA_MIN:
+        core_height = round(core_height + ROW_HEIGHT, 3)
+    if die_area(core_height) > DIE_AREA_MAX:
+        sys.exit(f"floorplan.py: die area {die_area(core_height):.0f} um2 over the goal's {DIE_AREA_MAX:.0f}")
     utilization = total / (core_width * core_height)
     aspect = core_width / core_height
 

@@ -70,7 +70,7 @@ if {[dict size $srams] != [llength $::tieq_sram_clocks]} {
 # macros, 45 um above the nearest row, and a buffer shared by two facing
 # SRAMs left 93 to 147 ps of slew at their pins (TT, route-sixth): 1.4 kohm
 # of channel wire into 50 fF. Each SRAM's pin now takes its own wire, routed
-# three tracks wide.
+# three tracks wide on M5 to M7.
 set groups [lmap name [dict keys $srams] {list $name}]
 
 proc tieq_add_buffer {name master x y input} {
@@ -157,7 +157,10 @@ set trunk_buffers [tieq_bisect $trunk_net $trunk_sinks [expr {$trunk_limit * $db
 
 utl::info FLW 932 "post_cts.tcl: SRAM trunk split by $trunk_buffers buffers"
 
-create_ndr -name sram_clock -width {M3:M7 *3} -spacing {M3:M7 *2}
+# Wide on M5 to M7 only: at three tracks on M4 the wire met the SRAM's clock
+# pin beside the macro's blockage, and route-eighth's sign-off read 44 shorts
+# and 69 rectangle-only misses there
+create_ndr -name sram_clock -width {M5:M7 *3} -spacing {M5:M7 *2}
 foreach net $sram_feed_nets {
     assign_ndr -ndr sram_clock -net [$net getName]
 }
@@ -204,7 +207,11 @@ foreach inst $tree_buffers {
         if {[$iterm isOutputSignal]} {
             continue
         }
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        # A dummy load of the tree builder is a sink, not a branch: on
+        # route-eighth it kept seven shadow-bank leaves of 64 to 74 um from
+        # being split, and their registers read 60 to 88 ps of clock slew
+        set sink [$iterm getInst]
+        if {[string match BUF* [[$sink getMaster] getName]] && ![string match *clkload* [$sink getName]]} {
             set leaf 0
         }
         lassign [$iterm getAvgXY] found x y
