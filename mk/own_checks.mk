@@ -27,7 +27,7 @@ DB ?= build/flow/final.odb
 SPEF ?=
 SPEF_OPTION = $(if $(SPEF),-spef $(SPEF))
 
-.PHONY: xprop-netlist reset-phase-netlist scan-shift clock-report slvt crossing-report power-sources own-layout-checks hold-classes droute-passes clock-compare clock-wires
+.PHONY: xprop-netlist reset-phase-netlist scan-shift clock-report slvt crossing-report power-sources own-layout-checks hold-classes droute-passes clock-compare clock-wires record-figures
 
 xprop-netlist:
 	status=0; \
@@ -90,3 +90,7 @@ power-sources:
 	python3 scripts/power_sources.py build/flow/floorplan.odb
 
 own-layout-checks: scan-shift clock-report slvt crossing-report
+
+# runs/signoff.csv again from the last whole sign-off run
+record-figures:
+	python3 scripts/record_figures.py build/signoff/tieq/report.json runs/signoff.csv
