@@ -178,61 +178,28 @@ foreach inst $changes {
 utl::info FLW 922 "eco.tcl: [llength $changes] hold cells placed, wires of $rerouted nets removed"
 
 # A cell beside a new one can lose the access point that its old wire used,
-# and the router then stops (DRT-1231 on route-eighth, a scan flop's SE pin).
-# The nets of the cells within two sites of a new cell in its row are routed
-# again too.
-set dbu [$block getDbUnitsPerMicron]
-set bucket [expr {5 * $dbu}]
-set reach [expr {int(0.108 * $dbu)}]
-set by_bucket [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+# and the router then stops (DRT-1231). Route-eighth's ECO met it at a scan
+# flop's SE pin, and again at an SI pin once the nets of the cells beside
+# the new ones were routed again. So every signal wire is removed, and the
+# router routes the block again from the guides that the database keeps.
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set box [$inst getBBox]
-    dict lappend by_bucket [list [$box yMin] [expr {[$box xMin] / $bucket}]] $inst
-}
-set neighbours [dict create]
-foreach inst $changes {
-    set box [$inst getBBox]
-    set column [expr {[$box xMin] / $bucket}]
-    foreach step {-1 0 1} {
-        set key [list [$box yMin] [expr {$column + $step}]]
-        if {![dict exists $by_bucket $key]} {
-            continue
-        }
-        foreach other [dict get $by_bucket $key] {
-            set obox [$other getBBox]
-            if {[$obox xMax] >= [$box xMin] - $reach && [$obox xMin] <= [$box xMax] + $reach} {
-                dict set neighbours [$other getName] $other
-            }
-        }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
     }
 }
-set rerouted_beside 0
-dict for {name inst} $neighbours {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted_beside
-        }
-        # Reconnected, so that the incremental global route gives it guides
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
-utl::info FLW 924 "eco.tcl: [dict size $neighbours] cells beside them, wires of $rerouted_beside more nets removed"
+utl::info FLW 924 "eco.tcl: wires of $removed more nets removed, routed again from their guides"
 
 # The router takes its layers from the routing-layer setting in the database;
 # this OpenROAD refuses -bottom_routing_layer (DRT-0509).
 global_route -end_incremental
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 8
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 64
 
 source [file join [file dirname [info script]] net_check.tcl]
 set unrouted [unrouted_nets $block]
