@@ -199,13 +199,15 @@ def main():
         core_height = snap_up(core_width / ASPECT_MAX, ROW_HEIGHT)
 
     # A smaller netlist must not take the die under the goal: the register-port
-    # fix left the 52% outline at 34,787 um2. Rows are added until it is met.
-    def die_area(height):
-        return (core_width + 2 * CORE_MARGIN) * (height + 2 * CORE_MARGIN)
-    while die_area(core_height) < DIE_AREA_MIN:
-        core_height = round(core_height + ROW_HEIGHT, 3)
-    if die_area(core_height) > DIE_AREA_MAX:
-        sys.exit(f"floorplan.py: die area {die_area(core_height):.0f} um2 over the goal's {DIE_AREA_MAX:.0f}")
+    # fix left the 52% outline at 34,787 um2. The core widens a site at a time
+    # until it is met; a row more would take the aspect under its floor.
+    def die_area(width, height):
+        return (width + 2 * CORE_MARGIN) * (height + 2 * CORE_MARGIN)
+    while die_area(core_width, core_height) < DIE_AREA_MIN:
+        core_width = round(core_width + SITE_WIDTH, 3)
+    if die_area(core_width, core_height) > DIE_AREA_MAX:
+        sys.exit(f"floorplan.py: die area {die_area(core_width, core_height):.0f} um2"
+                 f" over the goal's {DIE_AREA_MAX:.0f}")
     utilization = total / (core_width * core_height)
     aspect = core_width / core_height
 
