@@ -38,6 +38,7 @@ route-seventh               7238afd  router pass 2    +9.3      0           -133
 trialA                      8422f54  global route     +30.4     0           -169.7    0         n/a        n/a
 trialB                      8422f54  global route     +39.4     0           -72.2     0         n/a        n/a
 trialC                      6a5d1e4  global route     +39.4     0           -72.2     0         n/a        n/a
+route-eighth                98c5119  GDS, sign-off    +37.7     0           -3.2      0         1          10,282
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
@@ -45,7 +46,16 @@ route_second_pass.rst, route_third_pass.rst, route_fourth_pass.rst,
 clock_tree_fifth.rst, route_fifth.rst, adaptation_dr14.rst,
 reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst,
 port_drivers.rst, route_markers.rst, tree_seventh.rst, route_seventh.rst,
-reset_fix_third.rst, hold_classes.rst, clock_calibration.rst.
+reset_fix_third.rst, hold_classes.rst, clock_calibration.rst,
+route_eighth.rst.
+
+Run route-eighth is ``make signoff`` in a clean clone of commit 98c5119,
+whose ECO stage ran at commit 1c5403a after its first start stopped on an
+option this OpenROAD refuses; it is the first run whose detailed router
+reached its end (33.8 minutes, one violation left). Its figures are
+sign-off's (setup at SS, hold at FF, cell area without macros); its DRC
+column is the router's count at its end, where sign-off's GDS rule check
+reads 0 and its routing check 158 (route_eighth.rst).
 
 Run route-seventh's DRC column is the router's count after pass 2 of its
 second detailed route, on the same global-route database, in the session
