@@ -41,6 +41,19 @@ proc eco_cells {block} {
     return $names
 }
 
+# Pins connected again inside an incremental global route, so that their
+# nets count as changed and get new guides
+proc eco_reconnect {iterms} {
+    foreach iterm $iterms {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
 #------------------------------------------------------------------------------
 # Extraction, in a session of its own
 #------------------------------------------------------------------------------
@@ -93,19 +106,6 @@ if {$corner ne "slow"} {
     }
     remove_fillers
     global_route -start_incremental
-    # The slow session's cells predate this incremental session, so their
-    # nets count as changed only once reconnected. Left out, route-eighth kept
-    # four of their nets without wire (LVS opens at sign-off).
-    foreach inst [eco_cells $block] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} {
-                continue
-            }
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
 }
 
 set changes {}
@@ -197,12 +197,35 @@ utl::info FLW 924 "eco.tcl: wires of $removed more nets removed, routed again fr
 
 # The router takes its layers from the routing-layer setting in the database;
 # this OpenROAD refuses -bottom_routing_layer (DRT-0509).
+# Every pin of the new cells is connected again just ahead of the guides.
+# The slow session's cells predate the incremental session, and route-eighth
+# kept four of their nets without wire; connected again only at the start of
+# the session, one net of a slow cell still got no guide on the first layout
+# of 12e7c16.
+set pins {}
+foreach inst [eco_cells $block] {
+    lappend pins {*}[$inst getITerms]
+}
+eco_reconnect $pins
 global_route -end_incremental
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 64
 
+# A net that is still without wire gets one more incremental round of its own
 source [file join [file dirname [info script]] net_check.tcl]
 set unrouted [unrouted_nets $block]
+if {[llength $unrouted]} {
+    utl::warn FLW 925 "eco.tcl: [llength $unrouted] nets without wire, guided and routed again: [lrange $unrouted 0 9]"
+    global_route -start_incremental
+    set pins {}
+    foreach name $unrouted {
+        lappend pins {*}[[$block findNet $name] getITerms]
+    }
+    eco_reconnect $pins
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_again.rpt -verbose 1 -droute_end_iter 64
+    set unrouted [unrouted_nets $block]
+}
 if {[llength $unrouted]} {
     utl::error FLW 923 "eco.tcl: [llength $unrouted] nets without wire after the ECO route: [lrange $unrouted 0 9]"
 }
