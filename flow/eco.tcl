@@ -197,11 +197,10 @@ utl::info FLW 924 "eco.tcl: wires of $removed more nets removed, routed again fr
 
 # The router takes its layers from the routing-layer setting in the database;
 # this OpenROAD refuses -bottom_routing_layer (DRT-0509).
-# Every pin of the new cells is connected again just ahead of the guides.
-# The slow session's cells predate the incremental session, and route-eighth
-# kept four of their nets without wire; connected again only at the start of
-# the session, one net of a slow cell still got no guide on the first layout
-# of 12e7c16.
+# Every pin of the new cells is connected again just ahead of the guides,
+# since the slow session's cells predate the incremental session (route-eighth
+# kept four of their nets without wire). On route-ninth one net of a slow
+# cell stayed without wire after this and after the second route below.
 set pins {}
 foreach inst [eco_cells $block] {
     lappend pins {*}[$inst getITerms]

@@ -39,6 +39,7 @@ trialA                      8422f54  global route     +30.4     0           -169
 trialB                      8422f54  global route     +39.4     0           -72.2     0         n/a        n/a
 trialC                      6a5d1e4  global route     +39.4     0           -72.2     0         n/a        n/a
 route-eighth                98c5119  GDS, sign-off    +37.7     0           -3.2      0         1          10,282
+route-ninth                 41ef853  ECO (stopped)    +24.0     0           -24.4     0         1          n/a
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
@@ -47,7 +48,14 @@ clock_tree_fifth.rst, route_fifth.rst, adaptation_dr14.rst,
 reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst,
 port_drivers.rst, route_markers.rst, tree_seventh.rst, route_seventh.rst,
 reset_fix_third.rst, hold_classes.rst, clock_calibration.rst,
-route_eighth.rst.
+route_eighth.rst, route_ninth.rst.
+
+Run route-ninth is ``make signoff`` in a clean clone of commit 41ef853, on
+an idle machine; its ECO stage stopped twice on one net left without wire
+(the second time at commit 046dcc9). Its slack and hold are the ECO stage's
+own on the routed database's extraction before any hold cell (setup at SS,
+hold at FF), and its DRC column is the router's count at its end
+(route_ninth.rst).
 
 Run route-eighth is ``make signoff`` in a clean clone of commit 98c5119,
 whose ECO stage ran at commit 1c5403a after its first start stopped on an
