@@ -160,22 +160,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Every net on a new cell is routed again
-set rerouted 0
-foreach inst $changes {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
-}
-utl::info FLW 922 "eco.tcl: [llength $changes] hold cells placed, wires of $rerouted nets removed"
+utl::info FLW 922 "eco.tcl: [llength $changes] hold cells placed"
 
 # A cell beside a new one can lose the access point that its old wire used,
 # and the router then stops (DRT-1231). Route-eighth's ECO met it at a scan
@@ -193,10 +178,8 @@ foreach net [$block getNets] {
         incr removed
     }
 }
-utl::info FLW 924 "eco.tcl: wires of $removed more nets removed, routed again from their guides"
+utl::info FLW 924 "eco.tcl: wires of $removed nets removed, routed again from their guides"
 
-# The router takes its layers from the routing-layer setting in the database;
-# this OpenROAD refuses -bottom_routing_layer (DRT-0509).
 # Every pin of the new cells is connected again just ahead of the guides,
 # since the slow session's cells predate the incremental session (route-eighth
 # kept four of their nets without wire). On route-ninth one net of a slow
@@ -207,6 +190,9 @@ foreach inst [eco_cells $block] {
 }
 eco_reconnect $pins
 global_route -end_incremental
+
+# The router takes its layers from the routing-layer setting in the database;
+# this OpenROAD refuses -bottom_routing_layer (DRT-0509).
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 64
 
