@@ -54,6 +54,37 @@ proc eco_reconnect {iterms} {
     }
 }
 
+# Each pin of a net: its cell, the cell's place and status, the pin's shapes
+# and the net's guides
+proc eco_net_report {block name} {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set box [$inst getBBox]
+        set shapes {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geom [$mpin getGeometry] {
+                set layer [$geom getTechLayer]
+                set layer_name [expr {$layer eq "NULL" ? "-" : [$layer getName]}]
+                lappend shapes "$layer_name [$geom xMin] [$geom yMin] [$geom xMax] [$geom yMax]"
+            }
+        }
+        utl::info FLW 926 "eco.tcl: $name pin [$inst getName]/[[$iterm getMTerm] getName]\
+            [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getOrient]\
+            cell ([$box xMin] [$box yMin] [$box xMax] [$box yMax]) shapes (cell frame) [join $shapes {; }]"
+    }
+    set guides {}
+    if {[catch {$net getGuides} guides]} {
+        set guides {}
+    }
+    set text {}
+    foreach guide $guides {
+        set box [$guide getBox]
+        lappend text "[[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    utl::info FLW 927 "eco.tcl: $name [llength $guides] guides: [join $text {; }]"
+}
+
 #------------------------------------------------------------------------------
 # Extraction, in a session of its own
 #------------------------------------------------------------------------------
@@ -161,6 +192,10 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 922 "eco.tcl: [llength $changes] hold cells placed"
+# An overlap left by the legalizer is reported here, ahead of the route
+if {[catch {check_placement -verbose} message]} {
+    utl::warn FLW 928 "eco.tcl: placement check after the ECO placement: $message"
+}
 
 # A cell beside a new one can lose the access point that its old wire used,
 # and the router then stops (DRT-1231). Route-eighth's ECO met it at a scan
@@ -212,6 +247,12 @@ if {[llength $unrouted]} {
     set unrouted [unrouted_nets $block]
 }
 if {[llength $unrouted]} {
+    # What the router was given for each such net, and the database it left,
+    # so that the cause can be read without routing again
+    foreach name [lrange $unrouted 0 9] {
+        eco_net_report $block $name
+    }
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
     utl::error FLW 923 "eco.tcl: [llength $unrouted] nets without wire after the ECO route: [lrange $unrouted 0 9]"
 }
 filler_placement $::env(FILL_CELLS)
