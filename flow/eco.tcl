@@ -41,19 +41,6 @@ proc eco_cells {block} {
     return $names
 }
 
-# Pins connected again inside an incremental global route, so that their
-# nets count as changed and get new guides
-proc eco_reconnect {iterms} {
-    foreach iterm $iterms {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
-
 # Each pin of a net: its cell, the cell's place and status, the pin's shapes
 # and the net's guides
 proc eco_net_report {block name} {
@@ -136,7 +123,6 @@ if {$corner ne "slow"} {
         exit
     }
     remove_fillers
-    global_route -start_incremental
 }
 
 set changes {}
@@ -201,7 +187,7 @@ if {[catch {check_placement -verbose} message]} {
 # and the router then stops (DRT-1231). Route-eighth's ECO met it at a scan
 # flop's SE pin, and again at an SI pin once the nets of the cells beside
 # the new ones were routed again. So every signal wire is removed, and the
-# router routes the block again from the guides that the database keeps.
+# router routes the block again from a new global route.
 set removed 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -215,37 +201,27 @@ foreach net [$block getNets] {
 }
 utl::info FLW 924 "eco.tcl: wires of $removed nets removed, routed again from their guides"
 
-# Every pin of the new cells is connected again just ahead of the guides,
-# since the slow session's cells predate the incremental session (route-eighth
-# kept four of their nets without wire). On route-ninth one net of a slow
-# cell stayed without wire after this and after the second route below.
-set pins {}
-foreach inst [eco_cells $block] {
-    lappend pins {*}[$inst getITerms]
-}
-eco_reconnect $pins
-global_route -end_incremental
+# The block is routed globally again in full, new cells included, with the
+# global-route stage's layers and capacities. An incremental global route
+# that starts in this session has no routes of its own and guides only the
+# nets that its callbacks mark: on route-ninth and route-tenth the net of
+# one slow-session cell (holdeco_slow_1net_1212686, a BUFx2 into a residual
+# store flop's SI, in the next gcell) got no guide and so no wire, and
+# connecting its pins again inside the incremental session marked nothing
+# ("rerouting 0 nets" on the stopped database).
+set_thread_count $::env(NUM_CORES)
+source [file join [file dirname [info script]] fastroute_layers.tcl]
+pin_access
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt -verbose
 
 # The router takes its layers from the routing-layer setting in the database;
 # this OpenROAD refuses -bottom_routing_layer (DRT-0509).
-set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 64
 
-# A net that is still without wire gets one more incremental round of its own
+# A net still without wire stops the stage
 source [file join [file dirname [info script]] net_check.tcl]
 set unrouted [unrouted_nets $block]
-if {[llength $unrouted]} {
-    utl::warn FLW 925 "eco.tcl: [llength $unrouted] nets without wire, guided and routed again: [lrange $unrouted 0 9]"
-    global_route -start_incremental
-    set pins {}
-    foreach name $unrouted {
-        lappend pins {*}[[$block findNet $name] getITerms]
-    }
-    eco_reconnect $pins
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_again.rpt -verbose 1 -droute_end_iter 64
-    set unrouted [unrouted_nets $block]
-}
 if {[llength $unrouted]} {
     # What the router was given for each such net, and the database it left,
     # so that the cause can be read without routing again

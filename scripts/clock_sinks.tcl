@@ -2,12 +2,17 @@
 # clock_sinks.tcl  Clock arrival at every sink, one corner
 # ==========================================================================
 # usage: TIMING_DB=... TIMING_CORNER=SS TIMING_SPEF=FILE|"" CLOCK_WIRE=platform|M5 \
-#        CLOCK_SINKS_OUT=FILE openroad -exit -no_splash scripts/clock_sinks.tcl
+#        [CLOCK_GUIDES=FILE] CLOCK_SINKS_OUT=FILE openroad -exit -no_splash scripts/clock_sinks.tcl
 
 source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
 
-# Without a SPEF the clock wires take the model named by CLOCK_WIRE
-if {$::env(TIMING_SPEF) eq ""} {
+# With CLOCK_GUIDES set, the parasitics come from the global route's
+# guides read back; without a SPEF the clock wires take the model named by
+# CLOCK_WIRE
+if {[info exists ::env(CLOCK_GUIDES)] && $::env(CLOCK_GUIDES) ne ""} {
+  read_guides $::env(CLOCK_GUIDES)
+  estimate_parasitics -global_routing
+} elseif {$::env(TIMING_SPEF) eq ""} {
   switch -- $::env(CLOCK_WIRE) {
     platform { }
     M5       { set_wire_rc -clock -layer M5 }
