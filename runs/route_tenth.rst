@@ -1,0 +1,171 @@
+.. ==========================================================================
+.. route_tenth.rst  Run route-tenth: make signoff of main from a clean clone
+.. ==========================================================================
+
+==================
+Run route-tenth
+==================
+
+1. The run
+==========
+
+Run route-tenth is ``make signoff FLOW_THREADS=12 JOBS=12`` in a clean clone
+of commit 16edd53 (route-ninth's flow, with an ECO stage that logs a net
+left without wire and writes its database before stopping), with an empty
+build folder. From 18:31 to 18:52 a global-route trial at three threads ran
+beside it (section 5), so the global route and the first half of the
+detailed route shared the machine.
+
+The following table gives the stages, from the result files' times.
+
+=====================  ===========  ===============================================
+Stage                  Minutes      Result
+=====================  ===========  ===============================================
+Synthesis              4.2
+Floorplan              1.7          248.832 x 139.860 um (34,802 um2)
+Global placement       9.7
+Detailed placement     2.9
+Tree                   8.0          208 wide leaves split, 167 early clk_div4
+                                    leaves delayed by 168 cells
+Hold                   4.0          597 cells at SS, 4,893 at FF
+Global route           9.5          682,278 um, overflow 0
+Detailed route         36.0         1 violation after 60 passes (router 30.7
+                                    minutes, peak 14.4 GB)
+ECO, first start       44           stopped on one net without wire (section 2)
+=====================  ===========  ===============================================
+
+The tree, hold cell counts and global-route length equal route-ninth's, as
+the same inputs at the same thread count should give. The stages ran about
+twice as long as route-ninth's on its idle machine; the router's 60 passes
+against route-ninth's 46 ended on the same single spacing violation.
+
+2. The ECO stage's net without wire
+===================================
+
+The ECO read setup +24.0 ps and hold -19.1 ps at SS and -24.4 ps at FF on
+the routed database's extraction, placed 35 + 1,048 hold cells (the same as
+route-ninth), and the placement check after them passed. After the route,
+and after a second guided route of its own, one net had no wire again:
+holdeco_slow_1net_1212686, from the slow session's BUFx2 holdeco_slow_1_1212687
+(Y pin at x 222.949 to 223.056 um, y 92.097 to 92.313 um, orientation MX) to
+the SI pin of u_adapt.u_residual_store/g_bank[14].read_word[6] (x 222.779 to
+222.908 um, y 91.906 to 92.007 um). The pins do not touch; they lie in
+neighbouring gcells (0.57 um). The stage's log gave the net **0 guides**.
+
+On the stopped database (5_4_eco_failed.odb), 903 of the 1,083 ECO nets span
+two or more gcells and 179 lie in one; every one of them has guides and wire
+except this net. A session that reads the database, starts an incremental
+global route, connects the net's two pins again and ends it reports
+"rerouting 0 nets": an incremental global route that starts in a session
+with no global route of its own routes only the nets that its callbacks
+mark, and connecting pins again marks nothing. The previous fix (046dcc9,
+connect every new pin again ahead of the end of the incremental route) so
+did nothing, and this net was missed by whatever marked the others.
+
+A full global route on the same database (``pin_access`` and
+``global_route`` with the global-route stage's layers and capacities) gave
+the net two guides and left no signal net without guides. Commit 98378f3
+makes the ECO stage do that: after the hold cells are placed and every
+signal wire is removed, the block is routed globally again in full, then
+in detail. The ECO stage of route-tenth was started again at 98378f3 on the
+same routed database (the stages before it are unchanged by content).
+
+3. Clock figures on the routed database
+=======================================
+
+``make clock-report`` on the routed database with the ECO stage's extraction
+(before the ECO's cells; derates off):
+
+====================================  =========  =========  =======
+Figure                                SS, ps     FF, ps     Limit
+====================================  =========  =========  =======
+insertion clk_dsp                     352.5      251.2      350
+insertion clk_div2 / clk_div4         313.1 / 395.0  207.4 / 274.0  420
+skew clk_dsp                          85.3       77.6       80
+skew clk_div2                         51.2       40.8       80
+skew clk_div4                         116.0      89.5       80
+crossing clk_dsp to clk_div2          34.0       28.1       80
+crossing clk_dsp to clk_div4          109.7      90.9       80
+====================================  =========  =========  =======
+
+This is worse than route-eighth's (clk_div4 83.9 / 95.4 ps). The clk_div4
+sinks at SS lie mostly between 300 and 350 ps (p5 302.7, median 325.3, p95
+361.7 ps); the SRAM clock pins come first (279.1 to 300 ps) and 233 sinks
+lie after 360 ps, up to 395.0 ps, all on the shadow bank's gated leaves.
+The clk_dsp late end is the inner equalizer's gated coefficient leaves (335
+to 352.5 ps against a bulk of 270 to 300 ps).
+
+Cause of the late tail. Each shadow-bank clock gate drives one buffer,
+which the tree stage's leaf split (flow/post_cts.tcl, "Wide tree nets") left
+driving all the split leaves of the gate's registers, spread over some 90 x
+40 um. For the skew gate of g_path[23] that net runs 264 um, with 47 fF and
+5.2 kohm on extraction; the buffer's output slew is 60 ps and its farthest
+leaf's input arrives 60 ps after it (84.3 ps from the buffer's output to the
+leaf's output). Of the 156 clock gates, 96 drive such a net over a box of
+more than 90 um (half perimeter), the longest 284 um. The coefficient tree
+of the inner equalizer has the same one level higher (14 leaves, 61 fF, 61
+ps).
+
+Estimate against extraction (``make clock-compare``, route-tenth's routed
+database): the tree stage's placement estimate (51 ohm/um clock wire) gives
+clk_div4 skew 72.1 ps where the extraction gives 116.0, and per leaf it errs
+from -62 to +68 ps: the plain clk_div4 leaves come out 60 ps earlier on
+extraction than estimated, the gated shadow-bank leaves up to 65 ps later.
+The estimate's latest sink (395.4 ps) equals the extraction's; its error is
+in the bulk. So the tree stage's early-leaf padding (goal 70 ps on that
+estimate) padded too few leaves and the wrong ones.
+
+4. Not yet measured
+===================
+
+The ECO's second start, the final database, sign-off and the own checks of
+this layout are in sections to come.
+
+5. Trial on the global route (branch clock-trial, not on main)
+==============================================================
+
+A global-route stage that measures each divided clock's leaves on the
+global route's own parasitics (SS, derates of the SDC on) and pads the early
+ones was run from route-tenth's hold database at three threads. Before any
+padding the global route gave clk_div4 registers from 293.1 to 428.5 ps, the
+SRAM pins 293.1 to 335.1 ps, and the same late leaves as the extraction
+(the g_path[23] skew gate's leaves first, 427.8 to 428.5 ps; 395.0 ps on
+extraction with derates off, so the global-route figure, taken back by the 5%
+derate, is 13 ps above). With a goal of 55 ps it would have padded 638
+leaves with 910 cells, which pads around the late tail rather than removing
+it, and cannot bring the clk_dsp to clk_div4 crossing down, since that is
+set by the latest clk_div4 sinks against early clk_dsp launch registers.
+
+A second trial split each parent of leaves whose leaves spread over more than
+90 um into siblings fed from its own input (96 parents, 96 buffers) before
+the root balance. Its global route came out 697,304 um (15,000 more) and its
+clk_div4 registers 293.6 to 433.8 ps: the late tail did not move. The clock
+path to u_adapt.u_shadow/g_path[0].gain[0] on that global route (SS,
+derates off, from the trial's hold database routed again in a session of
+its own) shows why: the clock gate (ICGx4) now drives the two sibling
+buffers over 31.5 fF of wire, with 93.6 ps of output slew and 38.5 ps of
+delay, and the sibling takes 53.7 ps; from the clk_div4 leaf that feeds the
+gate to the register it is 118 ps, against 123 ps through the single buffer
+on route-tenth's extraction. The split moved the long wire onto the weaker
+gate. Neither change is on main.
+
+6. Where the clock work goes next
+=================================
+
+The gated subtrees are one level deeper than the plain clk_div4 leaves (a
+clk_div4 leaf, the gate, the gate's buffer, the split leaf), and their
+registers spread over 90 um; together these put their registers 40 to 70 ps
+after the bulk. Measures that follow from the figures above, none yet
+tried:
+
+- Feed each clock gate from the input net of the clk_div4 leaf that drives
+  only gates (one buffer, about 22 ps, less), so that the gated subtrees
+  start earlier.
+- Keep the gate's single strong buffer beside the gate and split its load
+  one level down, not beside the gate, so the long wire stays on a
+  BUFx12f-class driver.
+- Pad the remaining early leaves on the global route's parasitics (the
+  trial's grt_clock.tcl), which reads the late leaves within 13 ps of
+  extraction, against 60 ps errors of the placement estimate.
+
+Each moves the tree, so each needs a route to be judged on extraction.
