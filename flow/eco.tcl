@@ -187,10 +187,16 @@ if {[catch {check_placement -verbose} message]} {
 # and the router then stops (DRT-1231). Route-eighth's ECO met it at a scan
 # flop's SE pin, and again at an SI pin once the nets of the cells beside
 # the new ones were routed again. So every signal wire is removed, and the
-# router routes the block again from a new global route.
+# router routes the block's signal nets again from a new global route.
+#
+# The clock nets keep their wires. On route-tenth the ECO removed them too,
+# the clock was routed anew after its hold cells were chosen on the old
+# clock's extraction, and sign-off read 115 hold misses at FF (worst -37.3
+# ps, scan paths between shadow-bank gated leaves) where the ECO had left
+# none. The global route below skips a net that has wire.
 set removed 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
         continue
     }
     set wire [$net getWire]
