@@ -63,23 +63,22 @@ have missed. The README says the same.
 3. State of this draft
 ======================
 
-tieq is not signed off. No release run has been made, because no route has
-reached the router's end within a session, so no v1.0 tag is set and this
-note stands as the draft of release 1.0. Its figures are those of run
-route-sixth, the best routed database so far, and every row that carries one
-reads "route-sixth (draft)" in its Run column. The release run's figures
-replace them row by row.
+tieq is not signed off. No release run has been made, so no v1.0 tag is set
+and this note stands as the draft of release 1.0.
 
-Run route-sixth took the RTL of commit ea90549, which includes the DR-14
-change of the specification, section 11, with the flow inputs of commit
-d6470cd, to a GDS at the router's third pass (pass 2), because the router was
-stopped for time with pass 3 at 20%. Its whole sign-off run, at commit
-8cb2814, covered both modes and ended in SIGNOFF FAIL. The one failed check,
-electrical, failed only on the pending row tieq:electrical, under which
-nothing failed any more, and that row has been removed since. Routing, drc,
-lvs, slack, clocks and faults stayed open on pending rows. The project's own
-scripts ran on the same database at commits that were not recorded, so their
-rows read "not recorded" in the Commit column.
+The tables of sections 4 and 5 still carry the figures of run route-sixth,
+and every row that carries one reads "route-sixth (draft)" in its Run
+column; they are out of date. Two later runs reached a whole sign-off on a
+finished route: route-eighth (commit 98c5119) and route-tenth (clean clone
+of commit 16edd53, ECO stage at commit 98378f3). Route-tenth's sign-off
+ended in SIGNOFF FAIL with 21 checks passed; its figures, misses and causes
+stand in the README's targets table and in the sign-off pending list, and
+replace route-sixth's here when the release run is made. The misses at
+route-tenth are hold after the ECO (115 endpoints at FF, worst -37.3 ps),
+the clk_div4 skew and crossing of the own clock report (140.9 and 129.8 ps
+at SS against 80 ps, which also keeps the planted SRAM clock fault from
+showing), one clock-gate enable over its slew limit and one routing-rule
+miss.
 
 4. Targets
 ==========

@@ -40,6 +40,8 @@ trialB                      8422f54  global route     +39.4     0           -72.
 trialC                      6a5d1e4  global route     +39.4     0           -72.2     0         n/a        n/a
 route-eighth                98c5119  GDS, sign-off    +37.7     0           -3.2      0         1          10,282
 route-ninth                 41ef853  ECO (stopped)    +24.0     0           -24.4     0         1          n/a
+route-tenth                 16edd53  GDS, sign-off    +12.0     0           -37.3     0         1          10,304
+grt-clock-trials            a857187  global route     n/a       n/a         n/a       0         n/a        n/a
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
@@ -48,7 +50,13 @@ clock_tree_fifth.rst, route_fifth.rst, adaptation_dr14.rst,
 reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst,
 port_drivers.rst, route_markers.rst, tree_seventh.rst, route_seventh.rst,
 reset_fix_third.rst, hold_classes.rst, clock_calibration.rst,
-route_eighth.rst, route_ninth.rst.
+route_eighth.rst, route_ninth.rst, route_tenth.rst.
+
+Run route-tenth is ``make signoff`` in a clean clone of commit 16edd53, its
+ECO stage restarted at commit 98378f3 on the same routed database; its
+figures are sign-off's (setup at SS, hold at FF, routing-rule misses, cell
+area). The grt-clock-trials row is the global-route trials of its section 5
+(branch clock-trial, from route-tenth's hold database).
 
 Run route-ninth is ``make signoff`` in a clean clone of commit 41ef853, on
 an idle machine; its ECO stage stopped twice on one net left without wire

@@ -115,11 +115,53 @@ The estimate's latest sink (395.4 ps) equals the extraction's; its error is
 in the bulk. So the tree stage's early-leaf padding (goal 70 ps on that
 estimate) padded too few leaves and the wrong ones.
 
-4. Not yet measured
-===================
+4. The ECO stage again, and sign-off
+====================================
 
-The ECO's second start, the final database, sign-off and the own checks of
-this layout are in sections to come.
+The ECO stage was started again at commit 98378f3 on the same routed
+database (20:17). Its two sessions placed the same 35 + 1,048 hold cells;
+the full global route gave 685,876 um with no signal net left without
+guides; the detailed route took 23.7 minutes (50 passes, 15,273 / 1,247 /
+646 / 17 violations after passes 0 to 3, one at its end, peak 15.5 GB), and
+no net was left without wire. The stage took 36 minutes, the final database
+and GDS 6.
+
+The whole ``signoff run`` (runs/signoff_route_tenth_excerpt.txt) ended in
+SIGNOFF FAIL with 21 checks passed:
+
+- lvs, parasitics, clocks (slew) and goals (die area, 34,802 um2) failed
+  only on their pending rows, under which nothing failed any more: the four
+  fixes of route-ninth (whole-block ECO route and net check, leaf split
+  without the dummy load, SRAM feed rule on M5 to M7, wider outline) hold.
+  The rows are removed.
+- routing: 1 miss, the router's one leftover M4 spacing beside the west
+  SRAM pair (route-eighth: 158). drc passed (0 on the GDS).
+- electrical: one clock-gate enable at 351 ps of slew against 320 at SS,
+  a NAND2x1 driving 45 um to a gate that the tree stage moved to its
+  registers' centre.
+- slack: setup +12.0 ps; hold -9.8 ps at SS, -27.5 at TT, -37.3 at FF (115
+  endpoints), all on scan and data paths into the shadow bank's gated
+  leaves. The ECO stage had removed the clock's wires with the others and
+  the clock came out routed differently: against the extraction that the
+  ECO used, sign-off's extraction moves each clock sink by -54 to +56 ps
+  (3.3 ps on average), and the capture clock of the worst endpoint by +56.1
+  ps (361.4 to 417.5 ps). Commit 34628d5 keeps the clock wires in the ECO.
+- faults: sram_clock_delay stays open, since the own clock report fails on
+  the clean database.
+- record: the recorded figures were route-sixth's; runs/signoff.csv now
+  holds route-tenth's (scripts/record_figures.py).
+
+The own clock report on the final database with sign-off's extraction
+(``tclsh scripts/clock_report.tcl`` with -spef of the run's CORNER.spef):
+clk_div4 skew 140.9 ps at SS and 110.3 at FF, clk_dsp to clk_div4 crossing
+129.8 and 109.8 ps, clk_div4 insertion 417.9 ps at SS (limit 420); clk_dsp
+skew 75.5 / 65.4 ps and insertion 348.5 ps now pass. The clock tree is the
+same as in section 3; only its routing differs, and with it the skew by 25
+ps. Power 68.9 mW, IR drop, SLVT share and the function checks passed.
+
+The same flow with the clock wires kept (commit 34628d5) was run from
+route-tenth's routed database into a build folder of its own (run
+route-tenth-eco2); section 7 gives what it reached.
 
 5. Trial on the global route (branch clock-trial, not on main)
 ==============================================================
@@ -168,4 +210,23 @@ tried:
   trial's grt_clock.tcl), which reads the late leaves within 13 ps of
   extraction, against 60 ps errors of the placement estimate.
 
-Each moves the tree, so each needs a route to be judged on extraction.
+A third trial took out the 35 tree buffers that fed only clock gates and hung
+the 118 gates on their input nets. On the tree stage's placement estimate the
+latest clk_div4 sink moved from 395.4 to 413.8 ps and the clk_div2 one from
+339.7 to 381.6 ps (the parent nets took the gates' wire), and the trial was
+stopped before its global route to free the machine for the ECO run.
+
+Each moves the tree, so each needs a route to be judged on extraction. The
+ECO's second route of the same clock tree moved clk_div4 skew from 116.0 to
+140.9 ps at SS (section 4), so the clock's routing itself varies by tens of
+ps; a measure that holds on extraction has to fix the clock's routes (for
+example keep them from the ECO, as main now does) as well as the tree.
+
+7. Run route-tenth-eco2
+=======================
+
+Commit 34628d5 (clock wires kept in the ECO) in a clean clone, with
+route-tenth's build folder copied up to its routed database; ECO stage at
+eight threads from 21:25, beside route-tenth's sign-off and own checks:
+35 + 1,048 hold cells as before, final database and GDS at 22:17. Its
+sign-off started at 22:23.

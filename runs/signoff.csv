@@ -5,16 +5,16 @@ tieq,bench_latency_ps,16000
 tieq,bench_samples_per_kcycle,8000
 tieq,bench_workload_end_ns,16720
 tieq,bench_workload_start_ns,8495
-tieq,cell_area_um2,10373.9
-tieq,core_area_um2,33199.8
-tieq,die_area_um2,34861.3
-tieq,excepted_endpoints,352
+tieq,cell_area_um2,10304.1
+tieq,core_area_um2,33141.2
+tieq,die_area_um2,34801.6
+tieq,excepted_endpoints,360
 tieq,exceptions,13
-tieq,hold_slack_ns,-0.069509
+tieq,hold_slack_ns,-0.03729
 tieq,max_delays_ns,5
 tieq,period_ns,1
-tieq,power_mw,69.0464
-tieq,setup_slack_ns,0.08427
-tieq,synth_cells,66227
-tieq,timed_endpoints,39032
-tieq,wire_length_um,568930
+tieq,power_mw,68.9005
+tieq,setup_slack_ns,0.011989
+tieq,synth_cells,66130
+tieq,timed_endpoints,39068
+tieq,wire_length_um,553609.0

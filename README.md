@@ -12,9 +12,9 @@ specification is doc/spec.rst, the ports and registers doc/interface.rst, the
 chip integration datasheet doc/integration.rst and the draft release note
 doc/release_1.0.rst (no release run has been made, so no v1.0 tag is set).
 
-![tieq, final database of run route-sixth: cells coloured by unit, SRAM macros outlined](runs/tieq_final.png)
+![tieq, final database of run route-tenth: cells coloured by unit, SRAM macros outlined](runs/tieq_final.png)
 
-The picture is the final database of run route-sixth (`make final-picture`):
+The picture is the final database of run route-tenth (`make final-picture`):
 the 256x32 macro row on the north edge, the 128x64 pair on the west edge, the
 FIR (purple) and inner equalizer (brown) along the south, the shadow bank
 (red), the LMS engine (orange), the residual store (green) and the tap-set
@@ -23,82 +23,75 @@ register port, clock, scan and hold cells).
 
 ## Targets against measured results
 
-tieq is **not signed off**. The figures come from run route-eighth (`make
-signoff` in a clean clone of commit 98c5119, its ECO stage at commit
-1c5403a), the first and so far only run whose detailed router reached its
-end and whose whole `signoff` run read a finished route, unless a row names
-another run. "Sign-off" marks a figure of that `signoff` run. Run
-route-ninth (commit 41ef853, section Status) rebuilt the current flow from a
-clean clone and stopped in its ECO stage, so its figures reach only as far as
-the routed database.
+tieq is **not signed off**. The figures come from run route-tenth (`make
+signoff` in a clean clone of commit 16edd53, its ECO stage restarted at
+commit 98378f3; runs/route_tenth.rst), the second run whose whole `signoff`
+run read a finished route, unless a row names another run. "Sign-off" marks
+a figure of that `signoff` run. Route-eighth (commit 98c5119) is the first
+such run and is given beside it.
 
-| Target | Limit | Measured (route-eighth) | Run, commit | route-ninth, 41ef853 |
+| Target | Limit | Measured (route-tenth) | Run, commit | route-eighth, 98c5119 |
 |---|---|---|---|---|
-| Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | sign-off bench, route-eighth | not reached |
-| Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | sign-off bench, route-eighth | not reached |
-| Requests that meet (interface 5) | every row as documented | every row passes; a read that overlaps dsp_rst_n can return a mixed word (interface 6, design review 6, open) | sign-off bench, route-eighth | not reached |
-| Divider phase over 100 resets | identical, 16,000 / 15,000 ps | identical on the RTL and the final netlist, power-up release included | `make reset-phase`, `make reset-phase-netlist`, route-eighth | not reached |
-| Control outputs after reset, four-state | none unknown | none on the RTL and the final netlist, four adc_frame patterns | `make xprop`, `make xprop-netlist`, route-eighth | not reached |
-| Mutants caught | 85% of 30, 70% of 20 | passed | sign-off, route-eighth | not reached |
-| Coverage, lines and branches | 90% | passed | sign-off, route-eighth | not reached |
-| Die area (goal) | 34,800 to 35,600 um2 | 34,787 um2, missed | sign-off goals, route-eighth | 34,802 um2 (248.832 x 139.860 um, floorplan) |
-| Setup at SS, routed | met | +37.7 ps | sign-off, route-eighth | +24.0 ps on the routed database's extraction, before the ECO |
-| Hold at SS / TT / FF, routed | met | +4.2 / +4.8 / -3.2 ps (one endpoint at FF) | sign-off, route-eighth | -19.1 ps at SS, -24.4 ps at FF before the ECO; 1,083 ECO cells placed, stage stopped |
-| Hold cells | as few as the misses need | 5,755 in the hold stage, 448 in the ECO | route-eighth | 5,490 in the hold stage, 1,083 in the ECO |
-| Global-route overflow | 0 | 0 (683,899 um) | route-eighth | 0 (682,278 um) |
-| Detailed-route violations | 0 | 1 at the router's end (48 passes, 33.8 min beside other runs) | route-eighth | 1 at the router's end (46 passes, 11 min alone) |
-| Routing rules at sign-off | none | 158, nearly all at the SRAM feed nets' clock pins on M4; 4 ECO nets without wire | sign-off routing, route-eighth | not reached |
-| DRC beyond a stock block | none | 0 on the GDS | sign-off drc, route-eighth | not reached |
-| LVS | clean | 4 opens (the ECO nets above) | sign-off lvs, route-eighth | not reached |
-| Clock slew | 60 ps | 88.2 ps worst at TT, 32 of 9,083 pins over | sign-off clocks, route-eighth | not reached |
-| Slew, capacitance, fanout | within limits | pass | sign-off electrical, route-eighth | not reached |
-| Insertion delay clk_dsp / div2 / div4 at SS | 350 / 420 / 420 ps | 334.4 / 370.5 / 392.3 ps | own clock report on sign-off's extraction, route-eighth | not reached |
-| Skew within each domain, SRAM pins included | 80 ps | clk_div4 83.9 ps at SS, 95.4 ps at FF; clk_dsp and clk_div2 within | own clock report, route-eighth | not reached |
-| Skew clk_dsp to divided clocks at crossing flops | 80 ps | clk_div4 79.5 ps at SS, 83.9 ps at FF; clk_div2 within | own clock report, route-eighth | not reached |
-| Views read back | model within 5 ps of the block | every Liberty figure agrees; SPEF annotation misses the 4 ECO nets | `make views-check`, route-eighth | not reached |
-| SLVT share | at most 35% of instances | 2.08% | `make slvt`, route-eighth | not reached |
-| Static IR drop | 3% per rail | 0.95% (6.6 mV) with the bump sources | sign-off ir, route-eighth | not reached |
-| Power at TT, workload | estimate only | 69.2 mW | sign-off power, route-eighth | not reached |
-| CI time | 20 minutes | 11 min 0 s | clean clone of 046dcc9, empty HOME, beside route-ninth's ECO stage | |
+| Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | sign-off bench, route-tenth | 8,000 |
+| Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | sign-off bench, route-tenth | same |
+| Requests that meet (interface 5) | every row as documented | every row passes; a read that overlaps dsp_rst_n can return a mixed word (interface 6, design review 6, open) | sign-off bench, route-tenth | same |
+| Divider phase over 100 resets | identical, 16,000 / 15,000 ps | identical on the RTL (`make reset-phase`); the final netlist's run had not ended when these figures were taken | route-tenth | identical on RTL and netlist |
+| Control outputs after reset, four-state | none unknown | none on the RTL and the final netlist, four adc_frame patterns | `make xprop`, `make xprop-netlist`, route-tenth | same |
+| Mutants caught | 85% of 30, 70% of 20 | passed | sign-off, route-tenth | passed |
+| Coverage, lines and branches | 90% | passed | sign-off, route-tenth | passed |
+| Die area (goal) | 34,800 to 35,600 um2 | 34,802 um2 (248.832 x 139.860 um) | sign-off goals, route-tenth | 34,787 um2, missed |
+| Setup at SS, routed | met | +12.0 ps | sign-off, route-tenth | +37.7 ps |
+| Hold at SS / TT / FF, routed | met | -9.8 / -27.5 / -37.3 ps (115 endpoints at FF), after the ECO routed the clock anew | sign-off, route-tenth | +4.2 / +4.8 / -3.2 ps |
+| Hold cells | as few as the misses need | 5,490 in the hold stage, 1,083 in the ECO | route-tenth | 5,755 and 448 |
+| Global-route overflow | 0 | 0 (682,278 um; ECO's global route 685,876 um) | route-tenth | 0 (683,899 um) |
+| Detailed-route violations | 0 | 1 at the router's end (60 passes, 30.7 min), 1 after the ECO's route (50 passes, 23.7 min) | route-tenth | 1 |
+| Routing rules at sign-off | none | 1 (M4 spacing beside the west SRAM pair) | sign-off routing, route-tenth | 158, and 4 nets without wire |
+| DRC beyond a stock block | none | 0 on the GDS | sign-off drc, route-tenth | 0 |
+| LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no device deck) | sign-off lvs, route-tenth | 4 opens |
+| Clock slew | 60 ps | within, every clock pin | sign-off clocks, route-tenth | 88.2 ps, 32 pins over |
+| Slew, capacitance, fanout | within limits | one clock-gate enable at 351 ps of slew against 320 ps at SS | sign-off electrical, route-tenth | pass |
+| Insertion delay clk_dsp / div2 / div4 at SS | 350 / 420 / 420 ps | 348.5 / 312.0 / 417.9 ps | own clock report on sign-off's extraction, route-tenth | 334.4 / 370.5 / 392.3 ps |
+| Skew within each domain, SRAM pins included | 80 ps | clk_div4 140.9 ps at SS, 110.3 ps at FF; clk_dsp (75.5 / 65.4), clk_div2 and clk_reg within | own clock report, route-tenth | clk_div4 83.9 / 95.4 ps |
+| Skew clk_dsp to divided clocks at crossing flops | 80 ps | clk_div4 129.8 ps at SS, 109.8 ps at FF; clk_div2 within | own clock report, route-tenth | clk_div4 79.5 / 83.9 ps |
+| Views read back | model within 5 ps of the block | not reached when these figures were taken | `make views-check`, route-tenth | every Liberty figure agrees; SPEF misses 4 nets |
+| SLVT share | at most 35% of instances | not reached when these figures were taken | `make slvt`, route-tenth | 2.08% |
+| Static IR drop | 3% per rail | passed | sign-off ir, route-tenth | 0.95% |
+| Power at TT, workload | estimate only | 68.9 mW | sign-off power, route-tenth | 69.2 mW |
+| CI time | 20 minutes | see Test command | | |
 
 ## Status
 
-Route-eighth's whole `signoff` run ended in SIGNOFF FAIL with 21 checks
-passed (runs/route_eighth.rst, runs/signoff_route_eighth_excerpt.txt). The
-misses, each a row of signoff/pending: routing rules at the SRAM feed clock
-pins, four ECO nets without wire (LVS opens and missing parasitics), one
-hold endpoint at FF by 3.2 ps, 32 clock pins over 60 ps on seven unsplit
-shadow-bank leaves, the die area 13 um2 under the goal, and the own clock
-report's clk_div4 skew and crossing on extraction, which also keeps the
-planted SRAM clock fault from showing. The drc check failed only on a stale
-pending row, and record on the recorded figures of an older run.
+Route-tenth's whole `signoff` run ended in SIGNOFF FAIL with 21 checks
+passed (runs/route_tenth.rst, runs/signoff_route_tenth_excerpt.txt). The
+layout fixes that route-ninth could not measure now hold at sign-off: no net
+without wire, LVS and parasitics clean, every clock pin within 60 ps of
+slew, the die area inside its goal, and one routing-rule miss where there
+were 158. What fails, each a row of signoff/pending:
 
-Main has fixes for each of the layout misses except the clock report: the
-SRAM feed rule is wide on M5 to M7 only, the tree stage splits every wide
-leaf, the outline is widened to 34,802 um2, the ECO margin is 8 ps, and the
-ECO stage routes the whole block again from its guides and stops on any net
-without wire. Run route-ninth (runs/route_ninth.rst) is `make signoff` of
-these fixes in a clean clone of commit 41ef853. Synthesis to the end of
-detailed routing took 36 minutes at twelve threads; the router ended after
-11 minutes with one spacing violation. The ECO stage then placed 1,083 hold
-cells and stopped twice on its own net check, on one net of a slow-session
-hold cell that the router left without wire (commit 046dcc9 connects every
-new pin again ahead of the guides and routes such a net a second time; the
-net stayed without wire). The cause is open, so none of the fixes above is
-yet measured at sign-off.
+- Hold: 115 endpoints at FF (worst -37.3 ps), 23 at TT, 2 at SS. The ECO
+  stage chose its hold cells on the routed clock's extraction and then
+  removed and routed the clock's wires with the rest; the clock came out
+  different by up to 56 ps per sink. Main keeps the clock wires in the ECO
+  (commit 34628d5); run route-tenth-eco2 measures it (runs/route_tenth.rst,
+  section 7).
+- The clk_div4 skew and crossing (own clock report, and with it the planted
+  SRAM clock fault): the shadow bank's gated subtrees arrive 40 to 70 ps after
+  the bulk of the clk_div4 registers. Their gate buffers drive the split
+  leaves over up to 284 um of wire, and the subtrees are one level deeper
+  than the plain leaves. The tree stage's placement estimate errs by -62 to
+  +68 ps per leaf against extraction; the global route's parasitics read the
+  late leaves within 13 ps. Three trials (padding on global-route parasitics,
+  splitting the gate buffers, feeding the gates one level up) are recorded
+  in runs/route_tenth.rst, sections 5 and 6; none is on main.
+- One clock-gate enable over its slew limit (351 ps against 320 ps), and
+  the router's one M4 spacing beside the west SRAM pair.
 
-Open, with the figure and cause of each in signoff/pending and the records:
+Also open:
 
-- The ECO stage's unrouted net on route-ninth (runs/route_ninth.rst,
-  section 4). Next: write the fast session's database before the check and
-  read the two pins and the net's guides.
-- The clk_div4 skew and crossing on extraction (83.9 / 95.4 / 83.9 ps on
-  route-eighth). The tree stage still pads early leaves on the placement
-  estimate (runs/clock_calibration.rst).
 - The crossing report in mode shift leaves out 6,513 registers behind clock
   gates whose test enable case analysis holds at 1 (runs/crossing_modes.rst,
   section 3). Sign-off's own shift timing starts paths at all of them.
-- Release 1.0 is not made: no make signoff has ended, and no v1.0 tag is
+- Release 1.0 is not made: no make signoff has passed, and no v1.0 tag is
   set (doc/release_1.0.rst stands as a draft).
 
 ## Test command
@@ -152,7 +145,10 @@ Route-eighth (runs/route_eighth.rst, section 1) took 5.0, 2.3, 11.7, 3.5,
 beside other runs, 22.8 for its ECO, 7 for the final database and GDS and 46
 for the sign-off run. Route-ninth took 2.2, 0.8, 4.3, 1.4, 3.3, 1.0, 4.3 and
 16.2 minutes for the same stages alone on the machine, and stopped in its
-ECO stage (runs/route_ninth.rst).
+ECO stage (runs/route_ninth.rst). Route-tenth took 4.2, 1.7, 9.7, 2.9, 8.0,
+4.0, 9.5 and 36.0 minutes, partly beside a trial at three threads, then 36
+for its restarted ECO stage, 6 for the final database and GDS and about 52
+for the sign-off run at twelve jobs (runs/route_tenth.rst).
 
 Neither route-sixth nor route-seventh went through in one piece: route-sixth's
 router was stopped for time, and route-seventh's in its pass 3
