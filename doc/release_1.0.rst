@@ -79,6 +79,10 @@ the clk_div4 skew and crossing of the own clock report (140.9 and 129.8 ps
 at SS against 80 ps, which also keeps the planted SRAM clock fault from
 showing), one clock-gate enable over its slew limit and one routing-rule
 miss.
+Run route-tenth-eco2 (commit 34628d5, the ECO stage keeping the clock's
+wires) on the same routed database leaves hold at one endpoint at FF (-0.7
+ps), five routing-rule misses, three pins over the slew limit and the same
+clock report misses (clk_div4 skew 118.7 ps at SS).
 
 4. Targets
 ==========

@@ -41,6 +41,7 @@ trialC                      6a5d1e4  global route     +39.4     0           -72.
 route-eighth                98c5119  GDS, sign-off    +37.7     0           -3.2      0         1          10,282
 route-ninth                 41ef853  ECO (stopped)    +24.0     0           -24.4     0         1          n/a
 route-tenth                 16edd53  GDS, sign-off    +12.0     0           -37.3     0         1          10,304
+route-tenth-eco2            34628d5  GDS, sign-off    +12.9     0           -0.7      0         5          10,304
 grt-clock-trials            a857187  global route     n/a       n/a         n/a       0         n/a        n/a
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
@@ -55,7 +56,9 @@ route_eighth.rst, route_ninth.rst, route_tenth.rst.
 Run route-tenth is ``make signoff`` in a clean clone of commit 16edd53, its
 ECO stage restarted at commit 98378f3 on the same routed database; its
 figures are sign-off's (setup at SS, hold at FF, routing-rule misses, cell
-area). The grt-clock-trials row is the global-route trials of its section 5
+area). Run route-tenth-eco2 is commit 34628d5's ECO stage and sign-off on
+route-tenth's routed database (route_tenth.rst, section 7). The
+grt-clock-trials row is the global-route trials of its section 5
 (branch clock-trial, from route-tenth's hold database).
 
 Run route-ninth is ``make signoff`` in a clean clone of commit 41ef853, on

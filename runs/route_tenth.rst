@@ -229,4 +229,25 @@ Commit 34628d5 (clock wires kept in the ECO) in a clean clone, with
 route-tenth's build folder copied up to its routed database; ECO stage at
 eight threads from 21:25, beside route-tenth's sign-off and own checks:
 35 + 1,048 hold cells as before, final database and GDS at 22:17. Its
-sign-off started at 22:23.
+whole ``signoff run`` (22:23 to 23:18, beside route-tenth's own checks and a
+CI run; runs/signoff_route_tenth_eco2_excerpt.txt) ended in SIGNOFF FAIL with
+21 checks passed, the same classes as route-tenth:
+
+- slack: setup +12.9 ps; hold met at SS and TT, -0.7 ps at FF on one
+  endpoint of 19,239 (u_adapt.u_residual_store/g_bank[0].write_data[9] into
+  its SRAM's wd_in). Keeping the clock's wires removed route-tenth's 115
+  misses.
+- routing: 5 misses, the router's M4 spacing and 4 M5 spacings between the
+  SRAM feed clock nets, whose wide wires the ECO now keeps, and signal nets
+  of the ECO's route beside them.
+- electrical: 3 shadow-bank pins over 320 ps of slew at SS (328 ps worst);
+  route-tenth's enable pin is within on this route.
+- lvs, parasitics, clocks and goals fail only on the pending rows that
+  route-tenth already showed stale; faults and record as in route-tenth.
+
+The own clock report on its final database with its sign-off extraction:
+clk_div4 skew 118.7 ps at SS and 92.0 at FF, crossing 115.0 and 95.1 ps,
+clk_dsp skew 87.7 ps and insertion 355.0 ps at SS (route-tenth: 75.5 and
+348.5). Its own checks (four-state and 100-reset netlist runs, scan, views)
+had not ended when this record was written. runs/signoff.csv holds this
+run's figures.

@@ -10,11 +10,11 @@ tieq,core_area_um2,33141.2
 tieq,die_area_um2,34801.6
 tieq,excepted_endpoints,360
 tieq,exceptions,13
-tieq,hold_slack_ns,-0.03729
+tieq,hold_slack_ns,-0.000661
 tieq,max_delays_ns,5
 tieq,period_ns,1
-tieq,power_mw,68.9005
-tieq,setup_slack_ns,0.011989
+tieq,power_mw,68.8931
+tieq,setup_slack_ns,0.012856
 tieq,synth_cells,66130
 tieq,timed_endpoints,39068
-tieq,wire_length_um,553609.0
+tieq,wire_length_um,554833.0

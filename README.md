@@ -23,57 +23,63 @@ register port, clock, scan and hold cells).
 
 ## Targets against measured results
 
-tieq is **not signed off**. The figures come from run route-tenth (`make
-signoff` in a clean clone of commit 16edd53, its ECO stage restarted at
-commit 98378f3; runs/route_tenth.rst), the second run whose whole `signoff`
-run read a finished route, unless a row names another run. "Sign-off" marks
-a figure of that `signoff` run. Route-eighth (commit 98c5119) is the first
-such run and is given beside it.
+tieq is **not signed off**. Two runs give the figures (runs/route_tenth.rst).
+Run route-tenth is `make signoff` in a clean clone of commit 16edd53, its
+ECO stage restarted at commit 98378f3; it ran every sign-off check and every
+own check. Run route-tenth-eco2 is main's flow: a clean clone of commit
+34628d5 (the ECO stage keeps the clock's wires) that took route-tenth's
+build folder up to its routed database, then ran the ECO stage, the final
+database and GDS and the whole `signoff` run; its own checks had not ended
+when these figures were taken. "Sign-off" marks a figure of a `signoff`
+run.
 
-| Target | Limit | Measured (route-tenth) | Run, commit | route-eighth, 98c5119 |
+| Target | Limit | route-tenth-eco2, 34628d5 (main) | route-tenth, 16edd53 / 98378f3 | Source |
 |---|---|---|---|---|
-| Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | sign-off bench, route-tenth | 8,000 |
-| Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | sign-off bench, route-tenth | same |
-| Requests that meet (interface 5) | every row as documented | every row passes; a read that overlaps dsp_rst_n can return a mixed word (interface 6, design review 6, open) | sign-off bench, route-tenth | same |
-| Divider phase over 100 resets | identical, 16,000 / 15,000 ps | identical on the RTL (`make reset-phase`); the final netlist's run had not ended when these figures were taken | route-tenth | identical on RTL and netlist |
-| Control outputs after reset, four-state | none unknown | none on the RTL and the final netlist, four adc_frame patterns | `make xprop`, `make xprop-netlist`, route-tenth | same |
-| Mutants caught | 85% of 30, 70% of 20 | passed | sign-off, route-tenth | passed |
-| Coverage, lines and branches | 90% | passed | sign-off, route-tenth | passed |
-| Die area (goal) | 34,800 to 35,600 um2 | 34,802 um2 (248.832 x 139.860 um) | sign-off goals, route-tenth | 34,787 um2, missed |
-| Setup at SS, routed | met | +12.0 ps | sign-off, route-tenth | +37.7 ps |
-| Hold at SS / TT / FF, routed | met | -9.8 / -27.5 / -37.3 ps (115 endpoints at FF), after the ECO routed the clock anew | sign-off, route-tenth | +4.2 / +4.8 / -3.2 ps |
-| Hold cells | as few as the misses need | 5,490 in the hold stage, 1,083 in the ECO | route-tenth | 5,755 and 448 |
-| Global-route overflow | 0 | 0 (682,278 um; ECO's global route 685,876 um) | route-tenth | 0 (683,899 um) |
-| Detailed-route violations | 0 | 1 at the router's end (60 passes, 30.7 min), 1 after the ECO's route (50 passes, 23.7 min) | route-tenth | 1 |
-| Routing rules at sign-off | none | 1 (M4 spacing beside the west SRAM pair) | sign-off routing, route-tenth | 158, and 4 nets without wire |
-| DRC beyond a stock block | none | 0 on the GDS | sign-off drc, route-tenth | 0 |
-| LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no device deck) | sign-off lvs, route-tenth | 4 opens |
-| Clock slew | 60 ps | within, every clock pin | sign-off clocks, route-tenth | 88.2 ps, 32 pins over |
-| Slew, capacitance, fanout | within limits | one clock-gate enable at 351 ps of slew against 320 ps at SS | sign-off electrical, route-tenth | pass |
-| Insertion delay clk_dsp / div2 / div4 at SS | 350 / 420 / 420 ps | 348.5 / 312.0 / 417.9 ps | own clock report on sign-off's extraction, route-tenth | 334.4 / 370.5 / 392.3 ps |
-| Skew within each domain, SRAM pins included | 80 ps | clk_div4 140.9 ps at SS, 110.3 ps at FF; clk_dsp (75.5 / 65.4), clk_div2 and clk_reg within | own clock report, route-tenth | clk_div4 83.9 / 95.4 ps |
-| Skew clk_dsp to divided clocks at crossing flops | 80 ps | clk_div4 129.8 ps at SS, 109.8 ps at FF; clk_div2 within | own clock report, route-tenth | clk_div4 79.5 / 83.9 ps |
-| Views read back | model within 5 ps of the block | not reached when these figures were taken | `make views-check`, route-tenth | every Liberty figure agrees; SPEF misses 4 nets |
-| SLVT share | at most 35% of instances | not reached when these figures were taken | `make slvt`, route-tenth | 2.08% |
-| Static IR drop | 3% per rail | passed | sign-off ir, route-tenth | 0.95% |
-| Power at TT, workload | estimate only | 68.9 mW | sign-off power, route-tenth | 69.2 mW |
-| CI time | 20 minutes | see Test command | | |
+| Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | 8,000 | sign-off bench |
+| Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | 16,000 / 15,000 | sign-off bench |
+| Requests that meet (interface 5) | every row as documented | every row passes; a read that overlaps dsp_rst_n can return a mixed word (interface 6, design review 6, open) | same | sign-off bench |
+| Divider phase over 100 resets | identical, 16,000 / 15,000 ps | not run | identical on the RTL and the final netlist | `make reset-phase`, `make reset-phase-netlist` |
+| Control outputs after reset, four-state | none unknown | not run | none on the RTL and the final netlist, four adc_frame patterns | `make xprop`, `make xprop-netlist` |
+| Mutants caught | 85% of 30, 70% of 20 | passed | passed | sign-off mutants |
+| Coverage, lines and branches | 90% | passed | passed | sign-off coverage |
+| Die area (goal) | 34,800 to 35,600 um2 | 34,802 um2 (248.832 x 139.860 um) | same | sign-off goals |
+| Setup at SS, routed | met | +12.9 ps | +12.0 ps | sign-off slack |
+| Hold at SS / TT / FF, routed | met | met / met / -0.7 ps (one endpoint, residual store write data into its SRAM) | -9.8 / -27.5 / -37.3 ps (115 endpoints at FF) | sign-off slack |
+| Hold cells | as few as the misses need | 5,490 in the hold stage, 1,083 in the ECO | same | flow logs |
+| Global-route overflow | 0 | 0 (682,278 um) | 0 (682,278 um; ECO's global route 685,876 um) | flow logs |
+| Detailed-route violations | 0 | 1 at the router's end (60 passes, 30.7 min) | same, and 1 after the ECO's route | flow logs |
+| Routing rules at sign-off | none | 5: the router's M4 spacing beside the west SRAM pair, and 4 M5 spacings between SRAM feed clock wires and ECO-routed signal nets | 1 (the M4 spacing) | sign-off routing |
+| DRC beyond a stock block | none | 0 on the GDS | 0 | sign-off drc |
+| LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no device deck) | clean | sign-off lvs |
+| Clock slew | 60 ps | within, every clock pin | within | sign-off clocks |
+| Slew, capacitance, fanout | within limits | 3 pins over 320 ps of slew at SS (328 ps worst), shadow bank | 1 pin, a clock-gate enable at 351 ps | sign-off electrical |
+| Insertion delay clk_dsp / div2 / div4 at SS | 350 / 420 / 420 ps | 355.0 / 311.3 / 399.4 ps | 348.5 / 312.0 / 417.9 ps | own clock report on sign-off's extraction |
+| Skew within each domain, SRAM pins included | 80 ps | clk_div4 118.7 / 92.0 ps at SS / FF, clk_dsp 87.7 ps at SS; clk_div2 and clk_reg within | clk_div4 140.9 / 110.3 ps; the others within | own clock report |
+| Skew clk_dsp to divided clocks at crossing flops | 80 ps | clk_div4 115.0 / 95.1 ps; clk_div2 within | clk_div4 129.8 / 109.8 ps; clk_div2 within | own clock report |
+| Views read back | model within 5 ps of the block | not run | every check passes | `make views-check` |
+| SLVT share | at most 35% of instances | not run | 2.24% | `make slvt` |
+| Scan shift on the final netlist | every chain shifts | not run | 9 chains, 9,081 flops | `make scan-shift` |
+| Static IR drop | 3% per rail | passed | passed | sign-off ir |
+| Power at TT, workload | estimate only | 68.9 mW | 68.9 mW | sign-off power |
+| CI time | 20 minutes | 33 min 9 s at commit 9115981, at low priority beside two sign-off runs (11 min 0 s at 046dcc9 beside one ECO stage) | | clean clone, empty HOME |
 
 ## Status
 
-Route-tenth's whole `signoff` run ended in SIGNOFF FAIL with 21 checks
-passed (runs/route_tenth.rst, runs/signoff_route_tenth_excerpt.txt). The
+Route-tenth's and route-tenth-eco2's whole `signoff` runs each ended in
+SIGNOFF FAIL with 21 checks passed (runs/route_tenth.rst,
+runs/signoff_route_tenth_excerpt.txt, runs/signoff_route_tenth_eco2_excerpt.txt). The
 layout fixes that route-ninth could not measure now hold at sign-off: no net
 without wire, LVS and parasitics clean, every clock pin within 60 ps of
 slew, the die area inside its goal, and one routing-rule miss where there
 were 158. What fails, each a row of signoff/pending:
 
-- Hold: 115 endpoints at FF (worst -37.3 ps), 23 at TT, 2 at SS. The ECO
-  stage chose its hold cells on the routed clock's extraction and then
-  removed and routed the clock's wires with the rest; the clock came out
-  different by up to 56 ps per sink. Main keeps the clock wires in the ECO
-  (commit 34628d5); run route-tenth-eco2 measures it (runs/route_tenth.rst,
-  section 7).
+- Hold: on route-tenth 115 endpoints at FF (worst -37.3 ps), 23 at TT, 2
+  at SS. The ECO stage chose its hold cells on the routed clock's extraction
+  and then removed and routed the clock's wires with the rest; the clock came
+  out different by up to 56 ps per sink. Main keeps the clock wires in the
+  ECO (commit 34628d5): on route-tenth-eco2 one endpoint at FF misses by 0.7
+  ps, and SS and TT are met. Keeping the wide SRAM feed wires left 4 M5
+  spacings against the ECO's new signal routes.
 - The clk_div4 skew and crossing (own clock report, and with it the planted
   SRAM clock fault): the shadow bank's gated subtrees arrive 40 to 70 ps after
   the bulk of the clk_div4 registers. Their gate buffers drive the split
@@ -83,8 +89,8 @@ were 158. What fails, each a row of signoff/pending:
   late leaves within 13 ps. Three trials (padding on global-route parasitics,
   splitting the gate buffers, feeding the gates one level up) are recorded
   in runs/route_tenth.rst, sections 5 and 6; none is on main.
-- One clock-gate enable over its slew limit (351 ps against 320 ps), and
-  the router's one M4 spacing beside the west SRAM pair.
+- A few shadow-bank pins over the 320 ps slew limit (one to three, 328 to
+  351 ps), and the router's one M4 spacing beside the west SRAM pair.
 
 Also open:
 
@@ -104,8 +110,10 @@ make ci
 checks (lock, design, bench, coverage, mutants) beside the flow through
 global placement; then the floorplan and scan check and the early sign-off
 run on the placed database. `.ci/run` installs what it needs and calls it.
-At commit 046dcc9 it passed in 11 min 0 s on a clean clone with an empty
-HOME, run at low priority beside route-ninth's ECO stage at twelve threads.
+At commit 9115981 it passed in 33 min 9 s on a clean clone with an empty
+HOME, run at low priority beside two whole sign-off runs and their own
+checks. At commit 046dcc9 it passed in 11 min 0 s in the same way beside
+route-ninth's ECO stage at twelve threads.
 At commit 12e7c16 it passed in 19 min 51 s beside a layout run in the same
 way.
 
