@@ -61,7 +61,7 @@ run.
 | Scan shift on the final netlist | every chain shifts | not run | 9 chains, 9,081 flops | `make scan-shift` |
 | Static IR drop | 3% per rail | passed | passed | sign-off ir |
 | Power at TT, workload | estimate only | 68.9 mW | 68.9 mW | sign-off power |
-| CI time | 20 minutes | 33 min 9 s at commit 9115981, at low priority beside two sign-off runs (11 min 0 s at 046dcc9 beside one ECO stage) | | clean clone, empty HOME |
+| CI time | 20 minutes | 17 min 34 s at commit d75edfd, beside route-tenth-eco2's own checks (33 min 9 s at 9115981 at low priority beside two sign-off runs) | | clean clone, empty HOME |
 
 ## Status
 
@@ -110,9 +110,9 @@ make ci
 checks (lock, design, bench, coverage, mutants) beside the flow through
 global placement; then the floorplan and scan check and the early sign-off
 run on the placed database. `.ci/run` installs what it needs and calls it.
-At commit 9115981 it passed in 33 min 9 s on a clean clone with an empty
-HOME, run at low priority beside two whole sign-off runs and their own
-checks. At commit 046dcc9 it passed in 11 min 0 s in the same way beside
+At commit d75edfd it passed in 17 min 34 s on a clean clone with an empty
+HOME, beside route-tenth-eco2's own checks; at commit 9115981 in 33 min 9 s,
+run at low priority beside two whole sign-off runs and their own checks. At commit 046dcc9 it passed in 11 min 0 s in the same way beside
 route-ninth's ECO stage at twelve threads.
 At commit 12e7c16 it passed in 19 min 51 s beside a layout run in the same
 way.
