@@ -59,7 +59,7 @@ figures are sign-off's (setup at SS, hold at FF, routing-rule misses, cell
 area). Run route-tenth-eco2 is commit 34628d5's ECO stage and sign-off on
 route-tenth's routed database (route_tenth.rst, section 7). The
 grt-clock-trials row is the global-route trials of its section 5
-(branch clock-trial, from route-tenth's hold database).
+(a local branch, not landed, from route-tenth's hold database).
 
 Run route-ninth is ``make signoff`` in a clean clone of commit 41ef853, on
 an idle machine; its ECO stage stopped twice on one net left without wire

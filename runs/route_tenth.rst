@@ -163,8 +163,8 @@ The same flow with the clock wires kept (commit 34628d5) was run from
 route-tenth's routed database into a build folder of its own (run
 route-tenth-eco2); section 7 gives what it reached.
 
-5. Trial on the global route (branch clock-trial, not on main)
-==============================================================
+5. Trial on the global route (a local branch, not landed)
+=========================================================
 
 A global-route stage that measures each divided clock's leaves on the
 global route's own parasitics (SS, derates of the SDC on) and pads the early
