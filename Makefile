@@ -68,13 +68,22 @@ ci: model-test
 # --------------------------------------------------------------------------
 # Whole rebuild and sign-off (hours; outside CI)
 # --------------------------------------------------------------------------
-# The own checks run whatever the verdict, and a failure of either fails
+# The own checks run whatever the verdict, and a failure of either fails.
+# The four simulations (single-threaded, about an hour one after another on
+# route-tenth) run beside the sign-off run, OWN_JOBS at a time; the layout
+# checks and views read sign-off's extraction and follow it.
+OWN_JOBS ?= 4
 signoff:
 	$(MAKE) gds final-picture
+	mkdir -p build/own
 	status=0; \
+	$(MAKE) -k -j $(OWN_JOBS) xprop xprop-netlist reset-phase reset-phase-netlist \
+	    > build/own/function_checks.log 2>&1 & function_pid=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/tieq || status=1; \
-	$(MAKE) -k xprop xprop-netlist reset-phase reset-phase-netlist own-layout-checks views views-check \
+	$(MAKE) -k -j $(OWN_JOBS) own-layout-checks views views-check \
 	    SPEF=build/signoff/tieq/parasitics/CORNER.spef || status=1; \
+	wait $$function_pid || status=1; \
+	cat build/own/function_checks.log; \
 	exit $$status
 
 clean:

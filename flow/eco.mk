@@ -10,7 +10,10 @@
 # and their nets are routed again incrementally. The new nets are timed on
 # estimates until routed: at 3 ps, route-eighth's sign-off found one ECO
 # cell's path (residual store we[14] into its SRAM) 3.2 ps short at FF, so
-# the margin is the hold stage's 8 ps.
+# the margin was the hold stage's 8 ps. The ECO now routes every signal net
+# again, and on route-tenth-eco2 one residual store write-data path into its
+# SRAM read 8.7 ps less hold slack at FF at sign-off than in the ECO
+# (-0.7 ps), so the margin is 12 ps.
 ECO_SETTINGS = TIEQ_SDC=$(TIEQ_ROOT)/constraints/tieq.sdc \
-               HOLD_SLACK_MARGIN=8 \
+               HOLD_SLACK_MARGIN=12 \
                TIEQ_ECO_REPAIR=1

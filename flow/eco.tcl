@@ -100,6 +100,21 @@ read_spef $eco_spef
 report_corner $corner routed
 
 #------------------------------------------------------------------------------
+# Slew at SS
+#------------------------------------------------------------------------------
+
+# Drivers of pins within 10% of the 320 ps limit are upsized in place
+# (flow/eco_slew.tcl); the route below changes each net's wire a little, so
+# the margin covers it. Their names join the hold cells' list, so that the
+# fast session legalizes them with the hold cells.
+set slew_changes {}
+if {$corner eq "slow" && $repair} {
+    source [file join [file dirname [info script]] eco_slew.tcl]
+    set slew_changes [eco_slew_upsize 288]
+    utl::info FLW 947 "eco.tcl: [llength $slew_changes] drivers upsized for slew"
+}
+
+#------------------------------------------------------------------------------
 # Hold cells at failing endpoints
 #------------------------------------------------------------------------------
 
@@ -125,7 +140,7 @@ if {$corner ne "slow"} {
     remove_fillers
 }
 
-set changes {}
+set changes $slew_changes
 set added 0
 for {set round 1} {$repair && $round <= $rounds} {incr round} {
     lassign [hold_round $corner $margin $margin $setup_fee budget holdeco_${corner}_$round] \
@@ -159,8 +174,17 @@ if {$corner eq "slow"} {
 # Fast session: place and route the cells of both sessions
 #------------------------------------------------------------------------------
 
-# Only the new cells of both sessions move
+# Only the new cells of both sessions and the upsized drivers move
 set changes [eco_cells $block]
+set listed [dict create]
+foreach name [split $slow_changes "\n"] {
+    dict set listed $name 1
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $listed [$inst getName]] && ![string match *holdeco_* [$inst getName]]} {
+        lappend changes $inst
+    }
+}
 set moving [dict create]
 foreach inst $changes {
     dict set moving [$inst getName] 1
@@ -194,9 +218,17 @@ if {[catch {check_placement -verbose} message]} {
 # clock's extraction, and sign-off read 115 hold misses at FF (worst -37.3
 # ps, scan paths between shadow-bank gated leaves) where the ECO had left
 # none. The global route below skips a net that has wire.
+#
+# The SRAM feeds are clock nets with a wide rule, and they are routed again
+# with the signal nets: kept, their wires met four ECO-routed signal wires
+# at M5 spacing on route-tenth-eco2, since the router keeps a rule's
+# spacing only around the nets that it routes.
 set removed 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
         continue
     }
     set wire [$net getWire]

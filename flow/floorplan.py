@@ -39,6 +39,13 @@ CHANNEL = 7.5
 # channel can escape south
 STACK_GAP = 4.32
 
+# Space between the two 128x64 macros. Abutted, the upper macro's lowest
+# east pin (rd_out[0], 48 nm above its lower edge) left its wire within M4
+# spacing of the lower macro's obstruction: the detailed router's one
+# violation at its end on routes eighth to tenth, and a routing-rule miss at
+# sign-off. Ten M4 pitches.
+STACK_SPLIT = 0.48
+
 # Rows are cut this far around every macro. Across x it exceeds half a
 # channel, so no row and no cell enters a pin channel.
 HALO_Y = 1.08
@@ -230,7 +237,7 @@ def main():
     stack_top = row_y - STACK_GAP
     stack_slots = []
     for index in range(stack_count):
-        y = math.floor(round((stack_top - (index + 1) * ram_stack[1]) / M4_PITCH, 6)) * M4_PITCH
+        y = math.floor(round((stack_top - (index + 1) * ram_stack[1] - index * STACK_SPLIT) / M4_PITCH, 6)) * M4_PITCH
         stack_slots.append((core_x0, y, "MY"))
     stack_bottom = min(slot[1] for slot in stack_slots)
 

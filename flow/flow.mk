@@ -73,6 +73,7 @@ HOLD_INPUTS = $(FLOW_STAMPS)/cts.hash \
 ROUTE_INPUTS = $(FLOW_STAMPS)/hold.hash \
                $(TIEQ_ROOT)/flow/fastroute_layers.tcl \
                $(TIEQ_ROOT)/flow/grt_repair.tcl \
+               $(TIEQ_ROOT)/flow/grt_clock.tcl \
                $(TIEQ_ROOT)/flow/route.mk
 
 DROUTE_INPUTS = $(FLOW_STAMPS)/route.hash \
@@ -83,6 +84,7 @@ ECO_INPUTS = $(FLOW_STAMPS)/droute.hash \
              $(TIEQ_ROOT)/flow/eco.mk \
              $(TIEQ_ROOT)/flow/hold_procs.tcl \
              $(TIEQ_ROOT)/flow/eco.tcl \
+             $(TIEQ_ROOT)/flow/eco_slew.tcl \
              $(TIEQ_ROOT)/flow/net_check.tcl
 
 .PHONY: FORCE

@@ -18,6 +18,12 @@ global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 
 #------------------------------------------------------------------------------
+# Clock window on the global route's wiring
+#------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] grt_clock.tcl]
+
+#------------------------------------------------------------------------------
 # Setup
 #------------------------------------------------------------------------------
 
@@ -33,6 +39,21 @@ detailed_placement
 # gcells over the shadow bank.
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_setup.rpt
+
+#------------------------------------------------------------------------------
+# Slew and load again
+#------------------------------------------------------------------------------
+
+# After the clock padding and the setup repair, a trial on route-tenth's
+# placement left a placement buffer (BUFx6f) driving eight shadow-bank
+# pins 110 um away, 492 ps of slew at SS. The slew repair runs once more on
+# the final global route.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_final.rpt
 
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance

@@ -273,6 +273,175 @@ global_connect
 detailed_placement
 
 #------------------------------------------------------------------------------
+# Wide parents of leaves
+#------------------------------------------------------------------------------
+
+# After the leaf split a buffer that drove two or three leaves drives all
+# their siblings, spread over its registers' whole box. On route-tenth's
+# extraction the shadow bank's gate buffers drove such nets of up to 284 um
+# (the g_path[23] skew gate: 264 um, 47 fF, 5.2 kohm, seven leaves of two to
+# six registers each over 90 x 40 um), and the far leaves' inputs arrived
+# 60 ps after the buffer's output: the clk_div4 registers behind them ran
+# from 302 to 418 ps against 298 to 345 ps for every other subtree. Two
+# earlier trials moved that wire, not shortened it: siblings of the parent
+# fed from the gate put it on the gate (31.5 fF, 94 ps of slew), and gates
+# fed one level up put it on the parent nets.
+#
+# A wide parent of a few registers now drives one buffer for each group of
+# its registers, no more than 70 um across (half perimeter) and 16
+# registers, standing at the group's centre; the leaves that the tree
+# builder and the split made are taken out, so that the depth stays and
+# the long wire becomes two or three short ones. A wide parent of more
+# registers than that keeps its leaves and becomes a BUFx24: the inner
+# equalizer's coefficient parent (clkbuf_3_1__f, 13 leaves and 61 fF over
+# 101 um on route-tenth's extraction) clocked clk_dsp's latest registers,
+# 348.5 to 355.0 ps against the 350 ps limit, from leaves beside it. A
+# level of buffers between it and its leaves, tried on the same placement,
+# put them 18 ps later on the global route.
+#
+# On route-tenth's placement, measured on a global route of the hold
+# stage's database (SS, derates off): 96 parents, 605 leaves out, 300
+# group buffers in; the shadow bank's clk_div4 registers from 309.8 to
+# 388.5 ps where they had run from 312.4 to 405.1 ps, and within each gated
+# subtree 5 ps apart (median) where they had been up to 60 ps apart. What
+# stays is the gates' own clock, 237 to 278 ps (flow/grt_clock.tcl).
+set parent_span  [expr {90.0 * $dbu}]
+set group_span   [expr {70.0 * $dbu}]
+set group_size   16
+set parent_regs  64
+set group_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set strong_master [$db findMaster BUFx24_ASAP7_75t_SL]
+
+proc tieq_leaf_loads {inst} {
+    # Register pins and dummy loads of a leaf buffer, or "" if it drives a buffer
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} {
+        return ""
+    }
+    set regs {}
+    set dummies {}
+    foreach iterm [$out getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set sink [$iterm getInst]
+        if {[string match *clkload* [$sink getName]]} {
+            lappend dummies $sink
+            continue
+        }
+        if {[string match BUF* [[$sink getMaster] getName]]} {
+            return ""
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend regs [list $iterm $x $y]
+    }
+    return [list $regs $dummies]
+}
+
+set parents {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match clkbuf_sram* $name]} {
+        continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} {
+        continue
+    }
+    set leaves {}
+    set ok 1
+    foreach iterm [$out getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set sink [$iterm getInst]
+        # A dummy load of the tree builder stays on the parent's net
+        if {[string match *clkload* [$sink getName]]} {
+            continue
+        }
+        if {![string match BUF* [[$sink getMaster] getName]]} {
+            set ok 0
+            break
+        }
+        set loads [tieq_leaf_loads $sink]
+        if {$loads eq ""} {
+            set ok 0
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend leaves [list $iterm $x $y $sink $loads]
+    }
+    if {!$ok || [llength $leaves] < 2} {
+        continue
+    }
+    lassign [tieq_span $leaves] dx dy
+    if {$dx + $dy > $parent_span} {
+        lappend parents [list $inst $leaves]
+    }
+}
+
+set regrouped 0
+set group_buffers 0
+set leaves_removed 0
+set kept 0
+set group_index 0
+foreach entry $parents {
+    lassign $entry inst leaves
+    set out [[$inst findITerm Y] getNet]
+    set regs {}
+    foreach leaf $leaves {
+        lappend regs {*}[lindex $leaf 4 0]
+    }
+    if {[llength $regs] > $parent_regs} {
+        $inst swapMaster $strong_master
+        utl::info FLW 948 "post_cts.tcl: [$inst getName] kept as a BUFx24, [llength $leaves] leaves of\
+            [llength $regs] registers"
+        incr kept
+        continue
+    }
+    foreach leaf $leaves {
+        lassign $leaf iterm x y sink loads
+        lassign $loads leaf_regs dummies
+        set leaf_net [[$sink findITerm Y] getNet]
+        foreach reg $leaf_regs {
+            [lindex $reg 0] disconnect
+        }
+        foreach dummy $dummies {
+            odb::dbInst_destroy $dummy
+        }
+        odb::dbInst_destroy $sink
+        odb::dbNet_destroy $leaf_net
+        incr leaves_removed
+    }
+    foreach group [tieq_cluster $regs $group_span $group_size] {
+        set sum_x 0
+        set sum_y 0
+        foreach reg $group {
+            incr sum_x [lindex $reg 1]
+            incr sum_y [lindex $reg 2]
+        }
+        set name clkbuf_grp_$group_index
+        set buffer [odb::dbInst_create $block $group_master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        foreach reg $group {
+            [lindex $reg 0] connect $net
+        }
+        [$buffer findITerm A] connect $out
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr group_index
+        incr group_buffers
+    }
+    incr regrouped
+}
+utl::info FLW 939 "post_cts.tcl: [llength $parents] wide parents of leaves; $regrouped regrouped\
+    ($leaves_removed leaves out, $group_buffers group buffers in), $kept kept"
+global_connect
+detailed_placement
+
+#------------------------------------------------------------------------------
 # Root balance
 #------------------------------------------------------------------------------
 

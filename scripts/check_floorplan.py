@@ -94,8 +94,14 @@ def main():
         row_bottom = row[0]["box"][1]
         check("stack on west edge", all(abs(m["box"][0] - core[0]) < TOLERANCE for m in stack))
         check("stack pins face east", all(m["orient"] == "MY" for m in stack))
+        # The two macros stand apart by the plan's slots (a few M4 pitches,
+        # so that the upper macro's lowest pin keeps its spacing)
+        slots = sorted(plan["stack_slots"], key=lambda slot: -slot[1])
+        planned_split = slots[0][1] - (slots[1][1] + stack[1]["box"][3] - stack[1]["box"][1])
+        split = stack[0]["box"][1] - stack[1]["box"][3]
         check("stack below row", 0 < row_bottom - stack[0]["box"][3] <= 5.0
-              and abs(stack[0]["box"][1] - stack[1]["box"][3]) < TOLERANCE)
+              and 0 <= planned_split <= 1.0 and abs(split - planned_split) < TOLERANCE,
+              f"macros {split:.3f} um apart, planned {planned_split:.3f} um")
 
     # Rows keep the halo around every macro
     halo_x, halo_y = plan["halo_um"]

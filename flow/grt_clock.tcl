@@ -1,0 +1,147 @@
+#==============================================================================
+# grt_clock.tcl  --  early clock leaves padded on global-route wiring
+#==============================================================================
+
+# The tree stage balances the clocks on the placement estimate, which errs
+# by what global routing decides. On route-tenth's tree the global route
+# gave the shadow bank's clock gates their clock from 237 to 278 ps at SS
+# (the tree builder's delay buffers, placed on its own estimate, sent five
+# gates 40 ps late), and each gate's own net 41 fF where the estimate had
+# 19 fF; the clk_div4 skew read 116 to 141 ps on extraction against 72 ps on
+# the estimate. The global route's parasitics read the late end within 13
+# ps of extraction (runs/route_tenth.rst, section 5).
+#
+# The three clocks meet at their crossing flops (clk_dsp launches the
+# clk_div4 reset to every clk_div4 flop; the shadow bank's clk_div4
+# registers load clk_dsp coefficient registers), and the specification
+# bounds skew within each domain and between clk_dsp and each divided clock
+# at the crossing flops by 80 ps (Clock tree). So the registers and SRAM
+# clock pins of all three clocks are brought into one window: a leaf whose
+# first sink is clocked more than grt_skew_goal before the latest sink of
+# any of the three clocks gets delay cells ahead of its buffer, as many as
+# keep its own latest sink from passing that latest sink, and for clk_dsp,
+# whose insertion delay is at its 350 ps limit, from passing clk_dsp's own
+# latest sink. The goal leaves room for the difference between global
+# route and extraction.
+#
+# Sourced by grt_repair.tcl after the slew repair's incremental route and
+# before the setup repair; arrivals are the late rising edge at the SS
+# corner, derates as the SDC sets them.
+
+# ORFS sources this file inside a procedure, so its settings are global
+set ::grt_skew_goal   60.0
+set ::grt_delay_cell  BUFx4f_ASAP7_75t_L
+set ::grt_delay_step  24.0
+set ::grt_clocks      {clk_div4 clk_div2 clk_dsp}
+
+# Clock arrival at each register clock pin and SRAM clock pin, each pin
+# under its own clock only: {clock {leaf {arrival ...}} ...}
+proc grt_leaf_arrivals {} {
+    sta::worst_slack_cmd max
+    set seen [dict create]
+    set result [dict create]
+    foreach clock $::grt_clocks {
+        set edge [[sta::find_clock $clock] time rise]
+        set pins [all_registers -clock_pins -edge_triggered -clock $clock]
+        if {$clock eq "clk_div4"} {
+            foreach inst [[ord::get_db_block] getInsts] {
+                if {[string match fakeram7_* [[$inst getMaster] getName]]} {
+                    lappend pins [sta::find_pin "[$inst getName]/clk"]
+                }
+            }
+        }
+        set leaves [dict create]
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            dict set seen $name 1
+            set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+            if {$path eq "NULL"} {
+                continue
+            }
+            set arrival [sta::time_sta_ui [expr {[$path arrival] - $edge}]]
+            set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+            dict lappend leaves [get_full_name $driver] $arrival
+        }
+        dict set result $clock $leaves
+    }
+    return $result
+}
+
+# Every sink's arrival and leaf, for the comparison with extraction
+proc grt_write_sinks {file} {
+    set stream [open $file w]
+    dict for {clock leaves} [grt_leaf_arrivals] {
+        dict for {leaf arrivals} $leaves {
+            foreach arrival $arrivals {
+                puts $stream [format "%s\t%.2f\t%s" $clock $arrival $leaf]
+            }
+        }
+    }
+    close $stream
+}
+
+proc grt_summary {arrivals label} {
+    set latest 0.0
+    dict for {clock leaves} $arrivals {
+        set all [concat {*}[dict values $leaves]]
+        set early [tcl::mathfunc::min {*}$all]
+        set late [tcl::mathfunc::max {*}$all]
+        set latest [expr {max($latest, $late)}]
+        utl::info FLW 940 "grt_clock.tcl: $label $clock sinks [format %.1f $early] to [format %.1f $late] ps\
+            ([format %.1f [expr {$late - $early}]] ps, [llength $all] sinks, [dict size $leaves] leaves)"
+    }
+    return $latest
+}
+
+estimate_parasitics -global_routing
+set grt_arrivals [grt_leaf_arrivals]
+grt_write_sinks $::env(REPORTS_DIR)/grt_clock_sinks_before.tsv
+set grt_latest [grt_summary $grt_arrivals before]
+set grt_target [expr {$grt_latest - $::grt_skew_goal}]
+
+set grt_pads {}
+dict for {clock leaves} $grt_arrivals {
+    set padded 0
+    set cells 0
+    set ceiling $grt_latest
+    if {$clock eq "clk_dsp"} {
+        set ceiling [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+    }
+    dict for {leaf arrivals} $leaves {
+        if {![string match clkbuf_* $leaf] && ![string match *delaybuf_* $leaf]} {
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        set count [expr {min(int(ceil(($grt_target - $low) / $::grt_delay_step)),
+                             int(($ceiling - $high) / $::grt_delay_step))}]
+        if {$count <= 0} {
+            continue
+        }
+        dict incr grt_pads $leaf $count
+        incr padded
+        incr cells $count
+    }
+    utl::info FLW 943 "grt_clock.tcl: $clock, window [format %.1f $grt_target] to [format %.1f $ceiling] ps,\
+        $padded early leaves delayed by $cells cells"
+}
+
+global_route -start_incremental
+dict for {leaf count} $grt_pads {
+    for {set i 0} {$i < $count} {incr i} {
+        set load [get_pins $leaf/A]
+        insert_buffer -buffer_cell $::grt_delay_cell -net [get_name [get_nets -of_objects $load]] \
+            -load_pins [list $load] -buffer_name grtdelay -net_name grtdelaynet
+    }
+}
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_clock.rpt
+
+# The sinks as the padded route gives them
+estimate_parasitics -global_routing
+grt_summary [grt_leaf_arrivals] after
+grt_write_sinks $::env(REPORTS_DIR)/grt_clock_sinks_after.tsv
