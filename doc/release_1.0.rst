@@ -83,6 +83,12 @@ Run route-tenth-eco2 (commit 34628d5, the ECO stage keeping the clock's
 wires) on the same routed database leaves hold at one endpoint at FF (-0.7
 ps), five routing-rule misses, three pins over the slew limit and the same
 clock report misses (clk_div4 skew 118.7 ps at SS).
+Run route-eleventh (``make signoff`` in a clean clone of commit 529b477)
+went through in one piece: SIGNOFF FAIL with 24 checks passed, no routing
+rule or electrical miss, and the misses are the clock report (clk_div4
+insertion 424.5 ps, skew 89.9 ps and crossing 102.0 ps at SS), 19 clock
+pins over the 60 ps slew limit at TT, setup -12.2 ps at SS and hold -0.17
+ps at FF, each on one endpoint (runs/route_eleventh.rst).
 
 4. Targets
 ==========

@@ -43,6 +43,8 @@ route-ninth                 41ef853  ECO (stopped)    +24.0     0           -24.
 route-tenth                 16edd53  GDS, sign-off    +12.0     0           -37.3     0         1          10,304
 route-tenth-eco2            34628d5  GDS, sign-off    +12.9     0           -0.7      0         5          10,304
 grt-clock-trials            a857187  global route     n/a       n/a         n/a       0         n/a        n/a
+grt-window-trials           e2c3454* global route     +19.8     0           -57.5     0         n/a        n/a
+route-eleventh              529b477  GDS, sign-off    -12.2     -0.012      -0.17     0         0          10,408
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
@@ -51,7 +53,7 @@ clock_tree_fifth.rst, route_fifth.rst, adaptation_dr14.rst,
 reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst,
 port_drivers.rst, route_markers.rst, tree_seventh.rst, route_seventh.rst,
 reset_fix_third.rst, hold_classes.rst, clock_calibration.rst,
-route_eighth.rst, route_ninth.rst, route_tenth.rst.
+route_eighth.rst, route_ninth.rst, route_tenth.rst, route_eleventh.rst.
 
 Run route-tenth is ``make signoff`` in a clean clone of commit 16edd53, its
 ECO stage restarted at commit 98378f3 on the same routed database; its
@@ -126,3 +128,9 @@ the router's count after its first iteration (29,496). Its second iteration did
 not finish in the session, so no run has a routed database yet. Run
 layer-trial is a global-route trial of per-layer capacities on the hold-stage
 database of route-second-grt (route_second_pass.rst, section 3.1).
+
+Run grt-window-trials is trials A and B of route_eleventh.rst, sections 1
+and 2: trial-only edits in a clone of commit e2c3454 (the star), on
+route-tenth's placement; its slacks are the global-route stage's own at
+its end. Run route-eleventh is ``make signoff`` in a clean clone of commit
+529b477; its figures are sign-off's.

@@ -12,9 +12,9 @@ specification is doc/spec.rst, the ports and registers doc/interface.rst, the
 chip integration datasheet doc/integration.rst and the draft release note
 doc/release_1.0.rst (no release run has been made, so no v1.0 tag is set).
 
-![tieq, final database of run route-tenth: cells coloured by unit, SRAM macros outlined](runs/tieq_final.png)
+![tieq, final database of run route-eleventh: cells coloured by unit, SRAM macros outlined](runs/tieq_final.png)
 
-The picture is the final database of run route-tenth (`make final-picture`):
+The picture is the final database of run route-eleventh (`make final-picture`):
 the 256x32 macro row on the north edge, the 128x64 pair on the west edge, the
 FIR (purple) and inner equalizer (brown) along the south, the shadow bank
 (red), the LMS engine (orange), the residual store (green) and the tap-set
@@ -23,80 +23,85 @@ register port, clock, scan and hold cells).
 
 ## Targets against measured results
 
-tieq is **not signed off**. Two runs give the figures (runs/route_tenth.rst).
-Run route-tenth is `make signoff` in a clean clone of commit 16edd53, its
-ECO stage restarted at commit 98378f3; it ran every sign-off check and every
-own check. Run route-tenth-eco2 is main's flow: a clean clone of commit
-34628d5 (the ECO stage keeps the clock's wires) that took route-tenth's
-build folder up to its routed database, then ran the ECO stage, the final
-database and GDS and the whole `signoff` run; its own checks had not ended
-when these figures were taken. "Sign-off" marks a figure of a `signoff`
-run.
+tieq is **not signed off**. The figures come from run route-eleventh, `make
+signoff FLOW_THREADS=12 JOBS=11` in a clean clone of commit 529b477 (main's
+flow; runs/route_eleventh.rst), and, for comparison, run route-tenth-eco2
+(commit 34628d5's ECO stage and sign-off on route-tenth's routed database;
+runs/route_tenth.rst). "Sign-off" marks a figure of a `signoff` run; the own
+clock report was run on route-eleventh's final database with its sign-off
+extraction (`tclsh scripts/clock_report.tcl`).
 
-| Target | Limit | route-tenth-eco2, 34628d5 (main) | route-tenth, 16edd53 / 98378f3 | Source |
+| Target | Limit | route-eleventh, 529b477 (main) | route-tenth-eco2, 34628d5 | Source |
 |---|---|---|---|---|
 | Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | 8,000 | sign-off bench |
 | Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | 16,000 / 15,000 | sign-off bench |
 | Requests that meet (interface 5) | every row as documented | every row passes; a read that overlaps dsp_rst_n can return a mixed word (interface 6, design review 6, open) | same | sign-off bench |
-| Divider phase over 100 resets | identical, 16,000 / 15,000 ps | not run | identical on the RTL and the final netlist | `make reset-phase`, `make reset-phase-netlist` |
-| Control outputs after reset, four-state | none unknown | not run | none on the RTL and the final netlist, four adc_frame patterns | `make xprop`, `make xprop-netlist` |
+| Divider phase over 100 resets | identical, 16,000 / 15,000 ps | identical on the RTL and the final netlist | not run (route-tenth: identical on the RTL and the final netlist) | `make reset-phase`, `make reset-phase-netlist` |
+| Control outputs after reset, four-state | none unknown | none on the RTL and the final netlist, four adc_frame patterns | not run (route-tenth: none on the RTL and the final netlist) | `make xprop`, `make xprop-netlist` |
 | Mutants caught | 85% of 30, 70% of 20 | passed | passed | sign-off mutants |
 | Coverage, lines and branches | 90% | passed | passed | sign-off coverage |
-| Die area (goal) | 34,800 to 35,600 um2 | 34,802 um2 (248.832 x 139.860 um) | same | sign-off goals |
-| Setup at SS, routed | met | +12.9 ps | +12.0 ps | sign-off slack |
-| Hold at SS / TT / FF, routed | met | met / met / -0.7 ps (one endpoint, residual store write data into its SRAM) | -9.8 / -27.5 / -37.3 ps (115 endpoints at FF) | sign-off slack |
-| Hold cells | as few as the misses need | 5,490 in the hold stage, 1,083 in the ECO | same | flow logs |
-| Global-route overflow | 0 | 0 (682,278 um) | 0 (682,278 um; ECO's global route 685,876 um) | flow logs |
-| Detailed-route violations | 0 | 1 at the router's end (60 passes, 30.7 min) | same, and 1 after the ECO's route | flow logs |
-| Routing rules at sign-off | none | 5: the router's M4 spacing beside the west SRAM pair, and 4 M5 spacings between SRAM feed clock wires and ECO-routed signal nets | 1 (the M4 spacing) | sign-off routing |
+| Die area (goal) | 34,800 to 35,600 um2 | passed (248.832 x 139.860 um, 34,802 um2) | 34,802 um2 | sign-off goals |
+| Setup at SS, routed | met | -12.2 ps, one endpoint: the clk_div4 reset (u_clocks.rst_div, clk_dsp) into a shadow-bank clock gate's enable (g_path[3] offset gate) | +12.9 ps | sign-off slack |
+| Hold at SS / TT / FF, routed | met | met / met / -0.17 ps (one endpoint, residual store write data into its SRAM) | met / met / -0.7 ps (one endpoint of the same kind) | sign-off slack |
+| Hold cells | as few as the misses need | 5,793 in the hold stage, 1,891 in the ECO | 5,490 and 1,083 | flow logs |
+| Global-route overflow | 0 | 0 (682,864 um) | 0 (682,278 um) | flow logs |
+| Detailed-route violations | 0 | **0** at the router's end (5 passes, 24.6 min), 0 after the ECO's route | 1 (60 passes, 30.7 min) | flow logs |
+| Routing rules at sign-off | none | **none** | 5 | sign-off routing |
 | DRC beyond a stock block | none | 0 on the GDS | 0 | sign-off drc |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no device deck) | clean | sign-off lvs |
-| Clock slew | 60 ps | within, every clock pin | within | sign-off clocks |
-| Slew, capacitance, fanout | within limits | 3 pins over 320 ps of slew at SS (328 ps worst), shadow bank | 1 pin, a clock-gate enable at 351 ps | sign-off electrical |
-| Insertion delay clk_dsp / div2 / div4 at SS | 350 / 420 / 420 ps | 355.0 / 311.3 / 399.4 ps | 348.5 / 312.0 / 417.9 ps | own clock report on sign-off's extraction |
-| Skew within each domain, SRAM pins included | 80 ps | clk_div4 118.7 / 92.0 ps at SS / FF, clk_dsp 87.7 ps at SS; clk_div2 and clk_reg within | clk_div4 140.9 / 110.3 ps; the others within | own clock report |
-| Skew clk_dsp to divided clocks at crossing flops | 80 ps | clk_div4 115.0 / 95.1 ps; clk_div2 within | clk_div4 129.8 / 109.8 ps; clk_div2 within | own clock report |
-| Views read back | model within 5 ps of the block | not run | every check passes | `make views-check` |
-| SLVT share | at most 35% of instances | not run | 2.24% | `make slvt` |
-| Scan shift on the final netlist | every chain shifts | not run | 9 chains, 9,081 flops | `make scan-shift` |
+| Clock slew | 60 ps | 19 of 9,083 clock pins over at TT, 86.1 ps worst (shadow-bank registers behind the new group buffers) | within | sign-off clocks |
+| Slew, capacitance, fanout | within limits | **within** | 3 pins over 320 ps at SS | sign-off electrical |
+| Insertion delay clk_dsp / div2 / div4 at SS | 350 / 420 / 420 ps | 345.2 / 373.9 / **424.5** ps | 355.0 / 311.3 / 399.4 ps | own clock report on sign-off's extraction |
+| Skew within each domain, SRAM pins included | 80 ps | clk_div4 **89.9** / 73.2 ps at SS / FF; clk_dsp 38.6, clk_div2 35.9, clk_reg 12.5 ps | clk_div4 118.7 / 92.0 ps, clk_dsp 87.7 ps | own clock report |
+| Skew clk_dsp to divided clocks at crossing flops | 80 ps | clk_div4 **102.0** / **81.0** ps at SS / FF (u_clocks.rst_div to the shadow bank); clk_div2 51.0 / 23.3 ps | clk_div4 115.0 / 95.1 ps | own clock report |
+| Views read back | model within 5 ps of the block | every check passes | not run (route-tenth: every check passes) | `make views-check` |
+| SLVT share | at most 35% of instances | 2.02% without taps and fillers (1.78% of all) | not run (route-tenth: 2.24%) | `make slvt` |
+| Scan shift on the final netlist | every chain shifts | 9 chains, 9,081 flops, 1,276 shift cycles | not run (route-tenth: 9 chains, 9,081 flops) | `make scan-shift` |
 | Static IR drop | 3% per rail | passed | passed | sign-off ir |
-| Power at TT, workload | estimate only | 68.9 mW | 68.9 mW | sign-off power |
-| CI time | 20 minutes | 17 min 34 s at commit d75edfd, beside route-tenth-eco2's own checks (33 min 9 s at 9115981 at low priority beside two sign-off runs) | | clean clone, empty HOME |
+| Power at TT, workload | estimate only | 69.3 mW | 68.9 mW | sign-off power |
+| CI time | 20 minutes | 26 min 5 s at commit 529b477, at low priority beside route-eleventh's detailed route | 17 min 34 s at d75edfd | clean clone, empty HOME |
 
 ## Status
 
-Route-tenth's and route-tenth-eco2's whole `signoff` runs each ended in
-SIGNOFF FAIL with 21 checks passed (runs/route_tenth.rst,
-runs/signoff_route_tenth_excerpt.txt, runs/signoff_route_tenth_eco2_excerpt.txt). The
-layout fixes that route-ninth could not measure now hold at sign-off: no net
-without wire, LVS and parasitics clean, every clock pin within 60 ps of
-slew, the die area inside its goal, and one routing-rule miss where there
-were 158. What fails, each a row of signoff/pending:
+Route-eleventh's whole `signoff` run ended in SIGNOFF FAIL with 24 checks
+passed (route-tenth-eco2: 21; runs/route_eleventh.rst,
+runs/signoff_route_eleventh_excerpt.txt). Closed on this run, and their
+pending rows removed: routing (no rule miss; the detailed router ended with
+0 violations for the first time, after the two west SRAM macros were set
+0.48 um apart) and electrical (no pin over its limits; the ECO stage
+upsizes the drivers of near-limit pins). clk_dsp now meets its insertion
+delay and skew (345.2 and 38.6 ps), the four-state and 100-reset runs pass
+on the RTL and the final netlist, and the SLVT share is 2.02%. What fails,
+each a row of signoff/pending:
 
-- Hold: on route-tenth 115 endpoints at FF (worst -37.3 ps), 23 at TT, 2
-  at SS. The ECO stage chose its hold cells on the routed clock's extraction
-  and then removed and routed the clock's wires with the rest; the clock came
-  out different by up to 56 ps per sink. Main keeps the clock wires in the
-  ECO (commit 34628d5): on route-tenth-eco2 one endpoint at FF misses by 0.7
-  ps, and SS and TT are met. Keeping the wide SRAM feed wires left 4 M5
-  spacings against the ECO's new signal routes.
-- The clk_div4 skew and crossing (own clock report, and with it the planted
-  SRAM clock fault): the shadow bank's gated subtrees arrive 40 to 70 ps after
-  the bulk of the clk_div4 registers. Their gate buffers drive the split
-  leaves over up to 284 um of wire, and the subtrees are one level deeper
-  than the plain leaves. The tree stage's placement estimate errs by -62 to
-  +68 ps per leaf against extraction; the global route's parasitics read the
-  late leaves within 13 ps. Three trials (padding on global-route parasitics,
-  splitting the gate buffers, feeding the gates one level up) are recorded
-  in runs/route_tenth.rst, sections 5 and 6; none is on main.
-- A few shadow-bank pins over the 320 ps slew limit (one to three, 328 to
-  351 ps), and the router's one M4 spacing beside the west SRAM pair.
+- The clock report: clk_div4 insertion 424.5 ps (420), skew 89.9 ps at SS
+  (73.2 at FF), clk_dsp to clk_div4 crossing 102.0 / 81.0 ps. The global
+  route now sets one window for the three clocks (flow/grt_clock.tcl) and
+  each clock's own spread came out on extraction within 20 ps of what the global route gave; the window's
+  place is set by the shadow bank's gated subtrees behind the tree
+  builder's latency-balancing delay buffers (103 on this placement against
+  87 on route-tenth's). The next step is the builder without its balancing
+  (`-no_insertion_delay`, tried on the tree stage: no delay buffers, mean
+  arrivals 20 to 39 ps earlier) and the gated subtrees fed higher in their
+  trees, judged on the global route (runs/route_eleventh.rst, sections 4
+  and 5). The planted SRAM clock fault stays open with it.
+- Clock slew: 19 shadow-bank register clock pins at up to 86.1 ps at TT
+  (60), behind the tree stage's new group buffers, whose groups reach 70
+  um where the leaf split keeps 45 um.
+- Setup -12.2 ps at SS on one endpoint (the clk_div4 reset flop, on a
+  padded clk_dsp leaf, into a shadow-bank gate's enable) and hold -0.17 ps
+  at FF on one endpoint (write data into a residual store SRAM, whose feed
+  the ECO routes again after choosing its hold cells).
+- record: the recorded figures were route-tenth-eco2's; runs/signoff.csv
+  now holds route-eleventh's.
 
 Also open:
 
 - The crossing report in mode shift leaves out 6,513 registers behind clock
   gates whose test enable case analysis holds at 1 (runs/crossing_modes.rst,
   section 3). Sign-off's own shift timing starts paths at all of them.
+- A register read that overlaps dsp_rst_n can return a mixed word
+  (interface 6, design review 6).
 - Release 1.0 is not made: no make signoff has passed, and no v1.0 tag is
   set (doc/release_1.0.rst stands as a draft).
 
@@ -110,8 +115,10 @@ make ci
 checks (lock, design, bench, coverage, mutants) beside the flow through
 global placement; then the floorplan and scan check and the early sign-off
 run on the placed database. `.ci/run` installs what it needs and calls it.
-At commit d75edfd it passed in 17 min 34 s on a clean clone with an empty
-HOME, beside route-tenth-eco2's own checks; at commit 9115981 in 33 min 9 s,
+At commit 529b477 (the flow of run route-eleventh) it passed in 26 min 5 s
+on a clean clone with an empty HOME, at low priority beside route-eleventh's
+global and detailed routing. At commit d75edfd it passed in 17 min 34 s on a
+clean clone with an empty HOME, beside route-tenth-eco2's own checks; at commit 9115981 in 33 min 9 s,
 run at low priority beside two whole sign-off runs and their own checks. At commit 046dcc9 it passed in 11 min 0 s in the same way beside
 route-ninth's ECO stage at twelve threads.
 At commit 12e7c16 it passed in 19 min 51 s beside a layout run in the same
@@ -120,8 +127,8 @@ way.
 ## Sign-off, views and stage times
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
-whole sign-off (`signoff run signoff/tieq.toml`), then the project's own
-scripts (four-state and 100-reset simulations on the RTL and on the final
+whole sign-off (`signoff run signoff/tieq.toml`) with the four simulations
+beside it, then the project's own layout scripts (four-state and 100-reset simulations on the RTL and on the final
 netlist, scan shift, clock report, SLVT share and crossing report on the
 final database with sign-off's extraction), and
 writes the hand-off views into build/views/ with their read-back (`make
@@ -156,7 +163,13 @@ for the sign-off run. Route-ninth took 2.2, 0.8, 4.3, 1.4, 3.3, 1.0, 4.3 and
 ECO stage (runs/route_ninth.rst). Route-tenth took 4.2, 1.7, 9.7, 2.9, 8.0,
 4.0, 9.5 and 36.0 minutes, partly beside a trial at three threads, then 36
 for its restarted ECO stage, 6 for the final database and GDS and about 52
-for the sign-off run at twelve jobs (runs/route_tenth.rst).
+for the sign-off run at twelve jobs (runs/route_tenth.rst). Route-eleventh,
+the first `make signoff` to go through in one piece from a clean clone,
+took 5.1, 1.8, 9.0, 2.8, 7.2, 3.7, 19.4 (the clock window on the global
+route added about 10) and 24.6 minutes, then 41 for the ECO stage, 8.6 for
+the final database, GDS and picture, and 65 for the sign-off run at eleven
+jobs with the four simulations beside it (runs/route_eleventh.rst); from
+01:52 to 05:10 in all (3 h 18 min), the layout checks and views included.
 
 Neither route-sixth nor route-seventh went through in one piece: route-sixth's
 router was stopped for time, and route-seventh's in its pass 3
