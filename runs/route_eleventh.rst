@@ -45,11 +45,11 @@ they now lie 5 ps apart (median of the 96 subtrees). clk_div4 as a whole:
 316.2 ps.
 
 What is left is the gates' own clock. From the same global route, the
-clock arrives at the 156 gates' CLK pins from 237 to 278 ps; the five
-latest subtrees (g_path[0] gain, offset and skew, g_path[16], [17], [21],
-[23] skew) sit behind two delay buffers that the tree builder put in on its
-own wire estimate (delaybuf_12_clk_div4 and delaybuf_7_clk_dsp, 41.4 ps
-together). From gate to register a gated subtree takes 80 to 124 ps on the
+clock arrives at the shadow bank's gates' CLK pins from 237 to 278 ps; the
+latest gates (those of g_path[0], [1], [2], [16], [17], [19], [21] and [23]
+among them, at 277 to 278 ps) sit behind two delay buffers that the tree
+builder put in on its own wire estimate (delaybuf_12_clk_div4 and
+delaybuf_7_clk_dsp, 41.4 ps together). From gate to register a gated subtree takes 80 to 124 ps on the
 global route: for g_path[0]'s gain gate the gate buffer's net reads 41.0
 fF (19.2 fF on the placement estimate) and the group buffer takes 55.6 ps
 (32.8 ps on the estimate). Taking out the tree builder's 43 delay buffers
@@ -176,7 +176,7 @@ clk_dsp               326.5 to 369.9 (43.4)   338.1 to 369.9 (31.8)   115
 ====================  ======================  ======================  ============
 
 Each clock's own spread is inside 80 ps on the global route, but the whole
-window is 40 ps later than route-tenth's, so clk_div4's latest sink (450.9
+window is 36 ps later than trial B's, so clk_div4's latest sink (450.9
 ps derated, about 430 ps without derates) is past its 420 ps limit, and
 clk_dsp, held under its own latest sink, cannot reach the window: 338.1
 against 450.9 ps at the crossing.
@@ -254,9 +254,12 @@ the clock report).
 The tree builder balances each clock's gated subtrees against its plain
 leaves with delay buffers chosen on its own wire estimate ("Balancing
 latency for clock ..."): 103 on route-eleventh's placement, 87 on
-route-tenth's. On the global route those buffers are what sent five
-shadow-bank gates 40 ps late (trial A), and on route-eleventh they put the
-whole window 40 ps later. The tree stage was run again on route-eleventh's
+route-tenth's. On the global route those buffers are what sent a group
+of shadow-bank gates 40 ps late (trial A; the opening comment of
+flow/grt_clock.tcl says five gates, which undercounts them), and on
+route-eleventh, with 16 more of them, the whole window came out 36 ps
+later than in trial B (clk_div4's latest sink 450.9 against 414.9 ps,
+derated). The tree stage was run again on route-eleventh's
 placement (trial-only edits of flow/cts.mk, in a build folder of its own):
 
 - With ``-delay_buffer_derate 0`` the builder placed the same 103 delay
