@@ -59,7 +59,7 @@ extraction (`tclsh scripts/clock_report.tcl`).
 | Scan shift on the final netlist | every chain shifts | 9 chains, 9,081 flops, 1,276 shift cycles | not run (route-tenth: 9 chains, 9,081 flops) | `make scan-shift` |
 | Static IR drop | 3% per rail | passed | passed | sign-off ir |
 | Power at TT, workload | estimate only | 69.3 mW | 68.9 mW | sign-off power |
-| CI time | 20 minutes | 26 min 5 s at commit 529b477, at low priority beside route-eleventh's detailed route | 17 min 34 s at d75edfd | clean clone, empty HOME |
+| CI time | 20 minutes | 19 min 49 s at commit 851fc74 (26 min 5 s at 529b477, at low priority beside route-eleventh's detailed route) | 17 min 34 s at d75edfd | clean clone, empty HOME |
 
 ## Status
 
@@ -115,9 +115,10 @@ make ci
 checks (lock, design, bench, coverage, mutants) beside the flow through
 global placement; then the floorplan and scan check and the early sign-off
 run on the placed database. `.ci/run` installs what it needs and calls it.
-At commit 529b477 (the flow of run route-eleventh) it passed in 26 min 5 s
-on a clean clone with an empty HOME, at low priority beside route-eleventh's
-global and detailed routing. At commit d75edfd it passed in 17 min 34 s on a
+At commit 851fc74 (route-eleventh's records; the flow of commit 529b477) it
+passed in 19 min 49 s on a clean clone with an empty HOME, alone on the
+machine; at commit 529b477 in 26 min 5 s, at low priority beside
+route-eleventh's global and detailed routing. At commit d75edfd it passed in 17 min 34 s on a
 clean clone with an empty HOME, beside route-tenth-eco2's own checks; at commit 9115981 in 33 min 9 s,
 run at low priority beside two whole sign-off runs and their own checks. At commit 046dcc9 it passed in 11 min 0 s in the same way beside
 route-ninth's ECO stage at twelve threads.
