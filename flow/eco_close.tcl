@@ -23,6 +23,15 @@
 #            of their nets removed and routed again, the rest kept
 #
 # With nothing to change the fast session writes the database as routed.
+#
+# The pass runs twice (flow.mk): round 1 on the ECO's database (stem
+# 5_5_close), round 2 on round 1's (5_6_close), since round 1's own route
+# moves what it routes (route-twelfth: one SRAM write-data hold at -0.93 ps
+# at FF after round 1's route, and a scan-enable input at 358.8 ps after an
+# upsize below it). Round 2 measures again and changes only what misses.
+# The slow session also mends clock leaves on the extraction (eco_clock.tcl):
+# group buffers over the clock slew goal split in two, early leaves and
+# early clk_dsp crossing flops delayed into an 80 ps window less a margin.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set corner [lindex $::env(CORNERS) 0]
@@ -32,12 +41,16 @@ read_sdc $::env(TIEQ_SDC)
 set_propagated_clock [all_clocks]
 
 set block       [ord::get_db_block]
-set close_spef  $::env(RESULTS_DIR)/5_5_close.spef
-set budget_file $::env(RESULTS_DIR)/5_5_close_setup.tsv
-set change_file $::env(RESULTS_DIR)/5_5_close_changes.tsv
+set stem        $::env(TIEQ_CLOSE_STEM)
+set close_round $::env(TIEQ_CLOSE_ROUND)
+set close_spef  $::env(RESULTS_DIR)/${stem}.spef
+set budget_file $::env(RESULTS_DIR)/${stem}_setup.tsv
+set change_file $::env(RESULTS_DIR)/${stem}_changes.tsv
 
 source [file join [file dirname [info script]] hold_procs.tcl]
 source [file join [file dirname [info script]] eco_slew.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
+source [file join [file dirname [info script]] tree_procs.tcl]
 
 # Goals in ps. The wires stay as measured but for the changed cells' nets,
 # so the goals carry a small margin only.
@@ -46,6 +59,21 @@ set hold_goal   $::env(TIEQ_CLOSE_HOLD_MARGIN)
 set slew_goal   300
 set setup_fee   20
 set rounds      4
+
+# Clock goals in ps, on the extraction at SS with derates off. Sign-off
+# checks clock slew at TT (60 ps); at SS the far registers of the group
+# buffers read 1.05 to 1.12 times their TT slew on route-twelfth's
+# extraction, so 62 ps at SS leaves about 5 ps under the TT limit. Group
+# buffers with a sink within 8 ps of clk_div4's latest are split too. The
+# window and crossing goal leaves 8 ps of the 80 ps limits to the route of
+# the changed nets; a delay cell (BUFx4f) added 16.0 ps at SS ahead of an
+# SRAM feed in the pass's test on route-twelfth's ECO database.
+set clock_slew_goal 62.0
+set clock_skew_goal 72.0
+set clock_late_band 8.0
+set clock_step      16.0
+set clock_delay     BUFx4f_ASAP7_75t_L
+set repeater_cell   BUFx8_ASAP7_75t_L
 
 proc close_report {corner label} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -72,9 +100,9 @@ if {[env_var_equals TIEQ_ECO_REPAIR 0]} {
     if {$corner eq "slow"} {
         close [open $change_file w]
         close [open $budget_file w]
-        orfs_write_db $::env(RESULTS_DIR)/5_5_close_slow.odb
+        orfs_write_db $::env(RESULTS_DIR)/${stem}_slow.odb
     } else {
-        orfs_write_db $::env(RESULTS_DIR)/5_5_close.odb
+        orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
     }
     exit
 }
@@ -110,8 +138,27 @@ proc close_slowest_stage {path skip_name} {
 }
 
 if {$corner eq "slow"} {
-    set changes [eco_slew_upsize $slew_goal]
-    utl::info FLW 951 "eco_close.tcl: [llength $changes] drivers upsized for slew"
+    # Clock leaves first, with the clock report's derates (none). A split
+    # buffer's new net has no parasitics until it is routed, so the window
+    # and the crossing are measured before any buffer is split.
+    eco_clock_derates_off
+    set window [eco_clock_window {clk_div4 clk_div2} $clock_skew_goal $clock_step $clock_delay \
+                    closepad${close_round} 2]
+    set crossing [eco_clock_crossing {clk_div4 clk_div2} $clock_skew_goal $clock_step $clock_delay \
+                      closexpad${close_round}]
+    set changes [eco_clock_split {clk_dsp clk_div2 clk_div4 clk_reg} $clock_slew_goal \
+                     {clk_div4} $clock_late_band closesplit${close_round}]
+    eco_clock_derates_on
+    utl::info FLW 969 "eco_close.tcl: clock leaves, [expr {[llength $changes] / 2}] buffers split,\
+        [llength $window] cells for the window, [llength $crossing] for the crossing"
+    set changes [lsort -unique [concat $changes $window $crossing]]
+    close_report $corner "after the clock leaves"
+
+    set slew_changes [eco_slew_upsize $slew_goal]
+    set repeaters [eco_slew_repeaters $slew_goal $repeater_cell closerep${close_round}]
+    utl::info FLW 951 "eco_close.tcl: [llength $slew_changes] drivers upsized for slew,\
+        [llength $repeaters] repeaters"
+    set changes [lsort -unique [concat $changes $slew_changes $repeaters]]
 
     # Each pass upsizes the slowest stage of every path under the goal. A
     # path's points start at its launching register's output, so the stages
@@ -156,7 +203,7 @@ if {$corner eq "slow"} {
     }
     close $stream
     hold_write_budget $budget_file
-    orfs_write_db $::env(RESULTS_DIR)/5_5_close_slow.odb
+    orfs_write_db $::env(RESULTS_DIR)/${stem}_slow.odb
     exit
 }
 
@@ -172,7 +219,7 @@ set budget [hold_read_budget $budget_file $setup_fee]
 remove_fillers
 set added 0
 for {set round 1} {$round <= $rounds} {incr round} {
-    lassign [hold_round $corner $hold_goal $hold_goal $setup_fee budget holdclose_$round] \
+    lassign [hold_round $corner $hold_goal $hold_goal $setup_fee budget holdclose${close_round}_$round] \
         under fixed skipped_setup skipped_port new
     incr added $fixed
     utl::info FLW 954 "eco_close.tcl: round $round, $under endpoints under the goal, $fixed cells,\
@@ -185,7 +232,7 @@ if {$slow_changes eq "" && !$added} {
     utl::info FLW 955 "eco_close.tcl: nothing to change, database kept as routed"
     filler_placement $::env(FILL_CELLS)
     global_connect
-    orfs_write_db $::env(RESULTS_DIR)/5_5_close.odb
+    orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
     exit
 }
 
@@ -198,7 +245,7 @@ foreach name [split $slow_changes "\n"] {
     }
 }
 foreach inst [$block getInsts] {
-    if {[string match *holdclose_* [$inst getName]]} {
+    if {[string match *holdclose${close_round}_* [$inst getName]]} {
         dict set moving [$inst getName] 1
     }
 }
@@ -249,14 +296,14 @@ set_thread_count $::env(NUM_CORES)
 source [file join [file dirname [info script]] fastroute_layers.tcl]
 pin_access
 global_route -congestion_iterations 30 -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/5_5_close_congestion.rpt -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_close_drc.rpt -verbose 1 -droute_end_iter 64
+    -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1 -droute_end_iter 64
 source [file join [file dirname [info script]] net_check.tcl]
 set unrouted [unrouted_nets $block]
 if {[llength $unrouted]} {
-    orfs_write_db $::env(RESULTS_DIR)/5_5_close_failed.odb
+    orfs_write_db $::env(RESULTS_DIR)/${stem}_failed.odb
     utl::error FLW 959 "eco_close.tcl: [llength $unrouted] nets without wire: [lrange $unrouted 0 9]"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_5_close.odb
+orfs_write_db $::env(RESULTS_DIR)/${stem}.odb

@@ -86,6 +86,8 @@ ECO_INPUTS = $(FLOW_STAMPS)/droute.hash \
              $(TIEQ_ROOT)/flow/eco.tcl \
              $(TIEQ_ROOT)/flow/eco_slew.tcl \
              $(TIEQ_ROOT)/flow/eco_close.tcl \
+             $(TIEQ_ROOT)/flow/eco_clock.tcl \
+             $(TIEQ_ROOT)/flow/tree_procs.tcl \
              $(TIEQ_ROOT)/flow/net_check.tcl
 
 .PHONY: FORCE
@@ -226,18 +228,19 @@ route-resume:
 # Timing ECO on extracted parasitics
 #------------------------------------------------------------------------------
 
-# The ECO's closing pass, on the ECO's routed database (5_4_eco.odb)
+# The ECO's closing pass: $(call ECO_CLOSE,input database,stem,round).
+# Round 1 reads the ECO's routed database (5_4_eco.odb), round 2 round 1's.
 define ECO_CLOSE
-	rm -f $(FLOW_RESULTS)/5_5_close.spef $(FLOW_RESULTS)/5_5_close_slow.odb $(FLOW_RESULTS)/5_5_close.odb
-	$(ORFS) $(ECO_SETTINGS) CORNERS=slow TIEQ_ECO_STEP=extract TIEQ_ECO_IN=5_4_eco.odb \
-	    run RUN_SCRIPT=$(TIEQ_ROOT)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close_extract > /dev/null
-	test -s $(FLOW_RESULTS)/5_5_close.spef || (tail -30 $(FLOW_LOGS)/5_5_close_extract.log; exit 1)
-	$(ORFS) $(ECO_SETTINGS) CORNERS=slow TIEQ_ECO_IN=5_4_eco.odb \
-	    run RUN_SCRIPT=$(TIEQ_ROOT)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close_slow > /dev/null
-	test -s $(FLOW_RESULTS)/5_5_close_slow.odb || (tail -30 $(FLOW_LOGS)/5_5_close_slow.log; exit 1)
-	$(ORFS) $(ECO_SETTINGS) CORNERS=fast TIEQ_ECO_IN=5_5_close_slow.odb \
-	    run RUN_SCRIPT=$(TIEQ_ROOT)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close_fast > /dev/null
-	test -s $(FLOW_RESULTS)/5_5_close.odb || (tail -30 $(FLOW_LOGS)/5_5_close_fast.log; exit 1)
+	rm -f $(FLOW_RESULTS)/$(2).spef $(FLOW_RESULTS)/$(2)_slow.odb $(FLOW_RESULTS)/$(2).odb
+	$(ORFS) $(ECO_SETTINGS) CORNERS=slow TIEQ_ECO_STEP=extract TIEQ_ECO_IN=$(1) TIEQ_CLOSE_STEM=$(2) TIEQ_CLOSE_ROUND=$(3) \
+	    run RUN_SCRIPT=$(TIEQ_ROOT)/flow/eco_close.tcl RUN_LOG_NAME_STEM=$(2)_extract > /dev/null
+	test -s $(FLOW_RESULTS)/$(2).spef || (tail -30 $(FLOW_LOGS)/$(2)_extract.log; exit 1)
+	$(ORFS) $(ECO_SETTINGS) CORNERS=slow TIEQ_ECO_IN=$(1) TIEQ_CLOSE_STEM=$(2) TIEQ_CLOSE_ROUND=$(3) \
+	    run RUN_SCRIPT=$(TIEQ_ROOT)/flow/eco_close.tcl RUN_LOG_NAME_STEM=$(2)_slow > /dev/null
+	test -s $(FLOW_RESULTS)/$(2)_slow.odb || (tail -30 $(FLOW_LOGS)/$(2)_slow.log; exit 1)
+	$(ORFS) $(ECO_SETTINGS) CORNERS=fast TIEQ_ECO_IN=$(2)_slow.odb TIEQ_CLOSE_STEM=$(2) TIEQ_CLOSE_ROUND=$(3) \
+	    run RUN_SCRIPT=$(TIEQ_ROOT)/flow/eco_close.tcl RUN_LOG_NAME_STEM=$(2)_fast > /dev/null
+	test -s $(FLOW_RESULTS)/$(2).odb || (tail -30 $(FLOW_LOGS)/$(2)_fast.log; exit 1)
 endef
 
 # The stage always runs. With nothing failing it writes the routed database
@@ -255,14 +258,16 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_BUILD)/route.odb
 	$(ORFS) $(ECO_SETTINGS) CORNERS=fast TIEQ_ECO_IN=5_4_eco_slow.odb \
 	    run RUN_SCRIPT=$(TIEQ_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_fast > /dev/null
 	test -s $(FLOW_RESULTS)/5_4_eco.odb || (tail -30 $(FLOW_LOGS)/5_4_eco_fast.log; exit 1)
-	$(ECO_CLOSE)
-	cp $(FLOW_RESULTS)/5_5_close.odb $@
+	$(call ECO_CLOSE,5_4_eco.odb,5_5_close,1)
+	$(call ECO_CLOSE,5_5_close.odb,5_6_close,2)
+	cp $(FLOW_RESULTS)/5_6_close.odb $@
 
 # The closing pass alone, on the ECO database that results/ holds
 eco-close:
 	test -s $(FLOW_RESULTS)/5_4_eco.odb
-	$(ECO_CLOSE)
-	cp $(FLOW_RESULTS)/5_5_close.odb $(FLOW_BUILD)/eco.odb
+	$(call ECO_CLOSE,5_4_eco.odb,5_5_close,1)
+	$(call ECO_CLOSE,5_5_close.odb,5_6_close,2)
+	cp $(FLOW_RESULTS)/5_6_close.odb $(FLOW_BUILD)/eco.odb
 
 #------------------------------------------------------------------------------
 # Final database and GDS
