@@ -320,62 +320,78 @@ proc eco_clock_window {clocks goal_ps step_ps cell prefix rounds} {
 # at 322.2 to 336.1 ps capturing from them. Returns the changed cells.
 proc eco_clock_crossing {divided goal_ps step_ps cell prefix} {
     set block [ord::get_db_block]
+    # Every arrival first: a timing query between find_timing_paths and the
+    # use of its path ends frees them (OpenSTA aborted on a path end's
+    # property in this pass's first test)
     sta::worst_slack_cmd max
+    set arrival [dict create]
+    set clock_of [dict create]
+    set pin_of [dict create]
     set dsp_late 0.0
-    foreach sink [eco_clock_sinks clk_dsp] {
-        set arrival [eco_clock_arrival [lindex $sink 0] clk_dsp]
-        if {$arrival ne ""} {
-            set dsp_late [expr {max($dsp_late, $arrival)}]
+    foreach sink [eco_clock_sinks [concat clk_dsp $divided]] {
+        lassign $sink pin clock
+        set time [eco_clock_arrival $pin $clock]
+        if {$time eq ""} {
+            continue
+        }
+        set name [get_full_name $pin]
+        dict set arrival $name $time
+        dict set clock_of $name $clock
+        dict set pin_of $name $pin
+        if {$clock eq "clk_dsp"} {
+            set dsp_late [expr {max($dsp_late, $time)}]
         }
     }
     set late_pins [dict create]
     foreach clock $divided {
         foreach {from to} [list clk_dsp $clock $clock clk_dsp] {
+            set endpoints {}
             foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
                              -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-                set endpoint [get_property $end endpoint]
+                lappend endpoints [get_property $end endpoint]
+            }
+            foreach endpoint $endpoints {
                 set capture_inst [$endpoint instance]
-                if {$capture_inst eq "NULL" || [string match *_gate.u_cell [get_full_name $capture_inst]]} {
+                if {$capture_inst eq "NULL"} {
                     continue
                 }
                 set capture [eco_clock_pin $capture_inst]
-                if {$capture eq "NULL" || [eco_clock_of $capture] ne $to} {
+                if {$capture eq "NULL"} {
                     continue
                 }
-                set capture_arrival [eco_clock_arrival $capture $to]
-                if {$capture_arrival eq ""} {
+                set capture [get_full_name $capture]
+                if {![dict exists $clock_of $capture] || [dict get $clock_of $capture] ne $to} {
                     continue
                 }
+                set capture_arrival [dict get $arrival $capture]
                 foreach start [get_fanin -to $endpoint -startpoints_only -flat] {
                     set launch_inst [$start instance]
                     if {$launch_inst eq "NULL"} {
                         continue
                     }
                     set launch [eco_clock_pin $launch_inst]
-                    if {$launch eq "NULL" || [eco_clock_of $launch] ne $from} {
+                    if {$launch eq "NULL"} {
                         continue
                     }
-                    set launch_arrival [eco_clock_arrival $launch $from]
-                    if {$launch_arrival eq ""} {
+                    set launch [get_full_name $launch]
+                    if {![dict exists $clock_of $launch] || [dict get $clock_of $launch] ne $from} {
                         continue
                     }
+                    set launch_arrival [dict get $arrival $launch]
                     if {$from eq "clk_dsp"} {
-                        set pin $launch
-                        set arrival $launch_arrival
+                        set name $launch
                         set other $capture
                         set skew [expr {$capture_arrival - $launch_arrival}]
                     } else {
-                        set pin $capture
-                        set arrival $capture_arrival
+                        set name $capture
                         set other $launch
                         set skew [expr {$launch_arrival - $capture_arrival}]
                     }
                     if {$skew <= $goal_ps} {
                         continue
                     }
-                    set name [get_full_name $pin]
                     if {![dict exists $late_pins $name] || [lindex [dict get $late_pins $name] 1] < $skew} {
-                        dict set late_pins $name [list $pin $skew $arrival [get_full_name $other]]
+                        dict set late_pins $name [list [dict get $pin_of $name] $skew [dict get $arrival $name] $other]
                     }
                 }
             }
