@@ -281,6 +281,16 @@ dict for {name flag} $moving {
         dict set nets [$net getName] $net
     }
 }
+# The SRAM feeds (wide rule) go with them: the router keeps a rule's
+# spacing only around the nets that it routes, and on route-thirteenth a
+# delay cell's net that the pass put ahead of clkbuf_sram_9 met the kept
+# wide net clkbuf_sram_9_net at M5 spacing (sign-off routing, one rule).
+# eco.tcl routes them again for the same reason.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set nets [$net getName] $net
+    }
+}
 set removed 0
 dict for {name net} $nets {
     set wire [$net getWire]

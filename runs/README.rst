@@ -48,6 +48,8 @@ route-eleventh              529b477  GDS, sign-off    -12.2     -0.012      -0.1
 grt-trim-trials             cec4940* global route     n/a       n/a         n/a       0         n/a        n/a
 eco-close-test              cec4940  ECO closing pass +0.40     0           +3.52     0         0          n/a
 route-twelfth               ab424bc  GDS, sign-off    +25.2     0           -0.93     0         0          10,388
+eco-close-test-2            4edd723  ECO closing pass n/a       n/a         n/a       0         0          n/a
+route-thirteenth            4edd723  GDS, sign-off    +24.5     0           +4.7      0         0          10,406
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
@@ -57,7 +59,7 @@ reset_phase_netlist.rst, crossing_modes.rst, route_sixth.rst,
 port_drivers.rst, route_markers.rst, tree_seventh.rst, route_seventh.rst,
 reset_fix_third.rst, hold_classes.rst, clock_calibration.rst,
 route_eighth.rst, route_ninth.rst, route_tenth.rst, route_eleventh.rst,
-route_twelfth.rst.
+route_twelfth.rst, route_thirteenth.rst.
 
 Run route-tenth is ``make signoff`` in a clean clone of commit 16edd53, its
 ECO stage restarted at commit 98378f3 on the same routed database; its
@@ -149,3 +151,12 @@ result read in OpenSTA (setup at SS, hold at FF), not sign-off's, and its
 DRC column the detailed router's count at its end.
 Run route-twelfth is ``make signoff`` in a clean clone of commit ab424bc;
 its figures are sign-off's (route_twelfth.rst).
+Run eco-close-test-2 is the two rounds of the closing pass of commits
+b46d27a and 4edd723 on route-twelfth's ECO database in a build folder of
+their own (route_thirteenth.rst, section 3); it was read with an own
+extraction for its clock figures only, so its slack columns are empty, and
+its DRC column is the detailed router's count at the end of each round.
+Run route-thirteenth is ``make signoff`` in a clean clone of commit b46d27a
+with commit 4edd723's flow/eco_clock.tcl pulled in before the closing pass
+read it, so every stage ran as commit 4edd723 gives it; its figures are
+sign-off's (route_thirteenth.rst, section 4).

@@ -28,9 +28,9 @@ needs   = ["build/flow/final.odb"]
 [[fault]]
 name    = "sram_clock_delay"
 build   = "openroad -exit -no_splash tests/faults/sram_clock_delay.tcl"
-command = "tclsh scripts/clock_report.tcl build/flow/final.odb -out build/scripts/clock_fault"
+command = "tclsh scripts/clock_report.tcl build/flow/final.odb -spef build/flow/results/asap7/tieq/base/6_final.spef -out build/scripts/clock_fault"
 says    = "CLOCKS FAIL"
-needs   = ["build/flow/final.odb"]
+needs   = ["build/flow/final.odb", "build/flow/results/asap7/tieq/base/6_final.spef"]
 
 # SLVT share: every other LVT and RVT cell swapped for SLVT
 [[fault]]

@@ -12,104 +12,100 @@ specification is doc/spec.rst, the ports and registers doc/interface.rst, the
 chip integration datasheet doc/integration.rst and the draft release note
 doc/release_1.0.rst (no release run has been made, so no v1.0 tag is set).
 
-![tieq, final database of run route-eleventh (route-twelfth's picture not yet made): cells coloured by unit, SRAM macros outlined](runs/tieq_final.png)
+![tieq, final database of run route-thirteenth: cells coloured by unit, SRAM macros outlined](runs/tieq_final.png)
 
-The picture is the final database of run route-eleventh (`make final-picture`):
-the 256x32 macro row on the north edge, the 128x64 pair on the west edge, the
-FIR (purple) and inner equalizer (brown) along the south, the shadow bank
-(red), the LMS engine (orange), the residual store (green) and the tap-set
-store (pink), with the top-level logic in blue (alignment, gearbox, extractor,
-register port, clock, scan and hold cells).
+The picture is the final database of run route-thirteenth (`make
+final-picture`, made by its `make signoff`): the 256x32 macro row on the
+north edge, the 128x64 pair on the west edge, the FIR (purple) and inner
+equalizer (brown) along the south, the shadow bank (red), the LMS engine
+(orange), the residual store (green) and the tap-set store (pink), with the
+top-level logic in blue (alignment, gearbox, extractor, register port,
+clock, scan and hold cells).
 
 ## Targets against measured results
 
-**Latest run, route-twelfth** (`make signoff FLOW_THREADS=12 JOBS=11` in a
-clean clone of commit ab424bc, main's flow; runs/route_twelfth.rst):
-SIGNOFF FAIL with 25 checks passed. Setup at SS is met (+25.2 ps; the ECO's
-new closing pass, flow/eco_close.tcl); hold -0.93 ps at FF on one endpoint
-(residual store write data into its SRAM); one pin over the 320 ps slew
-(scan_enable_3_0/A, 358.8 ps at SS, a buffer above one that the closing
-pass upsized); clock slew 16 pins over 60 ps at TT (82.4 ps); record (setup
-figure moved; runs/signoff.csv now holds this run's figures);
-faults:sram_clock_delay open. Own clock report: clk_div4 insertion 409.8 ps
-(passes now), clk_div4 skew 89.1 / 70.5 ps and clk_dsp to clk_div4
-crossing 88.6 / 71.1 ps at SS / FF (limit 80); clk_dsp 342.7 ps, clk_div2
-pass. Four-state, 100-reset, scan shift, SLVT and views read-back pass.
-Power 69.2 mW, cell area 10,388 um2. CI passed at ab424bc in 23 min 6 s on
-a clean clone with an empty HOME, at low priority beside this run. The
-table below still holds route-eleventh's figures.
+**Latest run, route-thirteenth** (`make signoff FLOW_THREADS=12 JOBS=11` in
+a clean clone of commit b46d27a, with commit 4edd723's flow/eco_clock.tcl
+pulled in before the ECO's closing pass read it; runs/route_thirteenth.rst):
+SIGNOFF FAIL with 25 checks passed. Setup, hold, clock slew and electrical
+are met, and those checks failed only on their pending rows, under which
+nothing failed (the rows are now removed). What failed: one routing rule
+(M5 spacing between an SRAM feed's wide-rule net and a delay cell's net
+that the ECO's closing pass routed beside it), and the fault
+sram_clock_delay, whose command read the clock report on placement
+parasitics. Both are mended for the next run (commit after 4edd723): the
+closing pass routes the SRAM feeds again, and the fault's command reads the
+final database's extraction (a `signoff run --only faults` on this run's
+build: the clean copy passes and the planted fault fails). The own checks
+all pass, the clock report for the first time. CI passed at 4edd723 in 25
+min 38 s on a clean clone with an empty HOME, at low priority beside this
+run.
 
-tieq is **not signed off**. The figures come from run route-eleventh, `make
-signoff FLOW_THREADS=12 JOBS=11` in a clean clone of commit 529b477 (main's
-flow; runs/route_eleventh.rst), and, for comparison, run route-tenth-eco2
-(commit 34628d5's ECO stage and sign-off on route-tenth's routed database;
-runs/route_tenth.rst). "Sign-off" marks a figure of a `signoff` run; the own
-clock report was run on route-eleventh's final database with its sign-off
-extraction (`tclsh scripts/clock_report.tcl`).
+tieq is **not signed off**. The figures below come from run
+route-thirteenth (commit 4edd723's flow) and, for comparison, route-twelfth
+(commit ab424bc; runs/route_twelfth.rst). "Sign-off" marks a figure of a
+`signoff` run; the own clock report was run on each final database with
+its sign-off extraction (`tclsh scripts/clock_report.tcl`).
 
-| Target | Limit | route-eleventh, 529b477 (main) | route-tenth-eco2, 34628d5 | Source |
+| Target | Limit | route-thirteenth, 4edd723 (main's flow but for the two mends above) | route-twelfth, ab424bc | Source |
 |---|---|---|---|---|
 | Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | 8,000 | sign-off bench |
 | Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | 16,000 / 15,000 | sign-off bench |
 | Requests that meet (interface 5) | every row as documented | every row passes; a read that overlaps dsp_rst_n can return a mixed word (interface 6, design review 6, open) | same | sign-off bench |
-| Divider phase over 100 resets | identical, 16,000 / 15,000 ps | identical on the RTL and the final netlist | not run (route-tenth: identical on the RTL and the final netlist) | `make reset-phase`, `make reset-phase-netlist` |
-| Control outputs after reset, four-state | none unknown | none on the RTL and the final netlist, four adc_frame patterns | not run (route-tenth: none on the RTL and the final netlist) | `make xprop`, `make xprop-netlist` |
+| Divider phase over 100 resets | identical, 16,000 / 15,000 ps | identical on the RTL and the final netlist | same | `make reset-phase`, `make reset-phase-netlist` |
+| Control outputs after reset, four-state | none unknown | none on the RTL and the final netlist, four adc_frame patterns | same | `make xprop`, `make xprop-netlist` |
 | Mutants caught | 85% of 30, 70% of 20 | passed | passed | sign-off mutants |
 | Coverage, lines and branches | 90% | passed | passed | sign-off coverage |
 | Die area (goal) | 34,800 to 35,600 um2 | passed (248.832 x 139.860 um, 34,802 um2) | 34,802 um2 | sign-off goals |
-| Setup at SS, routed | met | -12.2 ps, one endpoint: the clk_div4 reset (u_clocks.rst_div, clk_dsp) into a shadow-bank clock gate's enable (g_path[3] offset gate) | +12.9 ps | sign-off slack |
-| Hold at SS / TT / FF, routed | met | met / met / -0.17 ps (one endpoint, residual store write data into its SRAM) | met / met / -0.7 ps (one endpoint of the same kind) | sign-off slack |
-| Hold cells | as few as the misses need | 5,793 in the hold stage, 1,891 in the ECO | 5,490 and 1,083 | flow logs |
-| Global-route overflow | 0 | 0 (682,864 um) | 0 (682,278 um) | flow logs |
-| Detailed-route violations | 0 | **0** at the router's end (5 passes, 24.6 min), 0 after the ECO's route | 1 (60 passes, 30.7 min) | flow logs |
-| Routing rules at sign-off | none | **none** | 5 | sign-off routing |
+| Setup at SS, routed | met | **+24.5 ps** | +25.2 ps | sign-off slack |
+| Hold at SS / TT / FF, routed | met | **+17.8 / +12.3 / +4.7 ps** | met / met / -0.93 ps (one endpoint, residual store write data into its SRAM) | sign-off slack |
+| Hold cells | as few as the misses need | 5,793 in the hold stage, 1,448 in the ECO, 180 in the closing pass's two rounds | 5,793, 1,448 and 38 | flow logs |
+| Global-route overflow | 0 | 0 | 0 | flow logs |
+| Detailed-route violations | 0 | 0 at the router's end (5 passes, 21.6 min), 0 after each closing round | 0 (5 passes, 25.5 min) | flow logs |
+| Routing rules at sign-off | none | 1 (M5 spacing at an SRAM feed, section 4 of the record) | none | sign-off routing |
 | DRC beyond a stock block | none | 0 on the GDS | 0 | sign-off drc |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no device deck) | clean | sign-off lvs |
-| Clock slew | 60 ps | 19 of 9,083 clock pins over at TT, 86.1 ps worst (shadow-bank registers behind the new group buffers) | within | sign-off clocks |
-| Slew, capacitance, fanout | within limits | **within** | 3 pins over 320 ps at SS | sign-off electrical |
-| Insertion delay clk_dsp / div2 / div4 at SS | 350 / 420 / 420 ps | 345.2 / 373.9 / **424.5** ps | 355.0 / 311.3 / 399.4 ps | own clock report on sign-off's extraction |
-| Skew within each domain, SRAM pins included | 80 ps | clk_div4 **89.9** / 73.2 ps at SS / FF; clk_dsp 38.6, clk_div2 35.9, clk_reg 12.5 ps | clk_div4 118.7 / 92.0 ps, clk_dsp 87.7 ps | own clock report |
-| Skew clk_dsp to divided clocks at crossing flops | 80 ps | clk_div4 **102.0** / **81.0** ps at SS / FF (u_clocks.rst_div to the shadow bank); clk_div2 51.0 / 23.3 ps | clk_div4 115.0 / 95.1 ps | own clock report |
-| Views read back | model within 5 ps of the block | every check passes | not run (route-tenth: every check passes) | `make views-check` |
-| SLVT share | at most 35% of instances | 2.02% without taps and fillers (1.78% of all) | not run (route-tenth: 2.24%) | `make slvt` |
-| Scan shift on the final netlist | every chain shifts | 9 chains, 9,081 flops, 1,276 shift cycles | not run (route-tenth: 9 chains, 9,081 flops) | `make scan-shift` |
+| Clock slew | 60 ps | **55.5 ps** at TT, 0 of 9,083 register clock pins over | 16 pins over, 82.4 ps | sign-off clocks |
+| Slew, capacitance, fanout | within limits | **within** (299.7 ps worst at SS) | 1 pin at 358.8 ps at SS | sign-off electrical |
+| Insertion delay clk_dsp / div2 / div4 at SS | 350 / 420 / 420 ps | 342.9 / 353.2 / 403.1 ps | 342.7 / 353.4 / 409.8 ps | own clock report on sign-off's extraction |
+| Skew within each domain, SRAM pins included | 80 ps | clk_div4 **66.9** / 52.0 ps at SS / FF; clk_dsp 37.2, clk_div2 32.0, clk_reg 12.4 ps | clk_div4 89.1 / 70.5 ps | own clock report |
+| Skew clk_dsp to divided clocks at crossing flops | 80 ps | clk_div4 **69.5** / 45.2 ps at SS / FF; clk_div2 33.4 / 20.2 ps | clk_div4 88.6 / 71.1 ps | own clock report |
+| Views read back | model within 5 ps of the block | every check passes | every check passes | `make views-check` |
+| SLVT share | at most 35% of instances | 2.03% without taps and fillers (1.80% of all) | passes | `make slvt` |
+| Scan shift on the final netlist | every chain shifts | passes | passes | `make scan-shift` |
 | Static IR drop | 3% per rail | passed | passed | sign-off ir |
-| Power at TT, workload | estimate only | 69.3 mW | 68.9 mW | sign-off power |
-| CI time | 20 minutes | 19 min 49 s at commit 851fc74 (26 min 5 s at 529b477, at low priority beside route-eleventh's detailed route) | 17 min 34 s at d75edfd | clean clone, empty HOME |
+| Power at TT, workload | estimate only | 69.3 mW | 69.2 mW | sign-off power |
+| CI time | 20 minutes | 25 min 38 s at commit 4edd723, at low priority beside route-thirteenth | 23 min 6 s at ab424bc, beside route-twelfth | clean clone, empty HOME |
 
 ## Status
 
-Route-eleventh's whole `signoff` run ended in SIGNOFF FAIL with 24 checks
-passed (route-tenth-eco2: 21; runs/route_eleventh.rst,
-runs/signoff_route_eleventh_excerpt.txt). Closed on this run, and their
-pending rows removed: routing (no rule miss; the detailed router ended with
-0 violations for the first time, after the two west SRAM macros were set
-0.48 um apart) and electrical (no pin over its limits; the ECO stage
-upsizes the drivers of near-limit pins). clk_dsp now meets its insertion
-delay and skew (345.2 and 38.6 ps), the four-state and 100-reset runs pass
-on the RTL and the final netlist, and the SLVT share is 2.02%. What fails,
-each a row of signoff/pending:
+Route-thirteenth's whole `signoff` run ended in SIGNOFF FAIL with 25 checks
+passed (runs/route_thirteenth.rst, runs/signoff_route_thirteenth_excerpt.txt).
+Closed on this run, and their pending rows removed: hold (+4.7 ps at FF),
+clock slew (55.5 ps at TT, none over 60) and electrical (no pin over its
+limits); setup stays met (+24.5 ps). The own clock report passes for the
+first time (clk_div4 skew 66.9 ps, clk_dsp to clk_div4 crossing 69.5 ps at
+SS), and with it every own script. The ECO's new closing pass did this on
+the routed block's own extraction, in two rounds (flow/eco_close.tcl,
+flow/eco_clock.tcl): early clock leaves delayed into the 80 ps window less a
+margin, clk_dsp crossing flops delayed, late or slow group buffers split,
+repeaters where an upsize cannot help, and hold cells where the first
+round's route moved a path.
 
-- The clock report: clk_div4 insertion 424.5 ps (420), skew 89.9 ps at SS
-  (73.2 at FF), clk_dsp to clk_div4 crossing 102.0 / 81.0 ps. The global
-  route now sets one window for the three clocks (flow/grt_clock.tcl) and
-  each clock's own spread came out on extraction within 20 ps of what the global route gave; the window's
-  place is set by the shadow bank's gated subtrees behind the tree
-  builder's latency-balancing delay buffers (103 on this placement against
-  87 on route-tenth's). The next step is the builder without its balancing
-  (`-no_insertion_delay`, tried on the tree stage: no delay buffers, mean
-  arrivals 20 to 39 ps earlier) and the gated subtrees fed higher in their
-  trees, judged on the global route (runs/route_eleventh.rst, sections 4
-  and 5). The planted SRAM clock fault stays open with it.
-- Clock slew: 19 shadow-bank register clock pins at up to 86.1 ps at TT
-  (60), behind the tree stage's new group buffers, whose groups reach 70
-  um where the leaf split keeps 45 um.
-- Setup -12.2 ps at SS on one endpoint (the clk_div4 reset flop, on a
-  padded clk_dsp leaf, into a shadow-bank gate's enable) and hold -0.17 ps
-  at FF on one endpoint (write data into a residual store SRAM, whose feed
-  the ECO routes again after choosing its hold cells).
-- record: the recorded figures were route-tenth-eco2's; runs/signoff.csv
-  now holds route-eleventh's.
+What failed, and is mended after the run but not yet measured by a whole
+`make signoff`:
+
+- routing: one M5 spacing rule between the SRAM feed clkbuf_sram_9_net
+  (wide rule) and a delay cell's net that the closing pass routed beside
+  it. The closing pass now routes the SRAM feeds again when it changes
+  anything, as the ECO does (signoff/pending row tieq:routing:rules/*).
+- faults:sram_clock_delay: the fault's command ran the clock report on
+  placement parasitics, where the closing pass's delay cell at
+  u_clocks.rst_div reads 358.6 ps against clk_dsp's 350 ps limit. It now
+  reads the final database's own extraction; `signoff run --only faults` on
+  this run's build showed the clean copy passing and the planted fault
+  failing (runs/signoff_faults_thirteenth_excerpt.txt), so its pending row
+  is removed.
 
 Also open:
 
@@ -118,6 +114,10 @@ Also open:
   section 3). Sign-off's own shift timing starts paths at all of them.
 - A register read that overlaps dsp_rst_n can return a mixed word
   (interface 6, design review 6).
+- The 22 SRAM clock pins read 73 to 85 ps of slew at TT on route-twelfth's
+  extraction; sign-off's clock slew check counts register clock pins only,
+  and the own clock report has no slew figure (runs/route_thirteenth.rst,
+  section 5).
 - Release 1.0 is not made: no make signoff has passed, and no v1.0 tag is
   set (doc/release_1.0.rst stands as a draft).
 
@@ -131,6 +131,9 @@ make ci
 checks (lock, design, bench, coverage, mutants) beside the flow through
 global placement; then the floorplan and scan check and the early sign-off
 run on the placed database. `.ci/run` installs what it needs and calls it.
+At commit 4edd723 (route-thirteenth's flow) it passed in 25 min 38 s on a
+clean clone with an empty HOME, at low priority beside route-thirteenth's
+closing pass and final stage.
 At commit 851fc74 (route-eleventh's records; the flow of commit 529b477) it
 passed in 19 min 49 s on a clean clone with an empty HOME, alone on the
 machine; at commit 529b477 in 26 min 5 s, at low priority beside
@@ -186,7 +189,12 @@ took 5.1, 1.8, 9.0, 2.8, 7.2, 3.7, 19.4 (the clock window on the global
 route added about 10) and 24.6 minutes, then 41 for the ECO stage, 8.6 for
 the final database, GDS and picture, and 65 for the sign-off run at eleven
 jobs with the four simulations beside it (runs/route_eleventh.rst); from
-01:52 to 05:10 in all (3 h 18 min), the layout checks and views included.
+01:52 to 05:10 in all (3 h 18 min), the layout checks and views included. Route-thirteenth
+took 27 minutes from synthesis to the hold stage, 20 for the global route,
+21.6 for the detailed route, 35 for the ECO, 27 and 25 for the two rounds of
+the closing pass, 9 for the final database, GDS and picture, and 73 for the
+sign-off run with the own checks and views; from 12:55 to 16:53 in all (3 h
+58 min; runs/route_thirteenth.rst, section 4).
 
 Neither route-sixth nor route-seventh went through in one piece: route-sixth's
 router was stopped for time, and route-seventh's in its pass 3
