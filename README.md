@@ -75,7 +75,7 @@ its sign-off extraction (`tclsh scripts/clock_report.tcl`).
 | Scan shift on the final netlist | every chain shifts | passes | passes | `make scan-shift` |
 | Static IR drop | 3% per rail | passed | passed | sign-off ir |
 | Power at TT, workload | estimate only | 69.3 mW | 69.2 mW | sign-off power |
-| CI time | 20 minutes | 25 min 38 s at commit 4edd723, at low priority beside route-thirteenth | 23 min 6 s at ab424bc, beside route-twelfth | clean clone, empty HOME |
+| CI time | 20 minutes | 22 min 45 s at commit 42e0213 alone; 25 min 38 s at 4edd723, at low priority beside route-thirteenth | 23 min 6 s at ab424bc, beside route-twelfth | clean clone, empty HOME |
 
 ## Status
 
@@ -131,7 +131,9 @@ make ci
 checks (lock, design, bench, coverage, mutants) beside the flow through
 global placement; then the floorplan and scan check and the early sign-off
 run on the placed database. `.ci/run` installs what it needs and calls it.
-At commit 4edd723 (route-thirteenth's flow) it passed in 25 min 38 s on a
+At commit 42e0213 (route-thirteenth's records and the two mends after it) it
+passed in 22 min 45 s on a clean clone with an empty HOME, alone on the
+machine. At commit 4edd723 (route-thirteenth's flow) it passed in 25 min 38 s on a
 clean clone with an empty HOME, at low priority beside route-thirteenth's
 closing pass and final stage.
 At commit 851fc74 (route-eleventh's records; the flow of commit 529b477) it
