@@ -273,18 +273,20 @@ netlist, which contains the wiring, the cell models and the netlist of the
 port, without a review of them (run record "Third fix of the power-up
 release", section 4).
 
-Two weaknesses of the port stay open. A read cut by a dsp_rst_n shorter than
-about two clk_reg cycles can be answered just after E(b) with the value from
-before the reset, because the div4 side answered it before the reset and the
-acknowledge reaches reg_ack only after E(b). The interface datasheet says that
-such an access is done again. The second weakness was found by reasoning and
-has not been simulated. A request held over the reset is captured at the second
-clk_div4 edge after E(b) from its level at E(b). If its reg_ack rose just after
-E(b) and the host's next request is taken within those two clk_div4 periods,
-the capture can meet the change of the held words. That needs two clk_div4
-periods longer than two clk_reg cycles for the fastest host (clk_dsp above
-2.5 ns at a 10 ns clk_reg), or longer than four for a host that samples reg_ack
-at clk_reg edges (above 5 ns). The frozen RTL and the third fix share it.
+The port had two further weaknesses. A read cut by a dsp_rst_n shorter than
+about two clk_reg cycles could be answered just after E(b) on its acknowledge
+from before the reset while the div4 side did it again. And a request held
+over the reset, captured at the second clk_div4 edge after E(b) from its
+level at E(b), could meet the change of the held words when the host's next
+request was taken within those two clk_div4 periods. Both are closed by the
+acknowledge that the div4 side keeps through its reset (specification,
+section 11): an acknowledged access is not done again, its read word stays
+unchanged until its request falls, and the front end starts the next access
+only once both acknowledges read low, so the held words do not change while
+the div4 side can still take the old request. The bench run
+``test=dsp_reset`` covers the first with 200 reads cut by pulses of 1 to 2 ns.
+The second rests on that reasoning; a zero-delay simulation cannot show a
+capture that meets a change.
 
 The fix with the two pairs was reviewed a second time, again against the
 requirements, the specification, the datasheets and the RTL alone, without
@@ -294,13 +296,13 @@ on each.
 ===  ====================================================  ========  ====================================================
 No.  Finding                                               Severity  Action
 ===  ====================================================  ========  ====================================================
-1    A read that dsp_rst_n cuts after the div4 side        Medium    Open. The interface datasheet, section 6, now says
-     acknowledged it, whose reg_ack rises only after                 that such a read can return a mixed word and that
-     E(b), is repeated, and the repeat can change the                software must not rely on a read that overlaps
-     read word 0.1 ns before the front end takes it (case            dsp_rst_n. The frozen RTL has the same hole. The
-     at clk_dsp 1 ns and clk_reg 10 ns), so the read                 review's fix, a count of about ten clk_div4 edges
-     returns a word mixed from the value before and after            after E(b) before the div4 side takes a request held
-     the reset                                                       over the reset, is neither made nor simulated
+1    A read that dsp_rst_n cuts after the div4 side        Medium    Closed. The div4 side keeps the acknowledge of an
+     acknowledged it, whose reg_ack rises only after                 answered access through its reset, so the read is
+     E(b), is repeated, and the repeat can change the                not done again and returns the word from before the
+     read word 0.1 ns before the front end takes it (case            reset (interface datasheet, section 6). The bench
+     at clk_dsp 1 ns and clk_reg 10 ns), so the read                 run ``test=dsp_reset`` checks 200 cut reads. The
+     returns a word mixed from the value before and after            review's fix, a count of about ten clk_div4 edges
+     the reset                                                       after E(b), was not made
 2    "Such a write is repeated after its reg_ack" is not   Low       Section 6 says "after the reset, possibly after its
      exact: the repeat can come before it                            reg_ack"
 3    The dsp_rst_n row is wrong when reg_rst_n lowers the  Low       The row names that exception

@@ -479,9 +479,13 @@ acq_data, acq_frame    keep changing and carry no meaning while        no effect
 acq_valid              low from the first clk_div2 edge after the      no effect
                        divided-domain reset rises
 acq_phase              keeps toggling, in a phase that the lock sets   no effect
-reg_ack                rises for STATUS, waits for every other         low from the second clk_reg edge after
-                       address                                         reg_rst_n falls, no request taken
-reg_rdata              holds its last value                            holds its last value
+reg_ack                rises for STATUS and for an access that the     low from the second clk_reg edge after
+                       div4 side acknowledged before the reset,        reg_rst_n falls, no request taken
+                       waits for every other address
+reg_rdata              loads only as reg_ack rises for a read of the   holds its value from the second clk_reg
+                       row above, else holds its value                 edge after reg_rst_n falls; at that edge
+                                                                       a read cut by the reset can load its word
+                                                                       with reg_ack low
 scan_out               low                                             low
 =====================  ==============================================  ==========================================
 
@@ -489,10 +493,9 @@ The lock can only lengthen a divided period, never shorten it. A dsp_rst_n in
 mid-traffic returns the coefficients to their defaults and abandons an
 adaptation pass (specification, section 6.1). A write cut by reg_rst_n is done
 whole or not at all. A write cut by dsp_rst_n is done again after the divided
-domains leave reset only if its reg_ack had not risen before they left it
-(interface datasheet, section 6). That repeat can come after the write's
-reg_ack, while the host starts the next access, and it never answers that
-access. In a four-state simulation of the chip, acq_phase, acq_frame and
+domains leave reset only if the div4 side had not acknowledged it before the
+reset; reg_ack then rises on the repeat's own acknowledge (interface
+datasheet, section 6). In a four-state simulation of the chip, acq_phase, acq_frame and
 acq_data are unknown from power-up until the first lock, because the divider
 has no reset.
 

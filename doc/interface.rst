@@ -56,10 +56,11 @@ The port is a four-phase handshake synchronous to clk_reg at the pins:
 
 1. The host drives reg_addr, reg_we and reg_wdata and raises reg_req.
 2. The block raises reg_ack when the access is done. For a read, reg_rdata is
-   valid while reg_ack is high.
+   valid while reg_ack is high. A write leaves reg_rdata unchanged, except
+   that a write to STATUS returns the STATUS word as a read does.
 3. The host lowers reg_req and may then change reg_addr, reg_we and reg_wdata.
-4. The block lowers reg_ack. The host raises reg_req again only after it has
-   seen reg_ack low.
+4. The block lowers reg_ack at the second clk_reg edge after reg_req falls.
+   The host raises reg_req again only after it has seen reg_ack low.
 
 The clk_reg front end answers the STATUS word by itself. Every other address is
 passed to the clk_div4 side through a two-stage synchronizer, with the address,
@@ -87,8 +88,10 @@ Address          Name         Acc   Content
                                     read: [0] busy, [13:8], [20:16] as written
 0x0012           STEP         RW    [7:0] MU_INNER, [15:8] MU_FIR (reset 16, 16)
 0x0013           PASS         R     [15:0] completed passes, [18:16] kind of the
-                                    last completed pass, [24] collecting,
-                                    [25] stepping
+                                    last completed pass (0 before the first),
+                                    [24] collecting, from the start of the
+                                    pass, its wait for the first block
+                                    included, [25] stepping
 0x0100 + p       INNER        RW    path p: [9:0] o, [20:10] g, [31:21] k
 0x0120 + p       INNER_FRAC   RW    path p: [9:0] F of o, [19:10] F of g,
                                     [29:20] F of k
@@ -101,6 +104,9 @@ Address          Name         Acc   Content
 0x3000 + 256h    FIR_SET      RW    first-rank tap-set memory h, 64-bit word
 + 2w + u                            w = 4 (set mod 32) + r, half u
 ===============  ===========  ====  ============================================
+
+Bits that a register does not list read as 0, except that INNER_FRAC [31:30]
+and FIR_FRAC [31:10] repeat the sign of the fraction below them.
 
 The STATUS bits pass through two-stage synchronizers into clk_reg. A write to
 INNER or FIR sets the coefficient word W and clears its fraction. A write to
@@ -115,7 +121,8 @@ as the inner word of path 8r + s.
 
 Writing COMMAND with LOAD set issues a load (specification, section 7.6).
 Writing it with RESTORE set copies FIR set FIR_SET and inner set INNER_SET into
-the shadow bank, clears their fractions and then issues a load. A command waits
+the shadow bank, clears their fractions and then issues a load. With LOAD and RESTORE both
+set, the write acts as RESTORE, with one load. A command waits
 while the LMS engine is stepping, and RESTORE abandons a pass that is
 collecting. The write is acknowledged when the command is taken, and COMMAND
 reads busy until the command and its load are done, so a host that needs the
@@ -145,11 +152,14 @@ Port write in the clk_div4 cycle after a load      held one clk_div4 cycle
 Port LOAD and LMS load in one clk_div4 cycle       one load
 LOAD or RESTORE during LMS steps                   waits for the pass to end, and
                                                    merges with the pass's own load
-LOAD or RESTORE while a pass collects              the pass restarts under the new
-                                                   set
+LOAD or RESTORE while a pass waits for its first   the pass restarts under the new
+block or collects                                  set
 Port write and a RESTORE copy on one shadow        order free: the host must not
 word                                               write the shadow bank while
                                                    COMMAND reads busy
+COMMAND written while it reads busy                forbidden: the host writes
+                                                   COMMAND only when it reads not
+                                                   busy
 =================================================  ================================
 
 Because the port goes first on every shared resource, a port access on the
@@ -173,13 +183,15 @@ reg_rst_n during an access                 the reset takes effect at the second
 First request after reg_rst_n ends         accepted after 16 clk_reg cycles and
                                            once both returned acknowledges read
                                            low, so no old acknowledge answers it
-dsp_rst_n during an access                 not done again if reg_ack rose
-                                           before the divided domains left
-                                           reset, else done again after they
-                                           leave it, also when reg_ack has
-                                           already risen (a write twice, same
-                                           result), unless reg_rst_n lowered
-                                           the request before then (row above)
+dsp_rst_n during an access                 not done again if the div4 side
+                                           acknowledged it before the reset:
+                                           the acknowledge stays up until the
+                                           request falls; else done again
+                                           after the divided domains leave
+                                           reset (a memory write possibly
+                                           twice, same result), unless
+                                           reg_rst_n lowered the request
+                                           before then (row above)
 Request to STATUS, any time                answered by the front end
 Request to other addresses while the       waits; reg_ack rises once the
 divided domains are in reset               divided domains leave reset
@@ -195,29 +207,33 @@ The div4 side forgets an access that it has not answered when the divided
 domains are reset. Its request synchronizer has no reset, so at the first
 clk_div4 edge after E(b), the last edge of the reset (specification, section
 5.2), it holds the request sampled during the reset, which a four-state
-simulation shows as unknown after power-up until the lock. The div4 side takes no request at that edge. A request held
-over the reset is taken, at the second clk_div4 edge after E(b), only if it was
-still high at E(b). A request that falls within the aperture of the
-synchronizer at E(b) may be taken or not. From that capture edge on, the
+simulation shows as unknown after power-up until the lock. The div4 side takes
+no request at that edge. A request held over the reset is taken, at the second
+clk_div4 edge after E(b), only if it was still high at E(b) and its access was
+not acknowledged before the reset. A request that falls within the aperture of
+the synchronizer at E(b) may be taken or not. From that capture edge on, the
 access passes the remaining stages of the table below.
 
-The front end lowers the request at the clk_reg edge at which it raises reg_ack.
-A write whose reg_ack rose before E(b) is therefore not done again, so a
-register or shadow word holds its default after the reset and a memory word
-keeps the write. A write whose reg_ack rises after E(b) is done after the
-reset, a second time if the div4 side had already done it. This includes a
-write that the div4 side acknowledged just before the reset, when that
-acknowledge reaches reg_ack only after E(b). Such a write is repeated after the reset,
-possibly after its reg_ack, and the host may already have started the next
-access. The repeat acknowledges on the pair of the write, so it never answers
-the next access. That access waits for its own acknowledge, and so for the rest
-of the repeat beyond what the table below gives.
+An access that the div4 side has acknowledged keeps that acknowledge through a
+reset of the divided domains until the div4 side sees its request low, and is
+not done again. reg_ack rises on that acknowledge, before or after E(b); a
+read returns the word that the div4 side read before the reset, which stays
+unchanged until the request falls; and a register or shadow word that a write
+set holds its default after the reset, while a memory word keeps the write.
+The front end starts its next access only once both acknowledges read low, so
+the held words never change while the div4 side can still take the old
+request.
 
-A read cut by dsp_rst_n after the div4 side has acknowledged it, whose reg_ack
-rises only after E(b), is repeated in the same way. The repeat can change the
-returned read word within a clk_reg cycle of the edge at which the front end
-takes it, so such a read can return a word mixed from the value before and
-after the reset. Software must not rely on a read that overlaps dsp_rst_n.
+An access that the div4 side had not acknowledged at the reset is done after
+it, from the capture edge above, and reg_ack rises on the repeat's own
+acknowledge. A memory write cut between its grant and its acknowledge is then
+done twice, with the same result. A read done again returns the value after
+the reset. The div4 side loads the read word at the clk_div4 edge at which it
+raises the acknowledge, and changes it only for a later access. The front end
+takes the word two clk_reg cycles after the first stage of its synchronizer
+has taken that acknowledge, so the word has been steady for more than the 4 ns
+that the constraints give the path, and reg_rdata carries one whole word with
+reg_ack high.
 
 The wait of 16 clk_reg cycles after reg_rst_n must outlast the longest access.
 An access from reg_req to reg_ack passes the stages in the following table. Each

@@ -171,7 +171,8 @@ simulation the counter is unknown from power-up until the first lock.
 ---------------------
 
 After the clk_dsp domain leaves reset, the first adc_frame that the input
-register captures, at E(f), loads the counter at E(f + 1) so that cnt = n mod 4
+register captures at or after the second clk_dsp edge after dsp_rst_n rises,
+at E(f), loads the counter at E(f + 1) so that cnt = n mod 4
 after E(n) from then on. clk_div4 then rises at the edges E(n) with n mod 4 = 0
 and clk_div2 at those with n mod 4 = 0 or 2, the lock flag is set, and the phase
 is never moved again until the next reset. An adc_frame captured later in a
@@ -212,8 +213,8 @@ where it has one.
 dsp_rst_n is asynchronous and active low. A two-stage synchronizer on clk_dsp
 gives the clk_dsp domain reset, which registers see from the second clk_dsp
 edge after dsp_rst_n falls and which is released two edges after it rises. It
-clears the lock flag and the frame error and raises the divided-domain reset,
-which stays asserted until the lock and frame boundary of section 5.2. The live
+clears the lock flag and the frame error and raises the divided-domain reset
+at that second edge, which stays asserted until the lock and frame boundary of section 5.2. The live
 coefficients are held at their defaults by the divided-domain reset, because
 the shadow bank and the load strobe are not reset before it. The datapath registers have no reset, so the samples in flight
 keep flowing, and acq_valid marks what is usable. The divided domains reset the
@@ -321,7 +322,8 @@ sets
    W = (A + 512) >>> 10,   F = A - 1024 W
 
 mu is MU_INNER or MU_FIR (8-bit, in units of 2^-10 of a coefficient LSB), the
-two fields of the STEP register. STEP resets to 0x1010 (16, 16). For
+two fields of the STEP register. A pass takes mu from STEP when its steps
+begin. STEP resets to 0x1010 (16, 16). For
 calibration the host sets STEP to 0x4040 (64, 64), which reaches a given image
 level in about a third of the passes (section 10). clamp limits A to the range
 in which W stays inside its own width. Only W is loaded into the live
@@ -334,7 +336,7 @@ carry.
 Subtracting the mean removes every information about the common value of a
 group, so the LMS engine restores each group's average after the 256 steps. For
 each group g it counts D_g, the sum of all steps of its members over the pass,
-and then adds
+a step lost to a port write included, and then adds
 
 .. code-block:: text
 
@@ -365,8 +367,11 @@ passes and first-rank tap (pass / 2) mod NTAPS on odd passes. At NTAPS = 2 the
 order repeats every 12 passes: offset, tap 0, gain, tap 1, skew, tap 0, offset,
 tap 1, gain, tap 0, skew, tap 1.
 
-A pass starts collecting at the second block boundary after it begins, so no
-block contains samples from before the previous load. After the 256 steps and
+A pass begins at the clk_div4 edge E(q) at which the load that starts it is
+issued, or at the clk_div4 edge after ADAPT_EN is set, and starts collecting at
+the second block boundary after that, a boundary E(b + 64k) with k >= 1 being
+counted at E(b + 64k + 20), where the LMS engine sees it, so no block contains
+samples from before the previous load. After the 256 steps and
 the restore, the LMS engine issues a load and increments the pass counter.
 Clearing ADAPT_EN abandons a pass that is collecting; a pass that has begun its
 steps completes with its load.
@@ -634,4 +639,17 @@ acknowledge pairs                rtl/tieq_regfile.sv and rtl/tieq_regport.sv
                                  answers only that access, so a repeat after
                                  dsp_rst_n never answers the next one (design
                                  review record, section 6).
+An acknowledged register access  A read cut by a short dsp_rst_n could be answered
+keeps its acknowledge through    on its acknowledge from before the reset while
+the divided-domain reset         the div4 side did it again and reloaded the read
+                                 word, 0.3 to 3.7 ns before the front end took it,
+                                 and a capture of a request held over the reset
+                                 could meet the next access's change of the held
+                                 words (design review record, section 6). Made in
+                                 rtl/tieq_regfile.sv: the reset keeps an
+                                 acknowledge whose request is still seen, so the
+                                 access is not done again (interface datasheet,
+                                 section 6). The bench run test=dsp_reset cuts 200
+                                 reads of STEP with pulses of 1 to 2 ns and fails
+                                 in 17 of them without the change.
 ===============================  ==================================================

@@ -76,11 +76,11 @@ module tieq_regfile (
 
   // The synchronizer has no reset, so at the first edge after the release
   // it still shows the request from before the reset, or an unknown after
-  // power-up. That edge is skipped. A request then counts only if it was
-  // high at the last reset edge, which holds when its reg_ack rises after
-  // that edge, because the front end lowers the request as it raises
-  // reg_ack. A request that falls within the aperture of the first stage at
-  // that edge can go either way.
+  // power-up. That edge is skipped. A request held over the reset is then
+  // taken only if it was high at the last reset edge and its access was not
+  // acknowledged before the reset (see the acknowledge below). A request
+  // that falls within the aperture of the first stage at that edge can go
+  // either way.
   logic       request_armed;
   logic [1:0] request_seen;
   logic       request_pending;
@@ -198,11 +198,22 @@ module tieq_regfile (
     end
   end
 
+  // An access that has been acknowledged keeps its acknowledge through a
+  // reset of the divided domains until its request is seen low. The front
+  // end may already hold that acknowledge in its synchronizer and take
+  // read_data on it, so the access is not done again, read_data is not
+  // loaded, and the front end does not change the held words for its next
+  // access while this side can still capture the old request. Only an
+  // access that was not acknowledged is taken again after the reset.
+  logic [1:0] acknowledge_kept;
+
+  assign acknowledge_kept = acknowledge & request_sync;
+
   always_ff @(posedge clk_div4) begin
     if (rst_div) begin
-      state       <= STATE_IDLE;
+      state       <= (|acknowledge_kept) ? STATE_ACK : STATE_IDLE;
       issued      <= 1'b0;
-      acknowledge <= 2'b00;
+      acknowledge <= acknowledge_kept;
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -230,8 +241,9 @@ module tieq_regfile (
     end
   end
 
-  // Read data for the front end. Its gate is not opened by the reset, so a
-  // reset inside the acknowledge round trip leaves the answer unchanged.
+  // Read data for the front end, loaded only as the acknowledge rises. Its
+  // gate is not opened by the reset, so a reset inside the acknowledge round
+  // trip leaves the answer unchanged.
   logic load_answer;
   logic clk_answer;
 

@@ -95,9 +95,9 @@ module tieq_regport (
   //
   // Forwarded accesses alternate between two request and acknowledge pairs,
   // chosen by access_tag, and only the pair of the current access answers it.
-  // After a dsp_rst_n the clk_div4 side may repeat an access that was already
-  // answered. The repeat acknowledges on the pair of that access, never on
-  // the pair of the next one.
+  // After a dsp_rst_n the clk_div4 side keeps the acknowledge of an access
+  // that it had answered, and repeats one that it had not. Either answers on
+  // the pair of that access, never on the pair of the next one.
   logic [2:0] state;
   logic [3:0] wait_count;
   logic       access_tag;

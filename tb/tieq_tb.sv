@@ -2000,6 +2000,111 @@ module tieq_tb;
   endtask
 
   // dsp_rst_n in traffic, cutting writes, and repeated releases
+  // An access cut by dsp_rst_n is done again after the reset only if the
+  // div4 side had not acknowledged it before the reset. The repeat
+  // acknowledges three clk_div4 periods after E(b) at the earliest, and its
+  // reg_ack rises two clk_reg cycles after that at the earliest. An
+  // acknowledge raised before the reset was raised at least one clk_div4
+  // period before E(b) and reaches reg_ack within three clk_reg cycles. The
+  // bounds keep half a nanosecond for the sampling of the edges, and no
+  // reg_ack may rise between them.
+  function automatic realtime kept_latest(input realtime lock_time);
+    return lock_time - 4.0 * dsp_period_ns + 3.0 * reg_period_ns + 0.5;
+  endfunction
+
+  function automatic realtime repeat_earliest(input realtime lock_time);
+    return lock_time + 12.0 * dsp_period_ns + 2.0 * reg_period_ns - 0.5;
+  endfunction
+
+  // 1 when the cut access was done again after the reset, judged by the rise
+  // of its reg_ack against E(b)
+  function automatic bit cut_repeated(input realtime rise, input realtime lock_time, input string what);
+    if (rise > kept_latest(lock_time) && rise < repeat_earliest(lock_time))
+      fail($sformatf("%s: reg_ack rose %0.2f ns after the divided domains left reset, later than an acknowledge from before the reset (%0.2f ns) and earlier than a repeat's (%0.2f ns)",
+                     what, rise - lock_time, kept_latest(lock_time) - lock_time, repeat_earliest(lock_time) - lock_time));
+    return rise >= repeat_earliest(lock_time);
+  endfunction
+
+  // Moves off a clk_dsp edge by a tenth of its period, so that next_edge()
+  // is well defined where a reset edge is set by a delay alone
+  task automatic clear_of_dsp_edge();
+    real half;
+    real phase;
+    half = dsp_period_ns / 2.0;
+    phase = $realtime / half - $floor($realtime / half);
+    if (phase < 0.1 || phase > 0.9)
+      #(0.2 * half);
+  endtask
+
+  // Reads of STEP cut by a dsp_rst_n pulse of 1 to 2 ns, its fall swept in
+  // 0.25 ns steps across the acknowledge round trip. reg_rdata must carry
+  // one whole word: STEP's word from before the reset, taken on the
+  // acknowledge that answered the read, or the default, taken on the
+  // acknowledge of the read done again after the reset. The front end takes
+  // the word on an acknowledge that has passed its synchronizer, so a word
+  // taken on the repeat's own acknowledge has been steady for two clk_reg
+  // cycles, more than the 4 ns of the crossing. A default whose reg_ack rose
+  // before that acknowledge could have raised it was taken on an older
+  // acknowledge while the read word changed under it.
+  task automatic reads_cut_short();
+    localparam int          CUTS = 200;
+    localparam logic [31:0] WORD = 32'h0000_7777;
+    logic [31:0] data;
+    realtime     lock_time;
+    realtime     rise;
+    int          outcome;
+    int          answered;
+    int          again;
+    int          early;
+    answered = 0;
+    again = 0;
+    early = 0;
+    for (int k = 0; k < CUTS; k++) begin
+      reg_write(STEP, WORD);
+      fork
+        begin
+          access_waits = 1'b1;
+          access_limit = 1000;
+          port_access(1'b0, STEP, 32'h0, data, outcome);
+          rise = acknowledge_rise_time;
+          access_waits = 1'b0;
+          access_limit = 100;
+        end
+        begin
+          @(posedge reg_req);
+          #(20.0 + 0.25 * k);
+          clear_of_dsp_edge();
+          dsp_reset_assert();
+          #(1.0 + 0.25 * (k % 5));
+          clear_of_dsp_edge();
+          dsp_reset_release();
+        end
+      join
+      wait_locked();
+      lock_time = edge_time[lock_b % HISTORY];
+      if (outcome != ACCESS_DONE)
+        fail($sformatf("cut read %0d of STEP: %s", k, outcome_text(outcome)));
+      else if (data[15:0] === WORD[15:0])
+        answered++;
+      else if (data[15:0] === STEP_RESET[15:0]) begin
+        if (rise < repeat_earliest(lock_time)) begin
+          early++;
+          if (early <= 5)
+            fail($sformatf("cut read %0d of STEP: the default taken with reg_ack %0.2f ns after the divided domains left reset, before the repeat's acknowledge could raise it (%0.2f ns)",
+                           k, rise - lock_time, repeat_earliest(lock_time) - lock_time));
+          else
+            fail_quietly("default read taken on an older acknowledge");
+        end else
+          again++;
+      end else
+        fail($sformatf("cut read %0d of STEP returns %08h, neither %08h nor the default", k, data, WORD));
+    end
+    note($sformatf("%0d reads of STEP cut by dsp_rst_n pulses of 1 to 2 ns: %0d return the word from before the reset, %0d the default on the repeat's acknowledge, %0d the default earlier",
+                   CUTS, answered, again, early));
+    if (answered == 0 || again == 0)
+      fail("the cut reads did not give both outcomes");
+  endtask
+
   task automatic test_dsp_reset();
     logic [31:0] data;
     logic [31:0] written;
@@ -2009,6 +2114,7 @@ module tieq_tb;
     realtime     lock_time;
     realtime     reset_time;
     realtime     written_late;
+    bit          repeated;
     start_workload();
     wait_dsp(1500);
 
@@ -2055,13 +2161,21 @@ module tieq_tb;
       reset_time = reset_time - request_time;
       wait_locked();
       lock_time = edge_time[lock_b % HISTORY];
-      if (written_late > lock_time)
-        reg_expect(INNER + 16'(8 + k), written, 32'hffff_ffff, "write acknowledged after dsp_rst_n");
+      repeated = cut_repeated(written_late, lock_time, $sformatf("write cut %0d", k));
+      if (repeated)
+        reg_expect(INNER + 16'(8 + k), written, 32'hffff_ffff, "write done again after dsp_rst_n");
       else
         reg_expect(INNER + 16'(8 + k), 32'h0, 32'hffff_ffff, "write acknowledged before dsp_rst_n took effect");
-      note($sformatf("write cut %0d at %0.1f ns after the request: acknowledged %s the divided domains left reset",
-                     k, reset_time, written_late > lock_time ? "after" : "before"));
+      if (repeated)
+        note($sformatf("write cut %0d at %0.1f ns after the request: reg_ack %0.1f ns after the divided domains left reset, done again",
+                       k, reset_time, written_late - lock_time));
+      else
+        note($sformatf("write cut %0d at %0.1f ns after the request: reg_ack %0.1f ns after the divided domains left reset, acknowledged before the reset",
+                       k, reset_time, written_late - lock_time));
     end
+
+    // Reads cut by short pulses
+    reads_cut_short();
 
     // Repeated releases at random points: same divider phase and latency
     releases = 100;
@@ -2100,8 +2214,8 @@ module tieq_tb;
 
   // dsp_rst_n cutting a write whose acknowledge is in flight, with adc_frame
   // periodic, held high, every three cycles or absent during the reset. A
-  // write whose reg_ack rose before the divided domains left reset must be
-  // undone by it, and one whose reg_ack rose after must be in place.
+  // write that the div4 side acknowledged before the reset must be undone by
+  // it, and one done again after it must be in place (cut_repeated).
   task automatic test_reset_frames();
     localparam int CUTS = 40;
     string       pattern_name [4];
@@ -2148,26 +2262,26 @@ module tieq_tb;
         written_rise = acknowledge_rise_time;
         wait_locked();
         lock_time = edge_time[lock_b % HISTORY];
-        if (written_rise > lock_time) begin
+        if (cut_repeated(written_rise, lock_time, {"cut write, frames ", pattern_name[pattern]})) begin
           reg_expect(address, written, 32'hffff_ffff,
-                     {"write acknowledged after the divided domains left reset, frames ", pattern_name[pattern]});
+                     {"write done again after the divided domains left reset, frames ", pattern_name[pattern]});
           kept++;
         end else begin
           reg_expect(address, 32'h0, 32'hffff_ffff,
-                     {"write acknowledged before the divided domains left reset, frames ", pattern_name[pattern]});
+                     {"write acknowledged before the reset, frames ", pattern_name[pattern]});
           undone++;
           if (written_rise > lock_time - 4.0 * dsp_period_ns)
             near_release++;
         end
       end
-      note($sformatf("adc_frame %s in reset: %0d cut writes acknowledged before the divided domains left reset, %0d after",
+      note($sformatf("adc_frame %s in reset: %0d cut writes acknowledged before the reset, %0d done again after it",
                      pattern_name[pattern], undone, kept));
     end
     frame_pattern = FRAMES_PERIODIC;
     pattern_from = NEVER;
-    note($sformatf("%0d writes acknowledged within one clk_div4 period before the divided domains left reset", near_release));
+    note($sformatf("%0d writes acknowledged before the reset whose reg_ack rose later than one clk_div4 period before the divided domains left reset", near_release));
     if (near_release == 0)
-      fail("no cut write was acknowledged within one clk_div4 period before the divided domains left reset");
+      fail("no cut write acknowledged before the reset reached reg_ack later than one clk_div4 period before the divided domains left reset");
     check_status(3'b010, "after the cut writes");
     expect_defaults("after the cut writes");
     wait_dsp(100);
@@ -3135,12 +3249,13 @@ module tieq_tb;
   // A write to STEP cut by a dsp_rst_n pulse shorter than a clk_dsp cycle,
   // and read back at once. The request meets clk_div4 in each sixteenth of
   // its period, and the pulse falls in each of eight clk_dsp cycles from
-  // three clk_div4 periods after the request. A pulse whose one reset edge
-  // clears the acknowledge just after the front end took it makes reg_ack
-  // rise after the release, and the clk_div4 side then does the write again
-  // while the host reads. The read must give the write, or the default if
-  // reg_ack rose before the release. Each cut first reads a marker from
-  // INNER, which a read answered by the repeat would return.
+  // three clk_div4 periods after the request. A write that the clk_div4
+  // side acknowledged just before the pulse keeps that acknowledge, so its
+  // reg_ack can rise after the release while the host's read follows at
+  // once; a write not yet acknowledged is done again after the release. The
+  // read must give the default after the first and the write after the
+  // second (cut_repeated). Each cut first reads a marker from INNER, which a
+  // read answered by an old acknowledge would return.
   task automatic repeat_after_reset();
     localparam int CUTS = 128;
     logic [15:0] address;
@@ -3157,12 +3272,14 @@ module tieq_tb;
     int          pulse_edge;
     int          meeting;
     int          kept;
+    int          again;
     // A write held at the release is acknowledged three clk_div4 periods
     // after it, and the host's next request is taken on an acknowledge
     // sampled four clk_reg cycles after reg_ack rose
     meeting_ns = 12.0 * dsp_period_ns - 4.0 * reg_period_ns;
     meeting = 0;
     kept = 0;
+    again = 0;
 
     for (int k = 0; k < CUTS; k++) begin
       address = INNER + 16'(k % 32);
@@ -3197,7 +3314,11 @@ module tieq_tb;
         fail($sformatf("cut %0d: write to STEP %s, read-back %s", k, outcome_text(write_outcome), outcome_text(read_outcome)));
 
       // Judged by the rise of the write's reg_ack against the release
-      expected = written_rise > lock_time ? written : STEP_RESET;
+      expected = STEP_RESET;
+      if (cut_repeated(written_rise, lock_time, $sformatf("cut %0d", k))) begin
+        expected = written;
+        again++;
+      end
       if (written_rise > lock_time)
         kept++;
       if (written_rise > lock_time && written_rise < lock_time + meeting_ns)
@@ -3207,10 +3328,10 @@ module tieq_tb;
                        k, data, expected, written_rise - lock_time));
       reg_expect(STEP, expected, 32'h0000_ffff, "STEP after a cut write and its read-back");
     end
-    note($sformatf("%0d writes to STEP cut by dsp_rst_n: %0d acknowledged after the divided domains left reset, %0d within %0.2f ns of it, where the repeat meets the read",
-                   CUTS, kept, meeting, meeting_ns));
+    note($sformatf("%0d writes to STEP cut by dsp_rst_n: reg_ack after the divided domains left reset for %0d, %0d of them within %0.2f ns of it, where a repeat would meet the read, %0d done again",
+                   CUTS, kept, meeting, meeting_ns, again));
     if (meeting == 0)
-      fail("no cut write to STEP was acknowledged early enough after the release for its repeat to meet the read");
+      fail("no cut write to STEP reached reg_ack early enough after the release for a repeat to meet the read");
     reg_write(STEP, STEP_RESET);
   endtask
 

@@ -24,6 +24,10 @@ clock, scan and hold cells).
 
 ## Targets against measured results
 
+The RTL has changed since run route-thirteenth: the register port's div4 side
+keeps an acknowledged access through its reset (specification, section 11).
+The figures below come from the RTL before that change.
+
 **Latest run, route-thirteenth** (`make signoff FLOW_THREADS=12 JOBS=11` in
 a clean clone of commit b46d27a, with commit 4edd723's flow/eco_clock.tcl
 pulled in before the ECO's closing pass read it; runs/route_thirteenth.rst):
@@ -51,7 +55,7 @@ its sign-off extraction (`tclsh scripts/clock_report.tcl`).
 |---|---|---|---|---|
 | Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | 8,000 | sign-off bench |
 | Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | 16,000 / 15,000 | sign-off bench |
-| Requests that meet (interface 5) | every row as documented | every row passes; a read that overlaps dsp_rst_n can return a mixed word (interface 6, design review 6, open) | same | sign-off bench |
+| Requests that meet (interface 5) | every row as documented | every row passes | same; a read that overlapped dsp_rst_n could return a mixed word (RTL before the kept acknowledge) | sign-off bench |
 | Divider phase over 100 resets | identical, 16,000 / 15,000 ps | identical on the RTL and the final netlist | same | `make reset-phase`, `make reset-phase-netlist` |
 | Control outputs after reset, four-state | none unknown | none on the RTL and the final netlist, four adc_frame patterns | same | `make xprop`, `make xprop-netlist` |
 | Mutants caught | 85% of 30, 70% of 20 | passed | passed | sign-off mutants |
@@ -98,7 +102,7 @@ What failed, and is mended after the run but not yet measured by a whole
 - routing: one M5 spacing rule between the SRAM feed clkbuf_sram_9_net
   (wide rule) and a delay cell's net that the closing pass routed beside
   it. The closing pass now routes the SRAM feeds again when it changes
-  anything, as the ECO does (signoff/pending row tieq:routing:rules/*).
+  anything, as the ECO does (signoff/pending row tieq:routing:rules/Metal_Spacing/M5).
 - faults:sram_clock_delay: the fault's command ran the clock report on
   placement parasitics, where the closing pass's delay cell at
   u_clocks.rst_div reads 358.6 ps against clk_dsp's 350 ps limit. It now
@@ -112,8 +116,6 @@ Also open:
 - The crossing report in mode shift leaves out 6,513 registers behind clock
   gates whose test enable case analysis holds at 1 (runs/crossing_modes.rst,
   section 3). Sign-off's own shift timing starts paths at all of them.
-- A register read that overlaps dsp_rst_n can return a mixed word
-  (interface 6, design review 6).
 - The 22 SRAM clock pins read 73 to 85 ps of slew at TT on route-twelfth's
   extraction; sign-off's clock slew check counts register clock pins only,
   and the own clock report has no slew figure (runs/route_thirteenth.rst,
