@@ -49,16 +49,13 @@ module tieq_regfile (
   input  logic [31:0] tapset_rdata
 );
 
-  localparam logic [1:0] STATE_IDLE = 2'd0;
-  localparam logic [1:0] STATE_BUSY = 2'd1;
-  localparam logic [1:0] STATE_ACK  = 2'd2;
-
   // --------------------------------------------------------------------------
   // Request capture
   // --------------------------------------------------------------------------
 
   logic [1:0]  request_sync;
-  logic [1:0]  state;
+  logic        busy;
+  logic        idle;
   logic        capture;
   logic        clk_command;
   logic        command_tag;
@@ -101,7 +98,7 @@ module tieq_regfile (
   // has no reset and its gate is not opened by one, so that it never
   // samples the other domain unqualified. The front end never has both
   // requests high, and command_tag keeps the pair of the one taken.
-  assign capture = (state == STATE_IDLE) & request_pending & ~rst_div;
+  assign capture = idle & request_pending & ~rst_div;
 
   tieq_clock_gate u_command_gate (
     .clk         (clk_div4),
@@ -159,11 +156,11 @@ module tieq_regfile (
   logic [31:0] control_rdata;
   logic [31:0] answer;
 
-  assign register_write   = (state == STATE_BUSY) & in_control & command_write;
-  assign restore_hold     = (state == STATE_BUSY) & in_shadow & command_write;
+  assign register_write   = busy & in_control & command_write;
+  assign restore_hold     = busy & in_shadow & command_write;
   assign shadow_write     = restore_hold & ~load_issue & ~restore_write;
-  assign residual_request = (state == STATE_BUSY) & in_residual & ~issued;
-  assign tapset_request   = (state == STATE_BUSY) & (in_inner_set | in_fir_set) & ~issued;
+  assign residual_request = busy & in_residual & ~issued;
+  assign tapset_request   = busy & (in_inner_set | in_fir_set) & ~issued;
 
   always_comb begin
     case (command_address[1:0])
@@ -185,7 +182,7 @@ module tieq_regfile (
       answer = 32'd0;
     end
 
-    if (state != STATE_BUSY) begin
+    if (!busy) begin
       done = 1'b0;
     end else if (in_residual) begin
       done = residual_done;
@@ -198,46 +195,29 @@ module tieq_regfile (
     end
   end
 
-  // An access that has been acknowledged keeps its acknowledge through a
-  // reset of the divided domains until its request is seen low. The front
-  // end may already hold that acknowledge in its synchronizer and take
-  // read_data on it, so the access is not done again, read_data is not
-  // loaded, and the front end does not change the held words for its next
-  // access while this side can still capture the old request. Only an
-  // access that was not acknowledged is taken again after the reset.
-  logic [1:0] acknowledge_kept;
-
-  assign acknowledge_kept = acknowledge & request_sync;
+  // The port is busy with an access, holds its acknowledge, or is idle. An
+  // acknowledge stays up while its request is seen, through a reset of the
+  // divided domains too. The front end may already hold that acknowledge in
+  // its synchronizer and take read_data on it, so the access is not done
+  // again, read_data is not loaded, and the front end does not change the
+  // held words for its next access while this side can still capture the
+  // old request. Only an access that was not acknowledged is taken again
+  // after the reset. Each register's next value is written out in full, so
+  // that one left unknown after power-up is known once the request
+  // synchronizer is.
+  assign idle = ~busy & ~(|acknowledge);
 
   always_ff @(posedge clk_div4) begin
-    if (rst_div) begin
-      state       <= (|acknowledge_kept) ? STATE_ACK : STATE_IDLE;
-      issued      <= 1'b0;
-      acknowledge <= acknowledge_kept;
+    busy   <= ~rst_div & ((busy & ~done) | (idle & request_pending));
+    issued <= ~rst_div & busy & ~done &
+              (issued | (residual_request & residual_grant) | (tapset_request & tapset_grant));
+  end
+
+  always_ff @(posedge clk_div4) begin
+    if (busy & done & ~rst_div) begin
+      acknowledge <= {command_tag, ~command_tag};
     end else begin
-      case (state)
-        STATE_IDLE: begin
-          if (request_pending) begin
-            state <= STATE_BUSY;
-          end
-        end
-        STATE_BUSY: begin
-          if ((residual_request & residual_grant) | (tapset_request & tapset_grant)) begin
-            issued <= 1'b1;
-          end
-          if (done) begin
-            state       <= STATE_ACK;
-            issued      <= 1'b0;
-            acknowledge <= {command_tag, ~command_tag};
-          end
-        end
-        default: begin
-          if (!request_sync[command_tag]) begin
-            state       <= STATE_IDLE;
-            acknowledge <= 2'b00;
-          end
-        end
-      endcase
+      acknowledge <= acknowledge & request_sync;
     end
   end
 

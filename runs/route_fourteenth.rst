@@ -1,0 +1,78 @@
+.. ==========================================================================
+.. route_fourteenth.rst  Register read cut by dsp_rst_n, and run route-fourteenth
+.. ==========================================================================
+
+=====================================================================
+Register read cut by a short dsp_rst_n, and run route-fourteenth
+=====================================================================
+
+1. The read cut by dsp_rst_n
+============================
+
+The case. clk_dsp 1 ns, clk_reg 10.03 ns, STEP holding 0x7777 and the host
+reading it. The div4 side answered the read and raised the acknowledge of
+the access's pair; the first stage of the front end's acknowledge
+synchronizer took it; a dsp_rst_n pulse of about 1 ns then cleared the
+acknowledge at its first reset edge. The request was still high at E(b),
+so the div4 side took it again at the second clk_div4 edge after E(b) and
+reloaded read_data with 0x1010 (STEP's default) one edge later, while the
+front end took read_data on the acknowledge that its synchronizer already
+held, 0.3 ns after that load. In the layout the change reaches the 32
+capturing flops anywhere within the 4 ns that the constraints give the
+path, so reg_rdata could carry bits of both words with reg_ack high. The
+same repeat let the capture of the old request meet the front end's load of
+the held words for the host's next access.
+
+The mend (commit a1afde4, rtl/tieq_regfile.sv). At each reset edge the div4
+side keeps an acknowledge whose request its synchronizer still shows
+(acknowledge & request_sync) and stays in its acknowledge state; otherwise
+it clears it as before. An answered access is therefore not done again,
+read_data keeps its word until the request falls, and the front end, which
+starts an access only once both acknowledges read low, cannot change the
+held words while the div4 side can still take the old request. An access
+not answered at the reset is done after it and answered on its own
+acknowledge. The interface datasheet, section 6, gives the rule.
+
+The test (tb/tieq_tb.sv, task reads_cut_short, in run test=dsp_reset). 200
+reads of STEP (0x7777), each cut by a dsp_rst_n pulse of 1.0 to 2.0 ns
+whose fall is swept in 0.25 ns steps from 20 to 70 ns after reg_req rises.
+A read must return 0x7777 or the default; a default must have its reg_ack
+no earlier than the repeat's own acknowledge allows, three clk_div4 periods
+and two clk_reg cycles after E(b) (less 0.5 ns). A default taken earlier
+was taken on an older acknowledge while the read word changed. The cut
+writes of test=dsp_reset, test=reset_frames and test=collide are judged the
+same way (function cut_repeated): an acknowledge kept over the reset
+reaches reg_ack no later than three clk_reg cycles after one clk_div4
+period before E(b), a repeat no earlier than the bound above, and a reg_ack
+between the two fails.
+
+``signoff run --only bench`` with its own output folder, on the tree of
+commit a1afde4 and on a copy of it with the RTL before the mend
+(rtl/tieq_regfile.sv of commit d5ef0b5):
+
+=============================  ==================================  ==================================
+Run                            RTL before the mend                 RTL of commit a1afde4
+=============================  ==================================  ==================================
+test=dsp_reset, cut reads      17 of 200 defaults taken early      155 return 0x7777, 45 the default
+                               (reg_ack 14.4 to 15.9 ns after      on the repeat's acknowledge, 0
+                               E(b), bound 31.56 ns); 125 return   early
+                               0x7777, 58 the default
+test=dsp_reset, cut writes     cuts 4 and 5 done again though      10 of 10 as judged
+                               acknowledged before the reset
+                               (reg_ack 1.8 and 0.5 ns after E(b))
+test=collide                   32 errors, first: cut 32 reads      passes
+                               0x4820, expected the default
+                               (reg_ack 4.4 ns after E(b))
+bench, all items               14 of 16                            16 of 16
+=============================  ==================================  ==================================
+
+On the mended RTL ``signoff run --only lock,design,coverage,mutants``
+passed, as did ``make xprop`` (four adc_frame patterns) and ``make
+reset-phase``. The second hazard, a capture meeting a change of the held
+words, is closed by the reasoning above and not by a simulation: a
+zero-delay simulation cannot show a capture that meets a change.
+
+2. Run route-fourteenth
+=======================
+
+(filled when the run ends)
