@@ -229,7 +229,10 @@ route-resume:
 #------------------------------------------------------------------------------
 
 # The ECO's closing pass: $(call ECO_CLOSE,input database,stem,round).
-# Round 1 reads the ECO's routed database (5_4_eco.odb), round 2 round 1's.
+# Round 1 reads the ECO's routed database (5_4_eco.odb), each later round the
+# round before it. Round 3 measures round 2's route, whose rerouted nets can
+# move a path by a few ps, and with nothing under its goals leaves the
+# database unchanged.
 define ECO_CLOSE
 	rm -f $(FLOW_RESULTS)/$(2).spef $(FLOW_RESULTS)/$(2)_slow.odb $(FLOW_RESULTS)/$(2).odb
 	$(ORFS) $(ECO_SETTINGS) CORNERS=slow TIEQ_ECO_STEP=extract TIEQ_ECO_IN=$(1) TIEQ_CLOSE_STEM=$(2) TIEQ_CLOSE_ROUND=$(3) \
@@ -260,14 +263,22 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_BUILD)/route.odb
 	test -s $(FLOW_RESULTS)/5_4_eco.odb || (tail -30 $(FLOW_LOGS)/5_4_eco_fast.log; exit 1)
 	$(call ECO_CLOSE,5_4_eco.odb,5_5_close,1)
 	$(call ECO_CLOSE,5_5_close.odb,5_6_close,2)
-	cp $(FLOW_RESULTS)/5_6_close.odb $@
+	$(call ECO_CLOSE,5_6_close.odb,5_7_close,3)
+	cp $(FLOW_RESULTS)/5_7_close.odb $@
 
 # The closing pass alone, on the ECO database that results/ holds
 eco-close:
 	test -s $(FLOW_RESULTS)/5_4_eco.odb
 	$(call ECO_CLOSE,5_4_eco.odb,5_5_close,1)
 	$(call ECO_CLOSE,5_5_close.odb,5_6_close,2)
-	cp $(FLOW_RESULTS)/5_6_close.odb $(FLOW_BUILD)/eco.odb
+	$(call ECO_CLOSE,5_6_close.odb,5_7_close,3)
+	cp $(FLOW_RESULTS)/5_7_close.odb $(FLOW_BUILD)/eco.odb
+
+# The closing pass's last round alone, on round 2's database in results/
+eco-close-last:
+	test -s $(FLOW_RESULTS)/5_6_close.odb
+	$(call ECO_CLOSE,5_6_close.odb,5_7_close,3)
+	cp $(FLOW_RESULTS)/5_7_close.odb $(FLOW_BUILD)/eco.odb
 
 #------------------------------------------------------------------------------
 # Final database and GDS
@@ -360,7 +371,7 @@ $(FLOW_BUILD)/reports/tieq_routed.png: $(FLOW_BUILD)/final.gds $(TIEQ_ROOT)/flow
 # Targets
 #------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place place-detail cts hold grt route route-from-pass route-resume eco eco-close gds place-timing port-report route-trial layer-trial ir-trial place-picture route-picture final-picture ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place place-detail cts hold grt route route-from-pass route-resume eco eco-close eco-close-last gds place-timing port-report route-trial layer-trial ir-trial place-picture route-picture final-picture ci-flow check-floorplan check-floorplan-bad
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb

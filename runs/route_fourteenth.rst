@@ -23,10 +23,9 @@ path, so reg_rdata could carry bits of both words with reg_ack high. The
 same repeat let the capture of the old request meet the front end's load of
 the held words for the host's next access.
 
-The mend (commit a1afde4, rtl/tieq_regfile.sv). At each reset edge the div4
-side keeps an acknowledge whose request its synchronizer still shows
-(acknowledge & request_sync) and stays in its acknowledge state; otherwise
-it clears it as before. An answered access is therefore not done again,
+The mend (commits a1afde4 and c1eb7ef, rtl/tieq_regfile.sv). At each reset
+edge the div4 side keeps an acknowledge whose request its synchronizer still
+shows (acknowledge & request_sync); otherwise it clears it as before. An answered access is therefore not done again,
 read_data keeps its word until the request falls, and the front end, which
 starts an access only once both acknowledges read low, cannot change the
 held words while the div4 side can still take the old request. An access
@@ -48,7 +47,8 @@ between the two fails.
 
 ``signoff run --only bench`` with its own output folder, on the tree of
 commit a1afde4 and on a copy of it with the RTL before the mend
-(rtl/tieq_regfile.sv of commit d5ef0b5):
+(rtl/tieq_regfile.sv of commit d5ef0b5); the bench of commit c1eb7ef gives
+the same counts as a1afde4:
 
 =============================  ==================================  ==================================
 Run                            RTL before the mend                 RTL of commit a1afde4
@@ -68,7 +68,27 @@ bench, all items               14 of 16                            16 of 16
 
 On the mended RTL ``signoff run --only lock,design,coverage,mutants``
 passed, as did ``make xprop`` (four adc_frame patterns) and ``make
-reset-phase``. The second hazard, a capture meeting a change of the held
+reset-phase``.
+
+The four-state netlist. Commit a1afde4 kept the FSM of the port (IDLE, BUSY,
+ACK), with the reset's next state taken from the acknowledge and the
+request synchronizer. make floorplan in the run's clean clone gave the
+netlist, and ``scripts/netlist_sim.sh`` ran the four-state bench on it:
+reg_ack unknown from 225.5 ns and the status read never answered, for
+adc_frame periodic and absent in reset. A probe of the netlist's flops
+showed why: the clk_div4 side has one known clock edge in reset after
+power-up (the divider has no reset), the request synchronizer is still
+unknown at it, and the three-bit state that synthesis had made of the FSM,
+and the acknowledge behind its enable, stayed unknown after the release
+although the synchronizer read 0. The run was stopped in its clock tree
+stage. A first mend, an IDLE branch that clears the acknowledge, failed the
+same way on its floorplan netlist. Commit c1eb7ef holds the handshake in a
+busy flag and the acknowledge pair, each with its next value written out
+in full (busy and issued cleared by the reset, the acknowledge ANDed with
+the synchronized requests), and idle as neither. On its floorplan netlist
+(make floorplan in a copy of the tree) ``make xprop-netlist``'s bench
+passed for all four adc_frame patterns. Bench, coverage and mutants pass on
+it. The second hazard, a capture meeting a change of the held
 words, is closed by the reasoning above and not by a simulation: a
 zero-delay simulation cannot show a capture that meets a change.
 
