@@ -24,13 +24,14 @@
 #
 # With nothing to change the fast session writes the database as routed.
 #
-# The pass runs three times (flow.mk): round 1 on the ECO's database (stem
-# 5_5_close), round 2 on round 1's (5_6_close) and round 3 on round 2's
-# (5_7_close), since each round's own route moves what it routes
+# The pass runs five times (flow.mk): round 1 on the ECO's database (stem
+# 5_5_close), each later round on the round before it (5_6_close to
+# 5_9_close), since each round's own route moves what it routes
 # (route-twelfth: one SRAM write-data hold at -0.93 ps at FF after round 1's
 # route, and a scan-enable input at 358.8 ps after an upsize below it;
-# route-fourteenth: one SRAM address hold at -0.08 ps at FF after round 2's).
-# Each later round measures again and changes only what misses.
+# route-fourteenth: one SRAM address hold at -0.08 ps at FF after round 2's
+# route, and one SRAM write-data hold at -1.53 ps after round 3's). Each
+# later round measures again and changes only what misses.
 # The slow session also mends clock leaves on the extraction (eco_clock.tcl):
 # group buffers over the clock slew goal split in two, early leaves and
 # early clk_dsp crossing flops delayed into an 80 ps window less a margin.

@@ -230,9 +230,10 @@ route-resume:
 
 # The ECO's closing pass: $(call ECO_CLOSE,input database,stem,round).
 # Round 1 reads the ECO's routed database (5_4_eco.odb), each later round the
-# round before it. Round 3 measures round 2's route, whose rerouted nets can
-# move a path by a few ps, and with nothing under its goals leaves the
-# database unchanged.
+# round before it (round r has the stem 5_<r+4>_close). Each round measures
+# the route of the round before it, which can move a path near an SRAM pin
+# by several ps, and with nothing under its goals leaves the database
+# unchanged. Five rounds run.
 define ECO_CLOSE
 	rm -f $(FLOW_RESULTS)/$(2).spef $(FLOW_RESULTS)/$(2)_slow.odb $(FLOW_RESULTS)/$(2).odb
 	$(ORFS) $(ECO_SETTINGS) CORNERS=slow TIEQ_ECO_STEP=extract TIEQ_ECO_IN=$(1) TIEQ_CLOSE_STEM=$(2) TIEQ_CLOSE_ROUND=$(3) \
@@ -264,7 +265,9 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_BUILD)/route.odb
 	$(call ECO_CLOSE,5_4_eco.odb,5_5_close,1)
 	$(call ECO_CLOSE,5_5_close.odb,5_6_close,2)
 	$(call ECO_CLOSE,5_6_close.odb,5_7_close,3)
-	cp $(FLOW_RESULTS)/5_7_close.odb $@
+	$(call ECO_CLOSE,5_7_close.odb,5_8_close,4)
+	$(call ECO_CLOSE,5_8_close.odb,5_9_close,5)
+	cp $(FLOW_RESULTS)/5_9_close.odb $@
 
 # The closing pass alone, on the ECO database that results/ holds
 eco-close:
@@ -272,13 +275,18 @@ eco-close:
 	$(call ECO_CLOSE,5_4_eco.odb,5_5_close,1)
 	$(call ECO_CLOSE,5_5_close.odb,5_6_close,2)
 	$(call ECO_CLOSE,5_6_close.odb,5_7_close,3)
-	cp $(FLOW_RESULTS)/5_7_close.odb $(FLOW_BUILD)/eco.odb
+	$(call ECO_CLOSE,5_7_close.odb,5_8_close,4)
+	$(call ECO_CLOSE,5_8_close.odb,5_9_close,5)
+	cp $(FLOW_RESULTS)/5_9_close.odb $(FLOW_BUILD)/eco.odb
 
-# The closing pass's last round alone, on round 2's database in results/
-eco-close-last:
-	test -s $(FLOW_RESULTS)/5_6_close.odb
-	$(call ECO_CLOSE,5_6_close.odb,5_7_close,3)
-	cp $(FLOW_RESULTS)/5_7_close.odb $(FLOW_BUILD)/eco.odb
+# One round of the closing pass alone (ROUND=2 to 5), on the database of the
+# round before it in results/, and then as the ECO's database
+ROUND ?= 5
+close_stem = 5_$(shell echo $$(( $(1) + 4 )))_close
+eco-close-round:
+	test -s $(FLOW_RESULTS)/$(call close_stem,$(shell echo $$(( $(ROUND) - 1 )))).odb
+	$(call ECO_CLOSE,$(call close_stem,$(shell echo $$(( $(ROUND) - 1 )))).odb,$(call close_stem,$(ROUND)),$(ROUND))
+	cp $(FLOW_RESULTS)/$(call close_stem,$(ROUND)).odb $(FLOW_BUILD)/eco.odb
 
 #------------------------------------------------------------------------------
 # Final database and GDS
@@ -371,7 +379,7 @@ $(FLOW_BUILD)/reports/tieq_routed.png: $(FLOW_BUILD)/final.gds $(TIEQ_ROOT)/flow
 # Targets
 #------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place place-detail cts hold grt route route-from-pass route-resume eco eco-close eco-close-last gds place-timing port-report route-trial layer-trial ir-trial place-picture route-picture final-picture ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place place-detail cts hold grt route route-from-pass route-resume eco eco-close eco-close-round gds place-timing port-report route-trial layer-trial ir-trial place-picture route-picture final-picture ci-flow check-floorplan check-floorplan-bad
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb

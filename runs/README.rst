@@ -50,6 +50,7 @@ eco-close-test              cec4940  ECO closing pass +0.40     0           +3.5
 route-twelfth               ab424bc  GDS, sign-off    +25.2     0           -0.93     0         0          10,388
 eco-close-test-2            4edd723  ECO closing pass n/a       n/a         n/a       0         0          n/a
 route-thirteenth            4edd723  GDS, sign-off    +24.5     0           +4.7      0         0          10,406
+route-fourteenth            c1eb7ef  GDS, sign-off    +32.9     0           -0.08     0         0          10,459
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
@@ -160,3 +161,6 @@ Run route-thirteenth is ``make signoff`` in a clean clone of commit b46d27a
 with commit 4edd723's flow/eco_clock.tcl pulled in before the closing pass
 read it, so every stage ran as commit 4edd723 gives it; its figures are
 sign-off's (route_thirteenth.rst, section 4).
+Run route-fourteenth is ``make signoff`` in a clean clone of commit c1eb7ef,
+the first on the register port's kept acknowledge; its figures are
+sign-off's (route_fourteenth.rst, section 2).

@@ -95,4 +95,53 @@ zero-delay simulation cannot show a capture that meets a change.
 2. Run route-fourteenth
 =======================
 
-(filled when the run ends)
+``make signoff FLOW_THREADS=12 JOBS=11`` in a clean clone of commit c1eb7ef,
+01:16:51 to 03:10:36 (1 h 54 min), the first run on this machine, with CI at
+low priority beside it for its first 10 minutes. A first start from commit
+a1afde4 was stopped in its clock tree stage (section 1). Stages (from the
+databases' dates): synthesis to the hold stage 16 min, global route 11 min,
+detailed route 11.8 min (0 violations after 5 passes, 14,991 / 1,306 / 654 /
+7 / 0), ECO and the two rounds of the closing pass 41.5 min (1,467 hold
+cells; round 1: 4 buffers split, 9 window cells, one upsize and one
+repeater for slew, 36 cells placed of which 14 hold cells, router 1,022 /
+103 / 48 / 2 / 0; round 2: 8 buffers split, 23 cells placed of which 7 hold
+cells, router 439 / 36 / 18 / 0), final database and GDS 3.2 min, sign-off
+with the own checks and views 30 min.
+
+Sign-off (runs/signoff_route_fourteenth_excerpt.txt): SIGNOFF FAIL, 27
+passed; failed routing, slack and record.
+
+- routing: no rule is broken (the M5 spacing of route-thirteenth is gone),
+  and the check failed only on the pending row
+  tieq:routing:rules/Metal_Spacing/M5, under which nothing failed. The row
+  is removed.
+- slack: setup +32.9 ps at SS; hold +15.6 / +11.8 ps at SS / TT and -0.079
+  ps at FF, one endpoint of 19,235 in func and the same in shift:
+  u_adapt.u_tapset_store inner_address[2] to the addr_in[2] pin of
+  g_inner[3]'s SRAM. Round 2 of the closing pass met its 5 ps hold goal on
+  its own extraction before its route; the route of its 23 cells' 44 nets
+  moved this path.
+- record: wire length 545,917 um against runs/signoff.csv's 559,480
+  (route-twelfth's), outside 2%; the RTL change moved the layout. Every
+  other figure is within 2%.
+
+Clock slew 52.6 ps at TT (0 of 9,081 register clock pins over 60 ps),
+worst slew 293.2 ps at SS (0 pins over), faults 8 of 8, bench 16 of 16,
+gatesim 24 of 24, coverage 98.17% of lines and 95.37% of branches, mutants
+caught 100% and 100%. Power 69.9 mW, cell area 10,459 um2, die 34,861 um2
+(248.778 x 140.130 um).
+
+Own checks: four-state and 100-reset on the RTL and the final netlist
+pass, scan shift passes, SLVT share 2.18% without taps and fillers,
+crossing report complete, views read back, clock report passes
+(build/scripts/clock_report):
+
+==================================  =====================  =====================  =======
+Figure                              SS (ps)                FF (ps)                Limit
+==================================  =====================  =====================  =======
+insertion clk_dsp / div2 / div4     347.3 / 370.0 / 358.9  243.0 / 222.2 / 245.0  350/420
+skew clk_div4                       58.0                   47.7                   80
+skew clk_dsp / clk_div2 / clk_reg   56.0 / 72.2 / 12.9     57.5 / 39.5 / 7.0      80
+crossing clk_dsp / clk_div4         45.6                   46.4                   80
+crossing clk_dsp / clk_div2         65.1                   31.5                   80
+==================================  =====================  =====================  =======
