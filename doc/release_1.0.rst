@@ -63,8 +63,14 @@ have missed. The README says the same.
 3. State of this draft
 ======================
 
-tieq is not signed off. No release run has been made, so no v1.0 tag is set
-and this note stands as the draft of release 1.0.
+No release run has been made, so no v1.0 tag is set and this note stands
+as the draft of release 1.0. The latest database, of run
+route-fourteenth-close4 (README), reads SIGNOFF PASS; it was not made by
+one ``make signoff`` from a clean checkout, which the release run of
+section 2 needs. Its RTL includes the register port's kept acknowledge: an
+access that the div4 side acknowledged before a dsp_rst_n is not done
+again, so a read cut by dsp_rst_n returns one whole word (interface
+datasheet, section 6).
 
 The tables of sections 4 and 5 still carry the figures of run route-sixth,
 and every row that carries one reads "route-sixth (draft)" in its Run

@@ -51,6 +51,8 @@ route-twelfth               ab424bc  GDS, sign-off    +25.2     0           -0.9
 eco-close-test-2            4edd723  ECO closing pass n/a       n/a         n/a       0         0          n/a
 route-thirteenth            4edd723  GDS, sign-off    +24.5     0           +4.7      0         0          10,406
 route-fourteenth            c1eb7ef  GDS, sign-off    +32.9     0           -0.08     0         0          10,459
+route-fourteenth-close3     42a41ae  sign-off (part)  n/a       n/a         -1.53     0         0          n/a
+route-fourteenth-close4     582714b  GDS, sign-off    +32.8     0           +5.1      0         0          10,462
 ==========================  =======  ===============  ========  ==========  ========  ========  =========  =============
 
 Records: placement.rst, clock_tree_trial.rst, route_first_pass.rst,
@@ -164,3 +166,10 @@ sign-off's (route_thirteenth.rst, section 4).
 Run route-fourteenth is ``make signoff`` in a clean clone of commit c1eb7ef,
 the first on the register port's kept acknowledge; its figures are
 sign-off's (route_fourteenth.rst, section 2).
+Run route-fourteenth-close3 is round 3 of the closing pass (``make
+eco-close-last``, commit 42a41ae) on route-fourteenth's build, with a
+``make signoff`` stopped after its slack check; its hold figure is
+sign-off's (route_fourteenth.rst, section 3). Run route-fourteenth-close4
+is rounds 4 and 5 (``make eco-close-round``, commit 582714b) on that build
+and a whole ``make signoff`` on it; its figures are sign-off's, and it
+reads SIGNOFF PASS (route_fourteenth.rst, section 4).

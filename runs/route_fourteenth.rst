@@ -145,3 +145,71 @@ skew clk_dsp / clk_div2 / clk_reg   56.0 / 72.2 / 12.9     57.5 / 39.5 / 7.0    
 crossing clk_dsp / clk_div4         45.6                   46.4                   80
 crossing clk_dsp / clk_div2         65.1                   31.5                   80
 ==================================  =====================  =====================  =======
+
+3. A third round of the closing pass (run route-fourteenth-close3)
+==================================================================
+
+The miss of section 2 followed a route, so the closing pass measures again
+after its own route (commit 42a41ae, flow/flow.mk: a third round on round
+2's database). It ran alone as ``make eco-close-last FLOW_THREADS=4`` in a
+clone of commit 42a41ae whose build folder is a copy of route-fourteenth's;
+the ECO's content stamp was renewed first, since flow/eco_close.tcl's
+comment had changed, so that make took rounds 1 and 2 as built. 03:07 to
+03:34. The round read hold -0.1 ps at FF on its own extraction (sign-off:
+-0.079 ps), split two clock buffers, placed 17 cells of which 13 hold
+cells, and routed 37 nets again (router 343 / 11 / 5 / 0). ``make signoff
+FLOW_THREADS=12 JOBS=11`` on that build then rebuilt the final database and
+GDS and ran sign-off; it was stopped once sign-off had printed the slack
+check, at 04:23:
+
+- slack: hold -1.53 ps at FF, again one endpoint of 19,235, in both modes,
+  now u_adapt.u_residual_store g_bank[15] write_data[30] to its SRAM's
+  wd_in[30] pin; the address pin of section 2 passes. Round 3's route moved
+  this path by more than the 5 ps of its goal.
+- routing passes with no rule broken and no pending row; electrical,
+  clocks, crossings, lvs, drc-free checks printed before the stop passed
+  (placement, size, structure, design, grid, parasitics, electrical,
+  corners, equiv, crossings, macros, lvs, clocks, constrained, exceptions,
+  sdc, coverage, routing, power).
+
+Before that, a dry run (``make -n signoff``) in the same clone ran the
+sign-off once on the database without round 3, because make runs the
+recipe lines that call $(MAKE), and the signoff target's line also calls
+signoff; it took 28 minutes and its output was overwritten.
+
+4. Rounds 4 and 5 (run route-fourteenth-close4)
+===============================================
+
+Commit 582714b runs the closing pass five times; a round with nothing
+under its goals leaves the database unchanged, and ``make eco-close-round
+ROUND=N`` runs round N alone on round N-1's database.
+
+Round 4 (``make eco-close-round ROUND=4 FLOW_THREADS=12``, the ECO's content
+stamp renewed first as in section 3, 04:24 to 04:37) read hold -1.5 ps at
+FF on its own extraction, split one clock buffer, upsized two cells, placed
+5 cells of which 3 hold cells and routed 27 nets again (router 154 / 15 / 5
+/ 0). Round 5 (04:37 to 04:50) read -0.2 ps after round 4's route, placed
+3 hold cells and routed 25 nets again (router 136 / 11 / 5 / 0), with no
+clock or slew change. ``make signoff FLOW_THREADS=12 JOBS=11
+'CONFIG=--record signoff/tieq.toml'`` then rebuilt the final database, GDS
+and picture and ran the whole sign-off with the own checks and views,
+04:50 to 05:30; ``--record`` wrote this run's figures into
+runs/signoff.csv (the layout and its wire length moved with the RTL
+change), so the record check reads not applicable in this run.
+
+Sign-off (runs/signoff_route_fourteenth_close4_excerpt.txt): **SIGNOFF
+PASS**, 29 checks passed; not applicable frozen, antenna, rebuilt, levels
+and record. Setup +32.8 ps at SS; hold +15.6 / +11.8 / +5.1 ps at SS / TT
+/ FF (worst at FF: u_adapt.u_tapset_store inner_address[3] to
+g_inner[1]'s SRAM addr_in[3]); clock slew 52.6 ps at TT, none of 9,081
+register clock pins over 60 ps; worst slew 293.2 ps at SS; routing 0
+rules broken, 0 opens, 0 shorts; faults 8 of 8; power 69.9 mW, cell area
+10,462 um2, wire 545,998 um, 75,655 placed instances.
+
+What this run is and is not. Stages to the ECO's round 2 are route-fourteenth's
+(make signoff from a clean clone of c1eb7ef). Rounds 3 to 5 ran one by
+one on that build, round 3 at four threads and rounds 4 and 5 at twelve,
+as commit 582714b's flow/flow.mk chains them, and the final stages and the
+whole sign-off ran by ``make signoff`` on that build. A ``make signoff``
+from a clean checkout of 582714b runs all five rounds at one thread count
+and was not made; its rounds 3 to 5 can differ from these.

@@ -12,9 +12,9 @@ specification is doc/spec.rst, the ports and registers doc/interface.rst, the
 chip integration datasheet doc/integration.rst and the draft release note
 doc/release_1.0.rst (no release run has been made, so no v1.0 tag is set).
 
-![tieq, final database of run route-thirteenth: cells coloured by unit, SRAM macros outlined](runs/tieq_final.png)
+![tieq, final database of run route-fourteenth-close4: cells coloured by unit, SRAM macros outlined](runs/tieq_final.png)
 
-The picture is the final database of run route-thirteenth (`make
+The picture is the final database of run route-fourteenth-close4 (`make
 final-picture`, made by its `make signoff`): the 256x32 macro row on the
 north edge, the 128x64 pair on the west edge, the FIR (purple) and inner
 equalizer (brown) along the south, the shadow bank (red), the LMS engine
@@ -24,104 +24,100 @@ clock, scan and hold cells).
 
 ## Targets against measured results
 
-The RTL has changed since run route-thirteenth: the register port's div4 side
-keeps an acknowledged access through its reset (specification, section 11).
-The figures below come from the RTL before that change.
+**Latest run, route-fourteenth-close4: SIGNOFF PASS** (29 checks passed;
+not applicable frozen, antenna, rebuilt, levels, and record, whose figures
+this run wrote with `--record`). It is run route-fourteenth (`make signoff
+FLOW_THREADS=12 JOBS=11` in a clean clone of commit c1eb7ef, the first on
+the register port's kept acknowledge) with rounds 3 to 5 of the ECO's
+closing pass run one by one on its build as commit 582714b chains them
+(`make eco-close-round ROUND=N`), and then `make signoff` on that build,
+which rebuilt the final database, GDS and picture and ran the whole
+sign-off, the own checks and the views (runs/route_fourteenth.rst,
+sections 2 to 4). A `make signoff` from a clean checkout of 582714b, which
+would run all five rounds in one go, has not been made. Route-fourteenth
+itself ended in SIGNOFF FAIL on one hold endpoint at FF (-0.079 ps, an SRAM
+address pin that round 2's route moved) and on the routing pending row,
+under which nothing failed any more; round 3's route left another SRAM pin
+at -1.53 ps, and rounds 4 and 5 closed it.
 
-**Latest run, route-thirteenth** (`make signoff FLOW_THREADS=12 JOBS=11` in
-a clean clone of commit b46d27a, with commit 4edd723's flow/eco_clock.tcl
-pulled in before the ECO's closing pass read it; runs/route_thirteenth.rst):
-SIGNOFF FAIL with 25 checks passed. Setup, hold, clock slew and electrical
-are met, and those checks failed only on their pending rows, under which
-nothing failed (the rows are now removed). What failed: one routing rule
-(M5 spacing between an SRAM feed's wide-rule net and a delay cell's net
-that the ECO's closing pass routed beside it), and the fault
-sram_clock_delay, whose command read the clock report on placement
-parasitics. Both are mended for the next run (commit after 4edd723): the
-closing pass routes the SRAM feeds again, and the fault's command reads the
-final database's extraction (a `signoff run --only faults` on this run's
-build: the clean copy passes and the planted fault fails). The own checks
-all pass, the clock report for the first time. CI passed at 4edd723 in 25
-min 38 s on a clean clone with an empty HOME, at low priority beside this
-run.
+The block is signed off on that run's database by the `signoff` command
+(SIGNOFF PASS), and every own check of that `make signoff` passed. The
+figures below come from route-fourteenth-close4 and, for comparison, from
+route-fourteenth (runs/signoff_route_fourteenth_excerpt.txt). "Sign-off"
+marks a figure of a `signoff` run; the own clock report reads each final
+database with its sign-off extraction (`tclsh scripts/clock_report.tcl`).
 
-tieq is **not signed off**. The figures below come from run
-route-thirteenth (commit 4edd723's flow) and, for comparison, route-twelfth
-(commit ab424bc; runs/route_twelfth.rst). "Sign-off" marks a figure of a
-`signoff` run; the own clock report was run on each final database with
-its sign-off extraction (`tclsh scripts/clock_report.tcl`).
-
-| Target | Limit | route-thirteenth, 4edd723 (main's flow but for the two mends above) | route-twelfth, ab424bc | Source |
+| Target | Limit | route-fourteenth-close4 (closing rounds 3 to 5 of 582714b on route-fourteenth's build) | route-fourteenth, c1eb7ef | Source |
 |---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | SIGNOFF FAIL, 27 passed (slack, routing pending row, record) | `signoff run` |
 | Throughput | 8,000 samples per 1,000 clk_dsp cycles | 8,000 | 8,000 | sign-off bench |
 | Latency, oldest / newest sample | exactly 16,000 / 15,000 ps | 16,000 / 15,000 | 16,000 / 15,000 | sign-off bench |
-| Requests that meet (interface 5) | every row as documented | every row passes | same; a read that overlapped dsp_rst_n could return a mixed word (RTL before the kept acknowledge) | sign-off bench |
+| Requests that meet (interface 5) and resets (interface 6) | every row as documented | every row passes; 200 reads cut by dsp_rst_n pulses of 1 to 2 ns return whole words | same | sign-off bench |
 | Divider phase over 100 resets | identical, 16,000 / 15,000 ps | identical on the RTL and the final netlist | same | `make reset-phase`, `make reset-phase-netlist` |
 | Control outputs after reset, four-state | none unknown | none on the RTL and the final netlist, four adc_frame patterns | same | `make xprop`, `make xprop-netlist` |
-| Mutants caught | 85% of 30, 70% of 20 | passed | passed | sign-off mutants |
-| Coverage, lines and branches | 90% | passed | passed | sign-off coverage |
-| Die area (goal) | 34,800 to 35,600 um2 | passed (248.832 x 139.860 um, 34,802 um2) | 34,802 um2 | sign-off goals |
-| Setup at SS, routed | met | **+24.5 ps** | +25.2 ps | sign-off slack |
-| Hold at SS / TT / FF, routed | met | **+17.8 / +12.3 / +4.7 ps** | met / met / -0.93 ps (one endpoint, residual store write data into its SRAM) | sign-off slack |
-| Hold cells | as few as the misses need | 5,793 in the hold stage, 1,448 in the ECO, 180 in the closing pass's two rounds | 5,793, 1,448 and 38 | flow logs |
+| Mutants caught | 85% of 30, 70% of 20 | passed (100% and 100%) | passed | sign-off mutants |
+| Coverage, lines and branches | 90% | passed (98.17%, 95.37%) | passed | sign-off coverage |
+| Die area (goal) | 34,800 to 35,600 um2 | passed (248.778 x 140.130 um, 34,861 um2) | same | sign-off goals |
+| Setup at SS, routed | met | **+32.8 ps** | +32.9 ps | sign-off slack |
+| Hold at SS / TT / FF, routed | met | **+15.6 / +11.8 / +5.1 ps** | +15.6 / +11.8 / -0.079 ps (one SRAM address pin) | sign-off slack |
+| Hold cells | as few as the misses need | 5,748 in the hold stage, 1,467 in the ECO, 40 in the closing pass's five rounds | 5,748, 1,467 and 21 | flow logs |
 | Global-route overflow | 0 | 0 | 0 | flow logs |
-| Detailed-route violations | 0 | 0 at the router's end (5 passes, 21.6 min), 0 after each closing round | 0 (5 passes, 25.5 min) | flow logs |
-| Routing rules at sign-off | none | 1 (M5 spacing at an SRAM feed, section 4 of the record) | none | sign-off routing |
+| Detailed-route violations | 0 | 0 at the router's end (5 passes, 11.8 min), 0 after each closing round | same, rounds 1 and 2 | flow logs |
+| Routing rules at sign-off | none | none | none (the pending row's M5 rule met) | sign-off routing |
 | DRC beyond a stock block | none | 0 on the GDS | 0 | sign-off drc |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no device deck) | clean | sign-off lvs |
-| Clock slew | 60 ps | **55.5 ps** at TT, 0 of 9,083 register clock pins over | 16 pins over, 82.4 ps | sign-off clocks |
-| Slew, capacitance, fanout | within limits | **within** (299.7 ps worst at SS) | 1 pin at 358.8 ps at SS | sign-off electrical |
-| Insertion delay clk_dsp / div2 / div4 at SS | 350 / 420 / 420 ps | 342.9 / 353.2 / 403.1 ps | 342.7 / 353.4 / 409.8 ps | own clock report on sign-off's extraction |
-| Skew within each domain, SRAM pins included | 80 ps | clk_div4 **66.9** / 52.0 ps at SS / FF; clk_dsp 37.2, clk_div2 32.0, clk_reg 12.4 ps | clk_div4 89.1 / 70.5 ps | own clock report |
-| Skew clk_dsp to divided clocks at crossing flops | 80 ps | clk_div4 **69.5** / 45.2 ps at SS / FF; clk_div2 33.4 / 20.2 ps | clk_div4 88.6 / 71.1 ps | own clock report |
-| Views read back | model within 5 ps of the block | every check passes | every check passes | `make views-check` |
-| SLVT share | at most 35% of instances | 2.03% without taps and fillers (1.80% of all) | passes | `make slvt` |
+| Clock slew | 60 ps | **52.6 ps** at TT, 0 of 9,081 register clock pins over | 52.6 ps | sign-off clocks |
+| Slew, capacitance, fanout | within limits | **within** (293.2 ps worst at SS) | same | sign-off electrical |
+| Insertion delay clk_dsp / div2 / div4 at SS | 350 / 420 / 420 ps | 347.0 / 370.0 / 368.2 ps | 347.3 / 370.0 / 358.9 ps | own clock report on sign-off's extraction |
+| Skew within each domain, SRAM pins included | 80 ps | clk_div4 **64.0** / 49.7 ps at SS / FF; clk_dsp 55.8, clk_div2 72.2, clk_reg 12.9 ps at SS | clk_div4 58.0 / 47.7 ps | own clock report |
+| Skew clk_dsp to divided clocks at crossing flops | 80 ps | clk_div4 **54.8** / 48.3 ps at SS / FF; clk_div2 65.1 / 31.5 ps | clk_div4 45.6 / 46.4 ps | own clock report |
+| Views read back | model within 5 ps of the block | every check passes (23 checks, SS and FF) | every check passes | `make views-check` |
+| SLVT share | at most 35% of instances | 2.18% without taps and fillers (1.93% of all) | 2.18% | `make slvt` |
 | Scan shift on the final netlist | every chain shifts | passes | passes | `make scan-shift` |
 | Static IR drop | 3% per rail | passed | passed | sign-off ir |
-| Power at TT, workload | estimate only | 69.3 mW | 69.2 mW | sign-off power |
-| CI time | 20 minutes | 22 min 45 s at commit 42e0213 alone; 25 min 38 s at 4edd723, at low priority beside route-thirteenth | 23 min 6 s at ab424bc, beside route-twelfth | clean clone, empty HOME |
+| Power at TT, workload | estimate only | 69.9 mW | 69.9 mW | sign-off power |
+| CI time | 20 minutes | 12 min 8 s at commit 582714b, at low priority beside route-fourteenth-close4's sign-off | 9 min 30 s at c1eb7ef, beside route-fourteenth | clean clone, empty HOME |
 
 ## Status
 
-Route-thirteenth's whole `signoff` run ended in SIGNOFF FAIL with 25 checks
-passed (runs/route_thirteenth.rst, runs/signoff_route_thirteenth_excerpt.txt).
-Closed on this run, and their pending rows removed: hold (+4.7 ps at FF),
-clock slew (55.5 ps at TT, none over 60) and electrical (no pin over its
-limits); setup stays met (+24.5 ps). The own clock report passes for the
-first time (clk_div4 skew 66.9 ps, clk_dsp to clk_div4 crossing 69.5 ps at
-SS), and with it every own script. The ECO's new closing pass did this on
-the routed block's own extraction, in two rounds (flow/eco_close.tcl,
-flow/eco_clock.tcl): early clock leaves delayed into the 80 ps window less a
-margin, clk_dsp crossing flops delayed, late or slow group buffers split,
-repeaters where an upsize cannot help, and hold cells where the first
-round's route moved a path.
+Closed: route-fourteenth-close4 reads SIGNOFF PASS with no pending row
+(signoff/pending is empty), and every own check of its `make signoff`
+passed: four-state and 100-reset simulations on the RTL and the final
+netlist, scan shift, clock report, SLVT share, crossing report and the
+views' read-back (runs/route_fourteenth.rst, section 4). The register
+port's read cut by dsp_rst_n is mended in the RTL (specification, section
+11; interface datasheet, section 6) and covered by the bench run
+test=dsp_reset.
 
-What failed, and is mended after the run but not yet measured by a whole
-`make signoff`:
+Open:
 
-- routing: one M5 spacing rule between the SRAM feed clkbuf_sram_9_net
-  (wide rule) and a delay cell's net that the closing pass routed beside
-  it. The closing pass now routes the SRAM feeds again when it changes
-  anything, as the ECO does (signoff/pending row tieq:routing:rules/Metal_Spacing/M5).
-- faults:sram_clock_delay: the fault's command ran the clock report on
-  placement parasitics, where the closing pass's delay cell at
-  u_clocks.rst_div reads 358.6 ps against clk_dsp's 350 ps limit. It now
-  reads the final database's own extraction; `signoff run --only faults` on
-  this run's build showed the clean copy passing and the planted fault
-  failing (runs/signoff_faults_thirteenth_excerpt.txt), so its pending row
-  is removed.
-
-Also open:
-
+- The signed-off database comes from a `make signoff` from a clean clone
+  (route-fourteenth, commit c1eb7ef) whose ECO stage was then extended by
+  three closing rounds run one at a time on its build, round 3 at four
+  threads, and a second `make signoff` on that build. A `make signoff`
+  from a clean checkout of the flow as it now stands (five rounds in one
+  stage) has not been made, and its last rounds can differ. The closing
+  rounds each route some 25 to 60 nets again and moved an SRAM input's
+  hold by up to 6.5 ps each time; the five-round chain is how the flow
+  absorbs that, and it is measured only on this build.
+- The scripts and targets that ran here stay in the tree: `make
+  eco-close-round ROUND=N` runs one round alone (commit 582714b).
 - The crossing report in mode shift leaves out 6,513 registers behind clock
   gates whose test enable case analysis holds at 1 (runs/crossing_modes.rst,
   section 3). Sign-off's own shift timing starts paths at all of them.
 - The 22 SRAM clock pins read 73 to 85 ps of slew at TT on route-twelfth's
   extraction; sign-off's clock slew check counts register clock pins only,
   and the own clock report has no slew figure (runs/route_thirteenth.rst,
-  section 5).
-- Release 1.0 is not made: no make signoff has passed, and no v1.0 tag is
-  set (doc/release_1.0.rst stands as a draft).
+  section 5); not read on route-fourteenth-close4.
+- The second hazard of the register read (a capture meeting a change of the
+  held words) is closed by reasoning, not by a simulation (design review
+  record, section 6).
+- `duplicates` finds one pair of same-shape lines that this change added:
+  the long-access set-up of the cut reads in tb/tieq_tb.sv (task
+  reads_cut_short) and of the cut writes of test=dsp_reset. It is kept as
+  the signed-off run's bench ran it.
+- Release 1.0 is not made: no v1.0 tag is set, and doc/release_1.0.rst
+  stands as a draft whose figures are older than this run.
 
 ## Test command
 
@@ -133,6 +129,10 @@ make ci
 checks (lock, design, bench, coverage, mutants) beside the flow through
 global placement; then the floorplan and scan check and the early sign-off
 run on the placed database. `.ci/run` installs what it needs and calls it.
+At commit 582714b it passed in 12 min 8 s on a clean clone with an empty
+HOME, at low priority beside route-fourteenth-close4's sign-off run; at
+commit c1eb7ef in 9 min 30 s beside route-fourteenth's first stages (this
+machine is faster than the earlier ones).
 At commit 42e0213 (route-thirteenth's records and the two mends after it) it
 passed in 22 min 45 s on a clean clone with an empty HOME, alone on the
 machine. At commit 4edd723 (route-thirteenth's flow) it passed in 25 min 38 s on a
@@ -198,7 +198,13 @@ took 27 minutes from synthesis to the hold stage, 20 for the global route,
 21.6 for the detailed route, 35 for the ECO, 27 and 25 for the two rounds of
 the closing pass, 9 for the final database, GDS and picture, and 73 for the
 sign-off run with the own checks and views; from 12:55 to 16:53 in all (3 h
-58 min; runs/route_thirteenth.rst, section 4).
+58 min; runs/route_thirteenth.rst, section 4). Route-fourteenth, on a faster machine, took 16 minutes from synthesis
+to the hold stage, 11 for the global route, 11.8 for the detailed route,
+41.5 for the ECO with two closing rounds, 3.2 for the final database and
+GDS, and 30 for the sign-off run with the own checks and views; from 01:17
+to 03:11 in all (1 h 54 min). Closing rounds 3, 4 and 5 took 27 (four
+threads), 13 and 13 minutes, and the final stages with the whole sign-off,
+own checks and views 40 (runs/route_fourteenth.rst).
 
 Neither route-sixth nor route-seventh went through in one piece: route-sixth's
 router was stopped for time, and route-seventh's in its pass 3
