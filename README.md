@@ -30,14 +30,16 @@ this run wrote with `--record`). It is run route-fourteenth (`make signoff
 FLOW_THREADS=12 JOBS=11` in a clean clone of commit c1eb7ef, the first on
 the register port's kept acknowledge) with rounds 3 to 5 of the ECO's
 closing pass run one by one on its build as commit 582714b chains them
-(`make eco-close-round ROUND=N`), and then `make signoff` on that build,
+(round 3 by commit 42a41ae's `make eco-close-last`, rounds 4 and 5 by
+`make eco-close-round ROUND=N`), and then `make signoff` on that build,
 which rebuilt the final database, GDS and picture and ran the whole
 sign-off, the own checks and the views (runs/route_fourteenth.rst,
 sections 2 to 4). A `make signoff` from a clean checkout of 582714b, which
 would run all five rounds in one go, has not been made. Route-fourteenth
 itself ended in SIGNOFF FAIL on one hold endpoint at FF (-0.079 ps, an SRAM
-address pin that round 2's route moved) and on the routing pending row,
-under which nothing failed any more; round 3's route left another SRAM pin
+address pin that round 2's route moved), on the routing pending row,
+under which nothing failed any more, and on the record of the wire length,
+which the RTL change moved by 2.4%; round 3's route left another SRAM pin
 at -1.53 ps, and rounds 4 and 5 closed it.
 
 The block is signed off on that run's database by the `signoff` command
