@@ -78,7 +78,7 @@ database with its sign-off extraction (`tclsh scripts/clock_report.tcl`).
 | Scan shift on the final netlist | every chain shifts | passes | passes | `make scan-shift` |
 | Static IR drop | 3% per rail | passed | passed | sign-off ir |
 | Power at TT, workload | estimate only | 69.9 mW | 69.9 mW | sign-off power |
-| CI time | 20 minutes | 12 min 8 s at commit 582714b, at low priority beside route-fourteenth-close4's sign-off | 9 min 30 s at c1eb7ef, beside route-fourteenth | clean clone, empty HOME |
+| CI time | 20 minutes | 10 min 51 s at commit 5af49a2, alone; 12 min 8 s at 582714b, beside route-fourteenth-close4's sign-off | 9 min 30 s at c1eb7ef, beside route-fourteenth | clean clone, empty HOME |
 
 ## Status
 
@@ -131,8 +131,9 @@ make ci
 checks (lock, design, bench, coverage, mutants) beside the flow through
 global placement; then the floorplan and scan check and the early sign-off
 run on the placed database. `.ci/run` installs what it needs and calls it.
-At commit 582714b it passed in 12 min 8 s on a clean clone with an empty
-HOME, at low priority beside route-fourteenth-close4's sign-off run; at
+At commit 5af49a2 (route-fourteenth-close4's records) it passed in 10 min 51 s
+on a clean clone with an empty HOME, alone on the machine. At commit 582714b
+it passed in 12 min 8 s on a clean clone with an empty HOME, at low priority beside route-fourteenth-close4's sign-off run; at
 commit c1eb7ef in 9 min 30 s beside route-fourteenth's first stages (this
 machine is faster than the earlier ones).
 At commit 42e0213 (route-thirteenth's records and the two mends after it) it
